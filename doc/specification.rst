@@ -75,14 +75,22 @@ with horizontal bottom and top edges.
      - reserved
      - ignored
 
-A figure is a format error, counted and dropped without a shot, when its
-shape code is reserved, when ``y_top < y_bottom``, when either edge has its
-right x below its left x, or when a side runs further in x than in y
-(``|x_top_left - x_bottom_left| > y_top - y_bottom``, and likewise on the
-right), since the decompressor sends such a figure as two.
+The checks on a figure are made in this order:
 
-A figure of zero area (``y_top = y_bottom``, or both edges of zero width)
-is legal and gives no shot.
+1. A reserved shape code, ``y_top < y_bottom``, or an edge whose right x is
+   below its left x is a format error. The figure is counted and dropped
+   without a shot.
+2. A figure of zero area (``y_top = y_bottom``, or both edges of zero width)
+   is legal and gives no shot and no end marker.
+3. A side that runs further in x than in y
+   (``|x_top_left - x_bottom_left| > y_top - y_bottom``, and likewise on the
+   right) is a format error, since the decompressor sends such a figure as
+   two.
+4. The range checks of the section Vertex correction, then the fold check of
+   the section Re-fracture, each a range error.
+
+A dropped figure still passes through the pipeline in its place, and its
+subfield start and field end markers count as if it had shots.
 
 Subfield table and coefficient sets
 -----------------------------------
@@ -210,12 +218,18 @@ Rows and cells
   spans ``xb = Rk - j*w`` to ``xa = max(xb - w, Lk)``, for every ``xb > Lk``,
   and is evaluated at ``xe = xb``. A row with ``Rk <= Lk`` has one empty cell.
 * Cell ``(k, j)`` gives the shot with bottom ``ylo = max(ya, B(xe))``, top
-  ``yhi = min(yb, T(xe))``, left ``xa`` and right ``xb``. In row mode there is
+  ``yhi = min(yb, T(xe))``, left ``xa`` and right ``xb``. In a grid-mode row
+  that no unsnapped edge crosses, ``ylo = ya`` and ``yhi = yb``, since the
+  bottom and top edge lines, taken beyond their ends, would cut the row. In row mode there is
   one cell a row, with ``xa = Lk`` and ``xb = Rk``, and its shot keeps the side
   slopes ``sl`` and ``sr``.
-* A cell with ``yhi <= ylo`` or ``xb <= xa`` is empty and gives no shot.
-* In row mode the top width of a shot is ``(xb - xa) + (sr - sl)*(yhi - ylo)``.
-  Where it would be negative, near an apex, the shot's height is cut to
+* In grid mode a cell with ``yhi <= ylo`` or ``xb <= xa`` is empty and gives
+  no shot.
+* In row mode the shot's bottom width is ``xb - xa`` and its top width
+  ``(xb - xa) + (sr - sl)*(yhi - ylo)``. A cell is empty when its height is
+  zero, its bottom width is negative, or both widths are zero. A shot with a
+  bottom width of zero is a triangle standing on its apex. Where the top
+  width would be negative, near a top apex, the shot's height is cut to
   ``floor((xb - xa) / (sl - sr))``, and a height of zero makes the cell empty.
 
 Order and markers
@@ -237,14 +251,26 @@ it from the latency check.
 Tolerance
 ~~~~~~~~~
 
-Within a row a side moves at most ``t`` steps away from the shot's side, and
-within a column the bottom and top edges move at most ``t`` steps away from
-the shot's edge. With the rounding of ``fdiv``, every shot edge on the
-figure's outline lies within ``t + 1`` steps of the corrected polygon, and
-every point of the polygon further than ``t + 1`` steps from its outline is
-covered by exactly one shot. The testbench checks this on every shot,
-independently of the cut. There is no limit on the number of shots, and the
-smallest is one step high or wide.
+The tolerance is an edge placement error, measured along the axis that
+crosses the edge. Within a row a side moves at most ``t`` steps in x away
+from the shot's side, and within a column the bottom and top edges move at
+most ``t`` steps in y away from the shot's edge. With the rounding of
+``fdiv``:
+
+* every shot side that lies on a figure side is within ``t + 1`` steps in x
+  of that side's line, over the shot's height;
+* every shot bottom or top that lies on the figure's bottom or top edge is
+  within ``t + 1`` steps in y of that edge's line, over the shot's width;
+* every other shot edge is a cut shared with the neighbouring shot, and
+  shots of one figure do not overlap;
+* every point of the polygon further than ``t + 1`` steps from its outline
+  is covered.
+
+At a vertex where a side meets a tilted bottom or top edge the two errors
+add along the side, so a shot corner can lie up to about ``2t + 2`` steps
+from the vertex at a 45-degree corner. The testbench checks these rules on
+every shot, independently of the cut. There is no limit on the number of
+shots, and the smallest is one step high or wide.
 
 Grid mode cuts a 45-degree side into rows of one step or a few, so a
 45-degree figure whose bottom or top edge tilts beyond the tolerance, or one
