@@ -196,7 +196,7 @@ module ovc_vertex_assembly #(
 
   reg [1:0] range_pending;
 
-  wire       range_event = last & out_of_range & ~side_format_error;
+  wire       range_event = last & out_of_range & ~side_format_error & ~side_zero_area;
   wire [1:0] range_total = range_pending + {1'b0, range_event} + {1'b0, fold_error};
 
   always @(posedge clk or negedge rst_n) begin
