@@ -1,0 +1,5 @@
+# Commands that the Makefile calls for each step.
+SYNTH = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit
+SIMULATE = poppy sim
+EQUIVALENCE = eqcheck --config
