@@ -1,0 +1,66 @@
+THREADS ?= 8
+LANES ?= 2
+BUILD ?= build/ovc
+SIGNOFF_CONFIG ?= signoff/ovc.toml
+
+include tools/tools.mk
+
+STAMPS = $(BUILD)/stamps
+LOGS = $(BUILD)/logs
+RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+SYNTH_NETLIST ?= $(BUILD)/synth.v
+LAYOUT_COMMON = flow/load.tcl flow/settings.tcl
+
+export THREADS LANES
+export BUILD_DIR = $(BUILD)
+export SYNTH_NETLIST
+
+STAGE = scripts/run_stage.sh
+
+.PHONY: synth floorplan place early check-floorplan check-def clean
+
+# SYNTHESIS
+synth:
+	@$(STAGE) $(STAMPS)/synth $(LOGS)/synth.log rtl/files.f $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk -- \
+		$(SYNTH) rtl/files.f constraints/ovc_func.sdc $(BUILD)
+
+# FLOORPLAN, SCAN TWINS AND POWER GRID
+floorplan: synth
+	@$(STAGE) $(STAMPS)/floorplan $(LOGS)/2_1_floorplan.log $(STAMPS)/synth $(LAYOUT_COMMON) $(CONSTRAINTS) flow/floorplan.tcl -- \
+		$(LAYOUT) flow/floorplan.tcl
+	@$(STAGE) $(STAMPS)/scan_swap $(LOGS)/2_2_scan_swap.log $(STAMPS)/floorplan $(LAYOUT_COMMON) flow/scan_swap.tcl -- \
+		$(LAYOUT) flow/scan_swap.tcl
+	@$(STAGE) $(STAMPS)/pdn $(LOGS)/2_3_pdn.log $(STAMPS)/scan_swap $(LAYOUT_COMMON) flow/pdn.tcl -- \
+		$(LAYOUT) flow/pdn.tcl
+
+# PLACEMENT, SCAN STITCHING AND LEGALIZATION
+place: floorplan
+	@$(STAGE) $(STAMPS)/place $(LOGS)/3_1_place.log $(STAMPS)/pdn $(LAYOUT_COMMON) $(CONSTRAINTS) flow/place.tcl -- \
+		$(LAYOUT) flow/place.tcl
+	@$(STAGE) $(STAMPS)/scan_stitch $(LOGS)/3_2_scan_stitch.log $(STAMPS)/place $(LAYOUT_COMMON) flow/scan_stitch.tcl -- \
+		$(LAYOUT) flow/scan_stitch.tcl
+	@$(STAGE) $(STAMPS)/detail_place $(LOGS)/3_3_detail_place.log $(STAMPS)/scan_stitch $(LAYOUT_COMMON) flow/detail_place.tcl -- \
+		$(LAYOUT) flow/detail_place.tcl
+	@for mode in func mbist shift; do \
+		REPORT_DB=3_3_detail_place MODE=$$mode $(STAGE) $(STAMPS)/timing_$$mode $(LOGS)/timing_$$mode.log \
+			$(STAMPS)/detail_place $(LAYOUT_COMMON) $(CONSTRAINTS) flow/report_timing.tcl -- \
+			$(LAYOUT) flow/report_timing.tcl || exit 1; \
+	done
+	@PICTURE_DEF=$(BUILD)/3_3_detail_place.def PICTURE_PNG=$(BUILD)/3_3_detail_place.png PICTURE_WIDTH=1200 \
+		QT_QPA_PLATFORM=offscreen $(STAGE) $(STAMPS)/picture $(LOGS)/picture.log $(STAMPS)/detail_place flow/picture.tcl -- \
+		openroad -exit flow/picture.tcl
+
+# CHECKS
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_detail_place.def
+
+check-floorplan: place
+	CHECK_DEF=$(BUILD)/2_1_floorplan.def $(LAYOUT) scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/3_3_detail_place.def $(LAYOUT) scripts/check_floorplan.tcl
+
+check-def:
+	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,22 @@
+source flow/load.tcl
+read_db $build/3_2_scan_stitch.odb
+read_sdc constraints/ovc_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+# TIMING REPAIR
+# Clocks are still ideal; the tree and the hold repair come later.
+estimate_parasitics -placement
+repair_timing -setup
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build/3_3_detail_place.odb
+write_def $build/3_3_detail_place.def

@@ -1,0 +1,182 @@
+source flow/load.tcl
+read_verilog $::env(SYNTH_NETLIST)
+link_design ovc
+read_sdc constraints/ovc_func.sdc
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+
+# OUTLINE
+# The core holds the synthesized cells and the macros at the planned utilization, 1.6 times as wide as it is tall.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_width / $core_aspect / $row_height)}]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+# TRACKS
+# Metal1 to Metal5 follow the cell grid (0.48 um sites, 0.42 um pin pitch) so that every pin has a track over it.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# MACROS
+# Every macro lies flat so that its Metal4 supply bars run north to south under the Metal5 straps. In R0 the pins
+# are on the south edge, in MX on the north edge.
+proc macros_of {block unit} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "${unit}.*" [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+set queue_macros [macros_of $block u_fig_queue]
+set table_macros [macros_of $block u_subfield_table]
+set coef_macros [macros_of $block u_coef_store]
+set shot_macros [macros_of $block u_shot_buffer]
+if {[llength $queue_macros] != 4 || [llength $table_macros] != 2 || [llength $coef_macros] != 8 || [llength $shot_macros] != 3} {
+    error "expected 4 queue, 2 table, 8 coefficient and 3 shot macros, found [llength $queue_macros], [llength $table_macros], [llength $coef_macros], [llength $shot_macros]"
+}
+
+set two_port_width 685.49
+set two_port_height 219.77
+set coef_width 784.48
+set coef_height 118.78
+set table_width 416.64
+
+set core_left $core_margin_x
+set core_bottom $core_margin_y
+set core_right [expr {$core_margin_x + $core_width}]
+set core_top [expr {$core_margin_y + $core_height}]
+
+# Positions go on the site and row grid, which also puts them on the manufacturing grid.
+proc snap_x {x} {
+    upvar #0 core_left left site_width step
+    expr {$left + $step * round(($x - $left) / $step)}
+}
+proc snap_y {y} {
+    upvar #0 core_bottom bottom row_height step
+    expr {$bottom + $step * round(($y - $bottom) / $step)}
+}
+set placed {}
+proc put_macro {name x y orientation} {
+    global placed
+    place_macro -macro_name $name -location [list [snap_x $x] [snap_y $y]] -orientation $orientation -exact
+    lappend placed [list $name $orientation]
+}
+
+# West zone: the figure queue in two facing pairs, each around a routing channel. The input register sits between
+# the pairs, beside the figure pins.
+set queue_x [expr {$core_left + $halo_other_edge}]
+set upper_pin_down [expr {$core_top - $halo_other_edge - $two_port_height}]
+set upper_pin_up [expr {$upper_pin_down - $queue_channel - $two_port_height}]
+set lower_pin_up [expr {$core_bottom + $halo_other_edge}]
+set lower_pin_down [expr {$lower_pin_up + $two_port_height + $queue_channel}]
+put_macro [lindex $queue_macros 0] $queue_x $upper_pin_down R0
+put_macro [lindex $queue_macros 1] $queue_x $upper_pin_up MX
+put_macro [lindex $queue_macros 2] $queue_x $lower_pin_down R0
+put_macro [lindex $queue_macros 3] $queue_x $lower_pin_up MX
+
+# East zone: the shot buffer, a facing pair around the output channel and one more whose pins face the output stage.
+set shot_x [expr {$core_right - $halo_other_edge - $two_port_width}]
+put_macro [lindex $shot_macros 0] $shot_x $upper_pin_down R0
+put_macro [lindex $shot_macros 1] $shot_x $upper_pin_up MX
+put_macro [lindex $shot_macros 2] $shot_x $lower_pin_up MX
+
+# Middle zone: the coefficient store in four rows of two. The north row faces down and the south row up, and the
+# two middle rows stand back to back, so that each lane band lies between four macros that face it. The subfield
+# table sits at the south-west corner, its pins facing up, near the read side of the queue.
+set queue_right [expr {$queue_x + $two_port_width}]
+set coef_x0 [expr {$queue_right + 2 * $halo_other_edge}]
+set coef_x1 [expr {$coef_x0 + $coef_width + 2 * $halo_other_edge}]
+set table_y [expr {$core_bottom + $halo_other_edge}]
+set south_row_y [expr {$table_y + $coef_height + $halo_pin_edge + $table_gap + $halo_other_edge}]
+set north_row_y [expr {$core_top - $halo_other_edge - $coef_height}]
+set bands [expr {($north_row_y - $halo_pin_edge) - ($south_row_y + $coef_height + $halo_pin_edge) - 2 * ($coef_height + $halo_pin_edge) - 2 * $halo_other_edge}]
+set middle_low_y [expr {$south_row_y + $coef_height + $halo_pin_edge + $bands / 2.0 + $halo_pin_edge}]
+set middle_high_y [expr {$middle_low_y + $coef_height + 2 * $halo_other_edge}]
+set column [expr {$shot_x - $halo_other_edge - ($coef_x1 + $coef_width + $halo_other_edge)}]
+puts [format "Lane bands %.0f um high, logic column %.0f um wide" [expr {$bands / 2.0}] $column]
+if {$column < $logic_column} {
+    error "the logic column between the coefficient store and the shot buffer is only $column um wide"
+}
+foreach {index x y orientation} [list \
+        0 $coef_x0 $north_row_y R0   1 $coef_x1 $north_row_y R0 \
+        2 $coef_x0 $middle_high_y MX 3 $coef_x1 $middle_high_y MX \
+        4 $coef_x0 $middle_low_y R0  5 $coef_x1 $middle_low_y R0 \
+        6 $coef_x0 $south_row_y MX   7 $coef_x1 $south_row_y MX] {
+    put_macro [lindex $coef_macros $index] $x $y $orientation
+}
+put_macro [lindex $table_macros 0] $coef_x0 $table_y MX
+put_macro [lindex $table_macros 1] [expr {$coef_x0 + $table_width + 2 * $halo_other_edge}] $table_y MX
+
+
+# HALOS
+# Each macro keeps 40 um free of cells on its pin edge and 20 um on the others. Rows are cut at 20 um, and a
+# placement blockage covers the other 20 um in front of the pins.
+foreach entry $placed {
+    lassign $entry name orientation
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set south [expr {$orientation eq "R0" ? $halo_pin_edge : $halo_other_edge}]
+    set north [expr {$orientation eq "MX" ? $halo_pin_edge : $halo_other_edge}]
+    odb::dbBox_create $inst [expr {round($halo_other_edge * $dbu)}] [expr {round($south * $dbu)}] \
+        [expr {round($halo_other_edge * $dbu)}] [expr {round($north * $dbu)}]
+    set x0 [expr {[$box xMin] / double($dbu) - $halo_other_edge}]
+    set x1 [expr {[$box xMax] / double($dbu) + $halo_other_edge}]
+    if {$orientation eq "R0"} {
+        set y1 [expr {[$box yMin] / double($dbu) - $halo_other_edge}]
+        set y0 [expr {$y1 - ($halo_pin_edge - $halo_other_edge)}]
+    } else {
+        set y0 [expr {[$box yMax] / double($dbu) + $halo_other_edge}]
+        set y1 [expr {$y0 + ($halo_pin_edge - $halo_other_edge)}]
+    }
+    create_blockage -region [list [expr {max($x0, $core_left)}] $y0 [expr {min($x1, $core_right)}] $y1] -inst $name
+}
+cut_rows -halo_width_x $halo_other_edge -halo_width_y $halo_other_edge
+
+# PINS
+# Figures enter on the west edge between the two queue channels, shots leave on the east edge beside the output
+# stage, AXI4-Lite sits on the north edge over the logic column, and clocks, resets and scan on the south edge.
+set west_low [expr {$lower_pin_down + $two_port_height + $halo_other_edge}]
+set west_high [expr {$upper_pin_up - $halo_other_edge}]
+set east_low [expr {$lower_pin_up + $two_port_height + $halo_pin_edge}]
+set east_high [expr {$upper_pin_up - $halo_other_edge}]
+set north_low [expr {$coef_x1 + $coef_width + $halo_other_edge}]
+set north_high [expr {$shot_x - $halo_other_edge}]
+set south_low [expr {$coef_x0 + 2 * $table_width + 3 * $halo_other_edge}]
+set south_high [expr {$shot_x - $halo_other_edge}]
+set limits [dict create left [list $west_low $west_high] right [list $east_low $east_high] \
+    top [list $north_low $north_high] bottom [list $south_low $south_high]]
+foreach {edge patterns} $port_edges {
+    lassign [dict get $limits $edge] low high
+    set names [lmap port [get_ports $patterns] {get_full_name $port}]
+    set_io_pin_constraint -region $edge:[format %.2f $low]-[format %.2f $high] -pin_names $names
+}
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1 -min_distance_in_tracks
+
+write_db $build/2_1_floorplan.odb
+write_def $build/2_1_floorplan.def

@@ -1,0 +1,16 @@
+source flow/load.tcl
+read_db $build/2_3_pdn.odb
+read_sdc constraints/ovc_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+# GLOBAL PLACEMENT
+# Flops are already scan twins, so the placer sees their final size. The chains are stitched after this pass, by location.
+global_placement -timing_driven -routability_driven -density 0.65
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build/3_1_place.odb
+write_def $build/3_1_place.def
