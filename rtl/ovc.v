@@ -42,6 +42,8 @@ module ovc #(
 
   localparam ISSUE_INTERVAL   = 4 / LANES;
   localparam [1:0] LAST_PHASE = (LANES == 2) ? 2'd1 : 2'd3;
+  localparam X_SLOTS          = 4 / LANES;
+  localparam Y_SLOTS          = (LANES == 2) ? 1 : 4;
   localparam REFRACTURE_DEPTH = 8;
 
   // Scan chains are stitched in the layout.
@@ -237,25 +239,18 @@ module ovc #(
       queue_valid_1 <= queue_valid;
   end
 
-  wire hold_clk;
+  reg [7:0] hold_dose;
+  reg       hold_field_end;
+  reg       hold_format_error;
+  reg       hold_zero_area;
 
-  ovc_clock_gate u_hold_gate (.clk(clk_core), .enable(queue_valid_1), .test_enable(scan_en), .gated_clk(hold_clk));
-
-  reg [95:0] hold_coords;
-  reg  [7:0] hold_dose;
-  reg        hold_field_end;
-  reg        hold_format_error;
-  reg        hold_zero_area;
-
-  always @(posedge hold_clk or negedge core_rst_n) begin
+  always @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      hold_coords <= 96'b0;
       hold_dose <= 8'b0;
       hold_field_end <= 1'b0;
       hold_format_error <= 1'b0;
       hold_zero_area <= 1'b0;
-    end else begin
-      hold_coords <= queue_coords;
+    end else if (queue_valid_1) begin
       hold_dose <= queue_dose;
       hold_field_end <= queue_field_end;
       hold_format_error <= queue_format_error;
@@ -263,31 +258,29 @@ module ovc #(
     end
   end
 
-  wire [15:0] y_bottom       = hold_coords[15:0];
-  wire [15:0] y_top          = hold_coords[31:16];
-  wire [15:0] x_bottom_left  = hold_coords[47:32];
-  wire [15:0] x_bottom_right = hold_coords[63:48];
-  wire [15:0] x_top_left     = hold_coords[79:64];
-  wire [15:0] x_top_right    = hold_coords[95:80];
+  wire [15:0] y_bottom       = queue_coords[15:0];
+  wire [15:0] y_top          = queue_coords[31:16];
+  wire [15:0] x_bottom_left  = queue_coords[47:32];
+  wire [15:0] x_bottom_right = queue_coords[63:48];
+  wire [15:0] x_top_left     = queue_coords[79:64];
+  wire [15:0] x_top_right    = queue_coords[95:80];
 
   // VERTEX FEED
   // The first vertex of a figure goes into the lanes in the cycle after its table entry arrives, the others
-  // on the following edges.
+  // on the following edges. The phase returns to 0 after the last vertex.
 
-  reg [1:0] feed_phase;
+  reg [1:0] vertex_phase;
   reg       feed_busy;
 
-  // The phase returns to 0 after the last vertex, so a new figure starts from a register.
-  wire       vertex_valid = entry_valid | feed_busy;
-  wire [1:0] vertex_phase = feed_phase;
+  wire vertex_valid = entry_valid | feed_busy;
 
   always @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      feed_phase <= 2'd0;
+      vertex_phase <= 2'd0;
       feed_busy <= 1'b0;
     end else if (vertex_valid) begin
-      feed_phase <= (feed_phase == LAST_PHASE) ? 2'd0 : feed_phase + 2'd1;
-      feed_busy <= (feed_phase != LAST_PHASE);
+      vertex_phase <= (vertex_phase == LAST_PHASE) ? 2'd0 : vertex_phase + 2'd1;
+      feed_busy <= (vertex_phase != LAST_PHASE);
     end
   end
 
@@ -299,16 +292,39 @@ module ovc #(
   genvar k;
   generate
     for (k = 0; k < LANES; k = k + 1) begin : lane
-      wire [15:0] vertex_x;
-      wire [15:0] vertex_y;
+      // Each lane takes its offsets from a shift register loaded with the figure, so that no select stands
+      // before the adders. With two lanes lane 0 takes the bottom vertices and lane 1 the top ones, left
+      // first, and with one lane the order is bottom left, bottom right, top left, top right.
+      wire [16*X_SLOTS-1:0] x_load;
+      wire [16*Y_SLOTS-1:0] y_load;
 
       if (LANES == 2) begin : pair
-        // Lane 0 takes the bottom vertices and lane 1 the top ones, left first.
-        assign vertex_x = (k == 0) ? (vertex_phase[0] ? x_bottom_right : x_bottom_left) : (vertex_phase[0] ? x_top_right : x_top_left);
-        assign vertex_y = (k == 0) ? y_bottom : y_top;
+        assign x_load = (k == 0) ? {x_bottom_right, x_bottom_left} : {x_top_right, x_top_left};
+        assign y_load = (k == 0) ? y_bottom : y_top;
       end else begin : single
-        assign vertex_x = vertex_phase[1] ? (vertex_phase[0] ? x_top_right : x_top_left) : (vertex_phase[0] ? x_bottom_right : x_bottom_left);
-        assign vertex_y = vertex_phase[1] ? y_top : y_bottom;
+        assign x_load = {x_top_right, x_top_left, x_bottom_right, x_bottom_left};
+        assign y_load = {y_top, y_top, y_bottom, y_bottom};
+      end
+
+      wire offset_clk;
+
+      ovc_clock_gate u_offset_gate (.clk(clk_core), .enable(queue_valid_1 | vertex_valid), .test_enable(scan_en), .gated_clk(offset_clk));
+
+      reg [16*X_SLOTS-1:0] x_offsets;
+      reg [16*Y_SLOTS-1:0] y_offsets;
+
+      always @(posedge offset_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          x_offsets <= {16*X_SLOTS{1'b0}};
+          y_offsets <= {16*Y_SLOTS{1'b0}};
+        end else if (queue_valid_1) begin
+          x_offsets <= x_load;
+          y_offsets <= y_load;
+        end else begin
+          x_offsets <= x_offsets >> 16;
+          if (Y_SLOTS > 1)
+            y_offsets <= y_offsets >> 16;
+        end
       end
 
       wire vertex_clk;
@@ -331,8 +347,8 @@ module ovc #(
           vtx_x <= 21'b0;
           vtx_y <= 21'b0;
         end else begin
-          vtx_x <= {1'b0, origin_x} + {5'b0, vertex_x};
-          vtx_y <= {1'b0, origin_y} + {5'b0, vertex_y};
+          vtx_x <= {1'b0, origin_x} + {5'b0, x_offsets[15:0]};
+          vtx_y <= {1'b0, origin_y} + {5'b0, y_offsets[15:0]};
         end
       end
 

@@ -53,7 +53,9 @@ module ovc_coef_store #(
   reg        request_half;
   reg  [7:0] request_set;
   reg [31:0] request_wdata;
-  reg  [3:0] request_wstrb;
+  reg [63:0] request_mask;
+
+  wire [31:0] byte_mask = {{8{acc_wstrb[3]}}, {8{acc_wstrb[2]}}, {8{acc_wstrb[1]}}, {8{acc_wstrb[0]}}};
 
   always @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,20 +64,18 @@ module ovc_coef_store #(
       request_half <= 1'b0;
       request_set <= 8'd0;
       request_wdata <= 32'd0;
-      request_wstrb <= 4'd0;
+      request_mask <= 64'd0;
     end else begin
       request_write <= acc_write;
       request_macro <= acc_index[3:1];
       request_half <= acc_index[0];
       request_set <= acc_index[11:4];
       request_wdata <= acc_wdata;
-      request_wstrb <= acc_wstrb;
+      request_mask <= acc_index[0] ? {byte_mask, 32'b0} : {32'b0, byte_mask};
     end
   end
 
   wire        access_write = ~fig_valid & request_write;
-  wire [31:0] byte_mask    = {{8{request_wstrb[3]}}, {8{request_wstrb[2]}}, {8{request_wstrb[1]}}, {8{request_wstrb[0]}}};
-  wire [63:0] bit_mask     = request_half ? {byte_mask, 32'b0} : {32'b0, byte_mask};
   wire  [7:0] address      = fig_valid ? fig_set : request_set;
 
   always @(posedge clk or negedge rst_n) begin
@@ -135,7 +135,7 @@ module ovc_coef_store #(
         .ren       (~access_write),
         .addr      (address),
         .din       ({request_wdata, request_wdata}),
-        .bit_mask  (bit_mask),
+        .bit_mask  (request_mask),
         .dout      (ram_dout[64*m+63:64*m]),
         .bist_en   (bist_en),
         .bist_men  (bist_men & ~bist_addr[8]),

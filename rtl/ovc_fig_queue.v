@@ -22,8 +22,8 @@ module ovc_fig_queue #(
   output reg   [7:0] out_subfield,
   output reg   [7:0] out_dose,
   output reg         out_field_end,
-  output             out_format_error,
-  output             out_zero_area,
+  output             out_format_error,   // one cycle after out_valid
+  output             out_zero_area,      // one cycle after out_valid
   output             empty,
 
   output reg         ev_figure_accepted,
@@ -69,45 +69,33 @@ module ovc_fig_queue #(
   end
 
   // FORMAT CHECK
-  // The tests are stored with the figure and combined when it leaves the queue, so that only the comparisons
-  // stand between the input register and the macros. Each side test is the sign of one sum of four terms:
-  // |x_top - x_bottom| > y_top - y_bottom holds when x_bottom + y_top - x_top - y_bottom or
-  // x_top + y_top - x_bottom - y_bottom is negative.
+  // A rectangle takes its top x from the bottom x before any test. The tests that are single comparisons are
+  // stored with the figure, and the side tests are made after the queue in two register stages.
 
   wire [15:0] y_bottom       = in_figure[15:0];
   wire [15:0] y_top          = in_figure[31:16];
   wire [15:0] x_bottom_left  = in_figure[47:32];
   wire [15:0] x_bottom_right = in_figure[63:48];
-  wire [15:0] x_top_left     = in_figure[79:64];
-  wire [15:0] x_top_right    = in_figure[95:80];
   wire  [3:0] shape          = in_figure[115:112];
 
-  wire [17:0] left_out  = {2'b0, x_bottom_left} + {2'b0, y_top} - {2'b0, x_top_left} - {2'b0, y_bottom};
-  wire [17:0] left_in   = {2'b0, x_top_left} + {2'b0, y_top} - {2'b0, x_bottom_left} - {2'b0, y_bottom};
-  wire [17:0] right_out = {2'b0, x_bottom_right} + {2'b0, y_top} - {2'b0, x_top_right} - {2'b0, y_bottom};
-  wire [17:0] right_in  = {2'b0, x_top_right} + {2'b0, y_top} - {2'b0, x_bottom_right} - {2'b0, y_bottom};
+  wire        rectangle   = (shape == 4'd1);
+  wire [15:0] x_top_left  = rectangle ? x_bottom_left : in_figure[79:64];
+  wire [15:0] x_top_right = rectangle ? x_bottom_right : in_figure[95:80];
 
-  wire [9:0] tests = {x_top_right == x_top_left,         // top edge empty
+  wire [6:0] tests = {x_top_right == x_top_left,         // top edge empty
                       x_bottom_right == x_bottom_left,   // bottom edge empty
                       y_top == y_bottom,                 // flat
-                      right_out[17] | right_in[17],      // right side too long
-                      left_out[17] | left_in[17],        // left side too long
                       x_top_right < x_top_left,          // top edge reversed
                       x_bottom_right < x_bottom_left,    // bottom edge reversed
                       y_top < y_bottom,                  // upside down
-                      shape == 4'd1,                     // rectangle
                       shape > 4'd1};                     // reserved shape
 
-  // A rectangle takes its top x from the bottom x.
-  wire [15:0] stored_top_left  = tests[1] ? x_bottom_left : x_top_left;
-  wire [15:0] stored_top_right = tests[1] ? x_bottom_right : x_top_right;
-
-  wire [127:0] queue_word = {5'b0,
+  wire [127:0] queue_word = {8'b0,
                              tests,
                              in_figure[116],
                              in_figure[111:96],
-                             stored_top_right,
-                             stored_top_left,
+                             x_top_right,
+                             x_top_left,
                              in_figure[63:0]};
 
   // QUEUE STATE
@@ -218,11 +206,9 @@ module ovc_fig_queue #(
     if (!rst_n) begin
       ev_figure_accepted <= 1'b0;
       ev_subfield_start <= 1'b0;
-      ev_format_error <= 1'b0;
     end else begin
       ev_figure_accepted <= accept;
       ev_subfield_start <= accept & fig_data[116];
-      ev_format_error <= out_valid & out_format_error;
     end
   end
 
@@ -265,7 +251,7 @@ module ovc_fig_queue #(
 
   ovc_clock_gate u_output_gate (.clk(clk), .enable(read_2), .test_enable(scan_en), .gated_clk(output_clk));
 
-  reg [9:0] out_tests;
+  reg [6:0] out_tests;
 
   always @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,13 +259,13 @@ module ovc_fig_queue #(
       out_subfield <= 8'b0;
       out_dose <= 8'b0;
       out_field_end <= 1'b0;
-      out_tests <= 10'b0;
+      out_tests <= 7'b0;
     end else begin
       out_coords <= queue_dout[95:0];
       out_subfield <= queue_dout[103:96];
       out_dose <= queue_dout[111:104];
       out_field_end <= queue_dout[112];
-      out_tests <= queue_dout[122:113];
+      out_tests <= queue_dout[119:113];
     end
   end
 
@@ -290,10 +276,51 @@ module ovc_fig_queue #(
       out_valid <= read_2;
   end
 
-  wire rectangle = out_tests[1];
+  // SIDE TESTS
+  // A side is a format error when it runs further in x than in y, |x_top - x_bottom| > y_top - y_bottom.
+  // The runs and the height are registered first, and the comparisons are signs of sums in the next cycle.
 
-  assign out_format_error = out_tests[0] | out_tests[2] | out_tests[3] | (~rectangle & (out_tests[4] | out_tests[5] | out_tests[6]));
-  assign out_zero_area = out_tests[7] | (out_tests[8] & (rectangle | out_tests[9]));
+  wire side_clk;
+
+  ovc_clock_gate u_side_gate (.clk(clk), .enable(out_valid), .test_enable(scan_en), .gated_clk(side_clk));
+
+  reg [16:0] left_run;
+  reg [16:0] right_run;
+  reg [16:0] height;
+
+  always @(posedge side_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_run <= 17'b0;
+      right_run <= 17'b0;
+      height <= 17'b0;
+    end else begin
+      left_run <= {1'b0, out_coords[79:64]} - {1'b0, out_coords[47:32]};
+      right_run <= {1'b0, out_coords[95:80]} - {1'b0, out_coords[63:48]};
+      height <= {1'b0, out_coords[31:16]} - {1'b0, out_coords[15:0]};
+    end
+  end
+
+  wire [17:0] left_margin_out  = {height[16], height} + {left_run[16], left_run};
+  wire [17:0] left_margin_in   = {height[16], height} - {left_run[16], left_run};
+  wire [17:0] right_margin_out = {height[16], height} + {right_run[16], right_run};
+  wire [17:0] right_margin_in  = {height[16], height} - {right_run[16], right_run};
+
+  wire side_long = left_margin_out[17] | left_margin_in[17] | right_margin_out[17] | right_margin_in[17];
+
+  assign out_format_error = (|out_tests[3:0]) | side_long;
+  assign out_zero_area = out_tests[4] | (out_tests[5] & out_tests[6]);
+
+  reg check_valid;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      ev_format_error <= 1'b0;
+    end else begin
+      check_valid <= out_valid;
+      ev_format_error <= check_valid & out_format_error;
+    end
+  end
 
   // MEMORY TEST CHECK
   // A read's data is compared at the second edge after its access edge, like a functional read.
