@@ -124,34 +124,163 @@ module ovc_coef_store #(
   wire [511:0] ram_dout;
   wire [511:0] row;
 
+  // Single-port macros of 256 words take no memory-test access in the upper half of the address range.
+  wire bist_access = bist_men & ~bist_addr[8];
+
+  ovc_sram_1p256x64 u_ram_0 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .men       (fig_valid | (access_start & (request_macro == 3'd0))),
+    .wen       (access_write),
+    .ren       (~access_write),
+    .addr      (address),
+    .din       ({request_wdata, request_wdata}),
+    .bit_mask  (request_mask),
+    .dout      (ram_dout[63:0]),
+    .bist_en   (bist_en),
+    .bist_men  (bist_access),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr[7:0]),
+    .bist_din  ({64{bist_data}})
+  );
+
+  ovc_sram_1p256x64 u_ram_1 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .men       (fig_valid | (access_start & (request_macro == 3'd1))),
+    .wen       (access_write),
+    .ren       (~access_write),
+    .addr      (address),
+    .din       ({request_wdata, request_wdata}),
+    .bit_mask  (request_mask),
+    .dout      (ram_dout[127:64]),
+    .bist_en   (bist_en),
+    .bist_men  (bist_access),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr[7:0]),
+    .bist_din  ({64{bist_data}})
+  );
+
+  ovc_sram_1p256x64 u_ram_2 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .men       (fig_valid | (access_start & (request_macro == 3'd2))),
+    .wen       (access_write),
+    .ren       (~access_write),
+    .addr      (address),
+    .din       ({request_wdata, request_wdata}),
+    .bit_mask  (request_mask),
+    .dout      (ram_dout[191:128]),
+    .bist_en   (bist_en),
+    .bist_men  (bist_access),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr[7:0]),
+    .bist_din  ({64{bist_data}})
+  );
+
+  ovc_sram_1p256x64 u_ram_3 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .men       (fig_valid | (access_start & (request_macro == 3'd3))),
+    .wen       (access_write),
+    .ren       (~access_write),
+    .addr      (address),
+    .din       ({request_wdata, request_wdata}),
+    .bit_mask  (request_mask),
+    .dout      (ram_dout[255:192]),
+    .bist_en   (bist_en),
+    .bist_men  (bist_access),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr[7:0]),
+    .bist_din  ({64{bist_data}})
+  );
+
+  ovc_sram_1p256x64 u_ram_4 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .men       (fig_valid | (access_start & (request_macro == 3'd4))),
+    .wen       (access_write),
+    .ren       (~access_write),
+    .addr      (address),
+    .din       ({request_wdata, request_wdata}),
+    .bit_mask  (request_mask),
+    .dout      (ram_dout[319:256]),
+    .bist_en   (bist_en),
+    .bist_men  (bist_access),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr[7:0]),
+    .bist_din  ({64{bist_data}})
+  );
+
+  ovc_sram_1p256x64 u_ram_5 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .men       (fig_valid | (access_start & (request_macro == 3'd5))),
+    .wen       (access_write),
+    .ren       (~access_write),
+    .addr      (address),
+    .din       ({request_wdata, request_wdata}),
+    .bit_mask  (request_mask),
+    .dout      (ram_dout[383:320]),
+    .bist_en   (bist_en),
+    .bist_men  (bist_access),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr[7:0]),
+    .bist_din  ({64{bist_data}})
+  );
+
+  ovc_sram_1p256x64 u_ram_6 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .men       (fig_valid | (access_start & (request_macro == 3'd6))),
+    .wen       (access_write),
+    .ren       (~access_write),
+    .addr      (address),
+    .din       ({request_wdata, request_wdata}),
+    .bit_mask  (request_mask),
+    .dout      (ram_dout[447:384]),
+    .bist_en   (bist_en),
+    .bist_men  (bist_access),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr[7:0]),
+    .bist_din  ({64{bist_data}})
+  );
+
+  ovc_sram_1p256x64 u_ram_7 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .men       (fig_valid | (access_start & (request_macro == 3'd7))),
+    .wen       (access_write),
+    .ren       (~access_write),
+    .addr      (address),
+    .din       ({request_wdata, request_wdata}),
+    .bit_mask  (request_mask),
+    .dout      (ram_dout[511:448]),
+    .bist_en   (bist_en),
+    .bist_men  (bist_access),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr[7:0]),
+    .bist_din  ({64{bist_data}})
+  );
+
   genvar m;
   generate
-    for (m = 0; m < 8; m = m + 1) begin : ram
-      ovc_sram_1p256x64 u_ram (
-        .clk       (clk),
-        .test_mode (test_mode),
-        .men       (fig_valid | (access_start & (request_macro == m))),
-        .wen       (access_write),
-        .ren       (~access_write),
-        .addr      (address),
-        .din       ({request_wdata, request_wdata}),
-        .bit_mask  (request_mask),
-        .dout      (ram_dout[64*m+63:64*m]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men & ~bist_addr[8]),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr[7:0]),
-        .bist_din  ({64{bist_data}})
-      );
-
+    for (m = 0; m < 8; m = m + 1) begin : pin
       wire pin_clk;
 
       ovc_clock_gate u_pin_gate (.clk(clk), .enable(read_1[m]), .test_enable(scan_en), .gated_clk(pin_clk));
 
       reg [63:0] pin_data;
 
-      always @(posedge pin_clk or negedge rst_n) begin
+      always @(posedge pin_clk or negedge rst_n) begin : pin_register
         if (!rst_n)
           pin_data <= 64'b0;
         else

@@ -218,31 +218,92 @@ module ovc_fig_queue #(
 
   wire [127:0] queue_dout;
 
-  genvar m;
-  generate
-    for (m = 0; m < 4; m = m + 1) begin : ram
-      ovc_sram_2p512x32 u_ram (
-        .clk         (clk),
-        .test_mode   (test_mode),
-        .a_men       (in_valid),
-        .a_wen       (1'b1),
-        .a_addr      (write_pointer),
-        .a_din       (queue_word[32*m+31:32*m]),
-        .b_men       (issue),
-        .b_ren       (1'b1),
-        .b_addr      (port_b_address),
-        .b_dout      (queue_dout[32*m+31:32*m]),
-        .bist_en     (bist_en),
-        .bist_a_men  (bist_men & bist_wen),
-        .bist_a_wen  (bist_wen),
-        .bist_a_addr (bist_addr),
-        .bist_a_din  ({32{bist_data}}),
-        .bist_b_men  (bist_men & bist_ren),
-        .bist_b_ren  (bist_ren),
-        .bist_b_addr (bist_addr)
-      );
-    end
-  endgenerate
+  wire bist_write = bist_men & bist_wen;
+  wire bist_read  = bist_men & bist_ren;
+
+  ovc_sram_2p512x32 u_ram_0 (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .a_men       (in_valid),
+    .a_wen       (1'b1),
+    .a_addr      (write_pointer),
+    .a_din       (queue_word[31:0]),
+    .b_men       (issue),
+    .b_ren       (1'b1),
+    .b_addr      (port_b_address),
+    .b_dout      (queue_dout[31:0]),
+    .bist_en     (bist_en),
+    .bist_a_men  (bist_write),
+    .bist_a_wen  (bist_wen),
+    .bist_a_addr (bist_addr),
+    .bist_a_din  ({32{bist_data}}),
+    .bist_b_men  (bist_read),
+    .bist_b_ren  (bist_ren),
+    .bist_b_addr (bist_addr)
+  );
+
+  ovc_sram_2p512x32 u_ram_1 (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .a_men       (in_valid),
+    .a_wen       (1'b1),
+    .a_addr      (write_pointer),
+    .a_din       (queue_word[63:32]),
+    .b_men       (issue),
+    .b_ren       (1'b1),
+    .b_addr      (port_b_address),
+    .b_dout      (queue_dout[63:32]),
+    .bist_en     (bist_en),
+    .bist_a_men  (bist_write),
+    .bist_a_wen  (bist_wen),
+    .bist_a_addr (bist_addr),
+    .bist_a_din  ({32{bist_data}}),
+    .bist_b_men  (bist_read),
+    .bist_b_ren  (bist_ren),
+    .bist_b_addr (bist_addr)
+  );
+
+  ovc_sram_2p512x32 u_ram_2 (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .a_men       (in_valid),
+    .a_wen       (1'b1),
+    .a_addr      (write_pointer),
+    .a_din       (queue_word[95:64]),
+    .b_men       (issue),
+    .b_ren       (1'b1),
+    .b_addr      (port_b_address),
+    .b_dout      (queue_dout[95:64]),
+    .bist_en     (bist_en),
+    .bist_a_men  (bist_write),
+    .bist_a_wen  (bist_wen),
+    .bist_a_addr (bist_addr),
+    .bist_a_din  ({32{bist_data}}),
+    .bist_b_men  (bist_read),
+    .bist_b_ren  (bist_ren),
+    .bist_b_addr (bist_addr)
+  );
+
+  ovc_sram_2p512x32 u_ram_3 (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .a_men       (in_valid),
+    .a_wen       (1'b1),
+    .a_addr      (write_pointer),
+    .a_din       (queue_word[127:96]),
+    .b_men       (issue),
+    .b_ren       (1'b1),
+    .b_addr      (port_b_address),
+    .b_dout      (queue_dout[127:96]),
+    .bist_en     (bist_en),
+    .bist_a_men  (bist_write),
+    .bist_a_wen  (bist_wen),
+    .bist_a_addr (bist_addr),
+    .bist_a_din  ({32{bist_data}}),
+    .bist_b_men  (bist_read),
+    .bist_b_ren  (bist_ren),
+    .bist_b_addr (bist_addr)
+  );
 
   // OUTPUT REGISTER
   // Loaded two edges after the read edge, under the multicycle on B_DOUT.

@@ -96,31 +96,71 @@ module ovc_shot_buffer (
 
   wire [95:0] buffer_dout;
 
-  genvar m;
-  generate
-    for (m = 0; m < 3; m = m + 1) begin : ram
-      ovc_sram_2p512x32 u_ram (
-        .clk         (clk),
-        .test_mode   (test_mode),
-        .a_men       (write),
-        .a_wen       (1'b1),
-        .a_addr      (write_pointer),
-        .a_din       (in_word[32*m+31:32*m]),
-        .b_men       (issue),
-        .b_ren       (1'b1),
-        .b_addr      (port_b_address),
-        .b_dout      (buffer_dout[32*m+31:32*m]),
-        .bist_en     (bist_en),
-        .bist_a_men  (bist_men & bist_wen),
-        .bist_a_wen  (bist_wen),
-        .bist_a_addr (bist_addr),
-        .bist_a_din  ({32{bist_data}}),
-        .bist_b_men  (bist_men & bist_ren),
-        .bist_b_ren  (bist_ren),
-        .bist_b_addr (bist_addr)
-      );
-    end
-  endgenerate
+  wire bist_write = bist_men & bist_wen;
+  wire bist_read  = bist_men & bist_ren;
+
+  ovc_sram_2p512x32 u_ram_0 (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .a_men       (write),
+    .a_wen       (1'b1),
+    .a_addr      (write_pointer),
+    .a_din       (in_word[31:0]),
+    .b_men       (issue),
+    .b_ren       (1'b1),
+    .b_addr      (port_b_address),
+    .b_dout      (buffer_dout[31:0]),
+    .bist_en     (bist_en),
+    .bist_a_men  (bist_write),
+    .bist_a_wen  (bist_wen),
+    .bist_a_addr (bist_addr),
+    .bist_a_din  ({32{bist_data}}),
+    .bist_b_men  (bist_read),
+    .bist_b_ren  (bist_ren),
+    .bist_b_addr (bist_addr)
+  );
+
+  ovc_sram_2p512x32 u_ram_1 (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .a_men       (write),
+    .a_wen       (1'b1),
+    .a_addr      (write_pointer),
+    .a_din       (in_word[63:32]),
+    .b_men       (issue),
+    .b_ren       (1'b1),
+    .b_addr      (port_b_address),
+    .b_dout      (buffer_dout[63:32]),
+    .bist_en     (bist_en),
+    .bist_a_men  (bist_write),
+    .bist_a_wen  (bist_wen),
+    .bist_a_addr (bist_addr),
+    .bist_a_din  ({32{bist_data}}),
+    .bist_b_men  (bist_read),
+    .bist_b_ren  (bist_ren),
+    .bist_b_addr (bist_addr)
+  );
+
+  ovc_sram_2p512x32 u_ram_2 (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .a_men       (write),
+    .a_wen       (1'b1),
+    .a_addr      (write_pointer),
+    .a_din       (in_word[95:64]),
+    .b_men       (issue),
+    .b_ren       (1'b1),
+    .b_addr      (port_b_address),
+    .b_dout      (buffer_dout[95:64]),
+    .bist_en     (bist_en),
+    .bist_a_men  (bist_write),
+    .bist_a_wen  (bist_wen),
+    .bist_a_addr (bist_addr),
+    .bist_a_din  ({32{bist_data}}),
+    .bist_b_men  (bist_read),
+    .bist_b_ren  (bist_ren),
+    .bist_b_addr (bist_addr)
+  );
 
   // OUTPUT STAGE
   // Data from the macros is captured two edges after the read edge, under the multicycle on B_DOUT. After each

@@ -58,28 +58,44 @@ module ovc_subfield_table (
 
   wire [63:0] ram_dout;
 
-  genvar m;
-  generate
-    for (m = 0; m < 2; m = m + 1) begin : ram
-      ovc_sram_1p256x32 u_ram (
-        .clk       (clk),
-        .test_mode (test_mode),
-        .men       (fig_valid | (access_start & (acc_index[0] == m))),
-        .wen       (access_write),
-        .ren       (~access_write),
-        .addr      (address),
-        .din       (acc_wdata),
-        .bit_mask  (byte_mask),
-        .dout      (ram_dout[32*m+31:32*m]),
-        .bist_en   (bist_en),
-        .bist_men  (bist_men & ~bist_addr[8]),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr[7:0]),
-        .bist_din  ({32{bist_data}})
-      );
-    end
-  endgenerate
+  // Single-port macros of 256 words take no memory-test access in the upper half of the address range.
+  wire bist_access = bist_men & ~bist_addr[8];
+
+  ovc_sram_1p256x32 u_ram_0 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .men       (fig_valid | (access_start & ~acc_index[0])),
+    .wen       (access_write),
+    .ren       (~access_write),
+    .addr      (address),
+    .din       (acc_wdata),
+    .bit_mask  (byte_mask),
+    .dout      (ram_dout[31:0]),
+    .bist_en   (bist_en),
+    .bist_men  (bist_access),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr[7:0]),
+    .bist_din  ({32{bist_data}})
+  );
+
+  ovc_sram_1p256x32 u_ram_1 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .men       (fig_valid | (access_start & acc_index[0])),
+    .wen       (access_write),
+    .ren       (~access_write),
+    .addr      (address),
+    .din       (acc_wdata),
+    .bit_mask  (byte_mask),
+    .dout      (ram_dout[63:32]),
+    .bist_en   (bist_en),
+    .bist_men  (bist_access),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr[7:0]),
+    .bist_din  ({32{bist_data}})
+  );
 
   // PIN REGISTER
   // Loaded by figure and memory-test reads only, so that an access right after a figure's read cannot
