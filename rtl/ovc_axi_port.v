@@ -35,9 +35,8 @@ module ovc_axi_port (
   // waiting at the same edge. The ready pulses follow in the next cycle, while the valids are held.
 
   reg busy;
-  reg aw_ready;
-  reg w_ready;
-  reg ar_ready;
+  reg write_ready;                 // drives both axi_awready and axi_wready
+  reg read_ready;
   reg command_pulse;
   reg b_valid;
   reg r_valid;
@@ -50,18 +49,16 @@ module ovc_axi_port (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      aw_ready <= 1'b0;
-      w_ready <= 1'b0;
-      ar_ready <= 1'b0;
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
       command_pulse <= 1'b0;
     end else begin
       if (start)
         busy <= 1'b1;
       else if (response_taken)
         busy <= 1'b0;
-      aw_ready <= start_write;
-      w_ready <= start_write;
-      ar_ready <= start_read;
+      write_ready <= start_write;
+      read_ready <= start_read;
       command_pulse <= start;
     end
   end
@@ -111,9 +108,9 @@ module ovc_axi_port (
     end
   end
 
-  assign axi_awready = aw_ready;
-  assign axi_wready = w_ready;
-  assign axi_arready = ar_ready;
+  assign axi_awready = write_ready;
+  assign axi_wready = write_ready;
+  assign axi_arready = read_ready;
   assign axi_bvalid = b_valid;
   assign axi_bresp = command_response;
   assign axi_rvalid = r_valid;
