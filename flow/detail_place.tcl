@@ -4,12 +4,14 @@ read_sdc constraints/ovc_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 
+# LEGALIZATION
+detailed_placement
+
 # TIMING REPAIR
-# Clocks are still ideal; the tree and the hold repair come later.
+# Clocks are still ideal; the tree and the hold repair come later. The cells that the repair adds or resizes are
+# legalized again, close to where it put them.
 estimate_parasitics -placement
 repair_timing -setup
-
-# LEGALIZATION
 detailed_placement
 optimize_mirroring
 check_placement -verbose

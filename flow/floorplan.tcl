@@ -106,33 +106,35 @@ put_macro [lindex $shot_macros 0] $shot_x $upper_pin_down R0
 put_macro [lindex $shot_macros 1] $shot_x $upper_pin_up MX
 put_macro [lindex $shot_macros 2] $shot_x $lower_pin_up MX
 
-# Middle zone: the coefficient store in four rows of two. The north row faces down and the south row up, and the
-# two middle rows stand back to back, so that each lane band lies between four macros that face it. The subfield
-# table sits at the south-west corner, its pins facing up, near the read side of the queue.
+# Middle zone: the coefficient store in a column of four facing pairs, each pair around a band that holds the
+# registers next to its pins. The column stands beside the logic column, which takes the vertex lanes.
 set queue_right [expr {$queue_x + $two_port_width}]
-set coef_x0 [expr {$queue_right + 2 * $halo_other_edge}]
-set coef_x1 [expr {$coef_x0 + $coef_width + 2 * $halo_other_edge}]
-set table_y [expr {$core_bottom + $halo_other_edge}]
-set south_row_y [expr {$table_y + $coef_height + $halo_pin_edge + $table_gap + $halo_other_edge}]
-set north_row_y [expr {$core_top - $halo_other_edge - $coef_height}]
-set bands [expr {($north_row_y - $halo_pin_edge) - ($south_row_y + $coef_height + $halo_pin_edge) - 2 * ($coef_height + $halo_pin_edge) - 2 * $halo_other_edge}]
-set middle_low_y [expr {$south_row_y + $coef_height + $halo_pin_edge + $bands / 2.0 + $halo_pin_edge}]
-set middle_high_y [expr {$middle_low_y + $coef_height + 2 * $halo_other_edge}]
-set column [expr {$shot_x - $halo_other_edge - ($coef_x1 + $coef_width + $halo_other_edge)}]
-puts [format "Lane bands %.0f um high, logic column %.0f um wide" [expr {$bands / 2.0}] $column]
+set coef_x [expr {$queue_right + 2 * $halo_other_edge}]
+set coef_right [expr {$coef_x + $coef_width}]
+set band [expr {($core_height - 2 * $halo_other_edge - 8 * $coef_height - 8 * $halo_pin_edge - 6 * $halo_other_edge) / 4.0}]
+set column [expr {$shot_x - $halo_other_edge - ($coef_right + $halo_other_edge)}]
+puts [format "Coefficient bands %.0f um high, logic column %.0f um wide" $band $column]
+if {$band < $least_band} {
+    error "the bands between the coefficient macros are only $band um high"
+}
 if {$column < $logic_column} {
     error "the logic column between the coefficient store and the shot buffer is only $column um wide"
 }
-foreach {index x y orientation} [list \
-        0 $coef_x0 $north_row_y R0   1 $coef_x1 $north_row_y R0 \
-        2 $coef_x0 $middle_high_y MX 3 $coef_x1 $middle_high_y MX \
-        4 $coef_x0 $middle_low_y R0  5 $coef_x1 $middle_low_y R0 \
-        6 $coef_x0 $south_row_y MX   7 $coef_x1 $south_row_y MX] {
-    put_macro [lindex $coef_macros $index] $x $y $orientation
+set y [expr {$core_top - $halo_other_edge - $coef_height}]
+foreach {upper lower} $coef_macros {
+    put_macro $upper $coef_x $y R0
+    set y [expr {$y - 2 * $halo_pin_edge - $band - $coef_height}]
+    put_macro $lower $coef_x $y MX
+    set y [expr {$y - 2 * $halo_other_edge - $coef_height}]
 }
-put_macro [lindex $table_macros 0] $coef_x0 $table_y MX
-put_macro [lindex $table_macros 1] [expr {$coef_x0 + $table_width + 2 * $halo_other_edge}] $table_y MX
 
+# The subfield table stands in the gap between the queue pairs, beside the coefficient store, its two macros facing
+# each other across the logic that reads the queue and the table.
+set table_x [expr {$queue_right - $table_width}]
+set gap_top [expr {$upper_pin_up - $halo_other_edge}]
+set gap_bottom [expr {$lower_pin_down + $two_port_height + $halo_other_edge}]
+put_macro [lindex $table_macros 0] $table_x [expr {$gap_top - $halo_other_edge - $coef_height}] R0
+put_macro [lindex $table_macros 1] $table_x [expr {$gap_bottom + $halo_other_edge}] MX
 
 # HALOS
 # Each macro keeps 40 um free of cells on its pin edge and 20 um on the others. Rows are cut at 20 um, and a
@@ -159,16 +161,16 @@ foreach entry $placed {
 cut_rows -halo_width_x $halo_other_edge -halo_width_y $halo_other_edge
 
 # PINS
-# Figures enter on the west edge between the two queue channels, shots leave on the east edge beside the output
-# stage, AXI4-Lite sits on the north edge over the logic column, and clocks, resets and scan on the south edge.
+# Figures enter on the west edge between the two queue pairs, shots leave on the east edge beside the output
+# stage, and AXI4-Lite on the north edge and clocks, resets and scan on the south edge lie over the logic column.
 set west_low [expr {$lower_pin_down + $two_port_height + $halo_other_edge}]
 set west_high [expr {$upper_pin_up - $halo_other_edge}]
 set east_low [expr {$lower_pin_up + $two_port_height + $halo_pin_edge}]
 set east_high [expr {$upper_pin_up - $halo_other_edge}]
-set north_low [expr {$coef_x1 + $coef_width + $halo_other_edge}]
+set north_low [expr {$coef_right + $halo_other_edge}]
 set north_high [expr {$shot_x - $halo_other_edge}]
-set south_low [expr {$coef_x0 + 2 * $table_width + 3 * $halo_other_edge}]
-set south_high [expr {$shot_x - $halo_other_edge}]
+set south_low $north_low
+set south_high $north_high
 set limits [dict create left [list $west_low $west_high] right [list $east_low $east_high] \
     top [list $north_low $north_high] bottom [list $south_low $south_high]]
 foreach {edge patterns} $port_edges {

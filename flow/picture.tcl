@@ -1,17 +1,11 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
-}
+source flow/load.tcl
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Blockages/*" visible true
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# The top supply layers would hide the cells, so only the macros, cells, rails and pins are drawn.
+save_image -width $::env(PICTURE_WIDTH) \
+    -display_option {Layers/Metal5 false} \
+    -display_option {Layers/TopVia1 false} \
+    -display_option {Layers/TopMetal1 false} \
+    -display_option {Layers/TopVia2 false} \
+    -display_option {Layers/TopMetal2 false} \
+    $::env(PICTURE_PNG)

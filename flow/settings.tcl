@@ -8,7 +8,7 @@ set core_margin_y 11.34                 ;# 3 rows
 set halo_pin_edge 40.0
 set halo_other_edge 20.0
 set queue_channel 80.0                  ;# between the pin edges of a facing pair
-set table_gap 60.0                      ;# logic between the subfield table and the coefficient row above it
+set least_band 90.0                     ;# between the pin edges of a coefficient pair
 set logic_column 60.0                   ;# least width between the coefficient store and the shot buffer
 
 # PINS
