@@ -2,12 +2,13 @@ THREADS ?= 8
 LANES ?= 2
 BUILD ?= build/ovc
 SIGNOFF_CONFIG ?= signoff/ovc.toml
+FILE_LIST ?= rtl/files.f
 
 include tools/tools.mk
 
 STAMPS = $(BUILD)/stamps
 LOGS = $(BUILD)/logs
-RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
+RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FILE_LIST))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 SYNTH_NETLIST ?= $(BUILD)/synth.v
 LAYOUT_COMMON = flow/load.tcl flow/settings.tcl
@@ -22,8 +23,8 @@ STAGE = scripts/run_stage.sh
 
 # SYNTHESIS
 synth:
-	@$(STAGE) $(STAMPS)/synth $(LOGS)/synth.log rtl/files.f $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk -- \
-		$(SYNTH) rtl/files.f constraints/ovc_func.sdc $(BUILD)
+	@$(STAGE) $(STAMPS)/synth $(LOGS)/synth.log $(FILE_LIST) $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk -- \
+		$(SYNTH) $(FILE_LIST) constraints/ovc_func.sdc $(BUILD)
 
 # FLOORPLAN, SCAN TWINS AND POWER GRID
 floorplan: synth
