@@ -8,10 +8,12 @@ set_routing_layers -signal $signal_layers
 detailed_placement
 
 # TIMING REPAIR
-# Clocks are still ideal; the tree and the hold repair come later. The cells that the repair adds or resizes are
-# legalized again, close to where it put them.
+# Clocks are still ideal; the tree and the hold repair come later. The setup repair leaves some slews and loads over
+# their limits, so the electrical repair follows it, and the cells that both add or resize are legalized again,
+# close to where they were put.
 estimate_parasitics -placement
 repair_timing -setup
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
