@@ -67,7 +67,8 @@ link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # BUILD
-synthesize -effort medium
+# The inner stages guide the equivalence check of this netlist and of the layout's netlists against the RTL.
+synthesize -effort medium -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/synth_results.rpt
