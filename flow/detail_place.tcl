@@ -7,13 +7,13 @@ set_routing_layers -signal $signal_layers
 # LEGALIZATION
 detailed_placement
 
-# TIMING REPAIR
-# Clocks are still ideal; the tree and the hold repair come later. The setup repair leaves some slews and loads over
-# their limits, so the electrical repair follows it, and the cells that both add or resize are legalized again,
-# close to where they were put.
+# REPAIR
+# Slews and loads are repaired on the legal placement before setup, so that the setup repair sizes gates for the
+# wires they drive. Clocks are still ideal; the tree and the hold repair come later. The cells that the repairs add
+# or resize are legalized again, close to where they were put.
 estimate_parasitics -placement
-repair_timing -setup
 repair_design
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
