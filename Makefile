@@ -48,6 +48,8 @@ place: floorplan
 			$(STAMPS)/detail_place $(LAYOUT_COMMON) $(CONSTRAINTS) flow/report_timing.tcl -- \
 			$(LAYOUT) flow/report_timing.tcl || exit 1; \
 	done
+	@$(STAGE) $(STAMPS)/congestion $(LOGS)/congestion.log $(STAMPS)/detail_place $(LAYOUT_COMMON) flow/congestion.tcl -- \
+		$(LAYOUT) flow/congestion.tcl
 	@PICTURE_DEF=$(BUILD)/3_3_detail_place.def PICTURE_PNG=$(BUILD)/3_3_detail_place.png PICTURE_WIDTH=1200 \
 		QT_QPA_PLATFORM=offscreen $(STAGE) $(STAMPS)/picture $(LOGS)/picture.log $(STAMPS)/detail_place flow/picture.tcl -- \
 		openroad -exit flow/picture.tcl
