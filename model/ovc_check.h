@@ -9,17 +9,20 @@
 struct ovc_check {
     long figures;
     long shots;
-    long beyond_axis;            /* corner beyond t + 1 in x or y */
-    long beyond_distance;        /* corner beyond t + 1 in straight distance */
+    long side_misses;            /* exposed shot sides outside every band */
+    long edge_misses;            /* exposed shot bottoms and tops outside every band */
+    long overlaps;               /* pairs of shots of one figure that overlap */
+    long samples;                /* inner points tried */
     long uncovered;              /* inner points without a shot */
-    long overlapped;             /* inner points under two shots */
-    double worst_axis;           /* largest excess over t + 1, steps */
-    double worst_distance;
+    double worst_excess;         /* largest error beyond t + 1, steps */
 };
 
-/* Returns nonzero when a shot corner lies further than t + 1 from the
-   polygon in straight distance, or an inner point is not covered exactly
-   once. Corners beyond t + 1 per axis are counted as well. */
+/* Returns nonzero when the shots of one figure break the tolerance rule.
+   Every part of a shot edge that no other shot of the figure meets must lie
+   within t + 1 steps of the outline, measured in x from a side's line or in
+   y from the bottom or top edge's line, inside that side's or edge's extent
+   widened by t + 1. Shots must not overlap, and points of the polygon
+   further than t + 1 from its outline must be covered. */
 int ovc_check_figure(const struct ovc_result *result, const struct ovc_shot *shot, size_t count,
                      uint32_t tolerance, uint64_t seed, struct ovc_check *total, FILE *report);
 

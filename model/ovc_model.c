@@ -242,31 +242,36 @@ static void finish_figure(struct cut *c)
     c->result->shots++;
 }
 
-/* A row-mode cell whose bottom width is zero is kept when its sides open
-   upwards, so that a figure with its apex at the bottom keeps its first row. */
+/* A bottom width of zero with a positive top width is a triangle standing on
+   its apex, and is kept. */
 static void row_mode_cell(struct cut *c, int64_t ya, int64_t yb, int64_t left, int64_t right)
 {
     int64_t xa = left;
     int64_t xb = right;
     int64_t ylo = max64(ya, bottom_at(c, xa));
     int64_t yhi = min64(yb, top_at(c, xa));
-    int64_t width = xb - xa;
+    int64_t bottom_width = xb - xa;
     int64_t height = yhi - ylo;
-    int64_t opening = c->slope_right - c->slope_left;
+    int64_t narrowing = c->slope_left - c->slope_right;
+    int64_t top_width = bottom_width - narrowing * height;
     int empty;
 
-    if (height > 0 && width >= 0 && width + opening * height < 0) {
-        height = width / -opening;
+    if (height > 0 && bottom_width >= 0 && top_width < 0) {
+        height = bottom_width / narrowing;
+        top_width = bottom_width - narrowing * height;
         c->result->apex_cuts++;
     }
-    empty = height <= 0 || width < 0 || (width == 0 && opening <= 0);
-    visit_cell(c, empty, xa, ylo, width, height);
+    empty = height <= 0 || bottom_width < 0 || (bottom_width == 0 && top_width == 0);
+    visit_cell(c, empty, xa, ylo, bottom_width, height);
 }
 
-static void grid_cell(struct cut *c, int64_t ya, int64_t yb, int64_t xa, int64_t xb, int64_t xe)
+/* The bottom and top lines are taken only in a crossed row. Beyond the ends
+   of their edges they would cut into a row that the figure fills. */
+static void grid_cell(struct cut *c, int crossed, int64_t ya, int64_t yb,
+                      int64_t xa, int64_t xb, int64_t xe)
 {
-    int64_t ylo = max64(ya, bottom_at(c, xe));
-    int64_t yhi = min64(yb, top_at(c, xe));
+    int64_t ylo = crossed ? max64(ya, bottom_at(c, xe)) : ya;
+    int64_t yhi = crossed ? min64(yb, top_at(c, xe)) : yb;
     int empty = yhi <= ylo || xb <= xa;
 
     visit_cell(c, empty, xa, ylo, xb - xa, yhi - ylo);
@@ -288,12 +293,12 @@ static void grid_row(struct cut *c, int64_t ya, int64_t yb, int64_t left, int64_
     if (!c->result->right_to_left) {
         for (xa = left; xa < right; xa += width) {
             xb = min64(xa + width, right);
-            grid_cell(c, ya, yb, xa, xb, xa);
+            grid_cell(c, crossed, ya, yb, xa, xb, xa);
         }
     } else {
         for (xb = right; xb > left; xb -= width) {
             xa = max64(xb - width, left);
-            grid_cell(c, ya, yb, xa, xb, xb);
+            grid_cell(c, crossed, ya, yb, xa, xb, xb);
         }
     }
 }
@@ -367,6 +372,39 @@ static enum ovc_outcome refracture(struct cut *c)
     return OVC_SHOTS;
 }
 
+enum ovc_outcome ovc_refracture(const int64_t x[4], const int64_t y[4], uint32_t tolerance,
+                                uint32_t dose, struct ovc_result *result, struct ovc_shot_list *shots)
+{
+    struct cut c;
+
+    memset(&c, 0, sizeof(c));
+    c.x0 = x[0];
+    c.y0 = y[0];
+    c.x1 = x[1];
+    c.y1 = y[1];
+    c.x2 = x[2];
+    c.y2 = y[2];
+    c.x3 = x[3];
+    c.y3 = y[3];
+    c.tolerance = tolerance;
+    c.dose = dose;
+    c.result = result;
+    c.shots = shots;
+
+    /* The vertices may lie in the result itself */
+    memset(result, 0, sizeof(*result));
+    result->x[0] = c.x0;
+    result->y[0] = c.y0;
+    result->x[1] = c.x1;
+    result->y[1] = c.y1;
+    result->x[2] = c.x2;
+    result->y[2] = c.y2;
+    result->x[3] = c.x3;
+    result->y[3] = c.y3;
+    result->outcome = refracture(&c);
+    return result->outcome;
+}
+
 /* FIGURE */
 enum ovc_outcome ovc_model_figure(const uint32_t figure_word[4],
                                   const struct ovc_subfield *entry,
@@ -376,7 +414,6 @@ enum ovc_outcome ovc_model_figure(const uint32_t figure_word[4],
                                   struct ovc_shot_list *shots)
 {
     struct ovc_figure figure;
-    struct cut c;
     int64_t height;
     int out_of_field = 0;
     int i;
@@ -393,16 +430,22 @@ enum ovc_outcome ovc_model_figure(const uint32_t figure_word[4],
     if (figure.shape > 1
         || height < 0
         || figure.x_bottom_right < figure.x_bottom_left
-        || figure.x_top_right < figure.x_top_left
-        || abs64((int64_t)figure.x_top_left - (int64_t)figure.x_bottom_left) > height
-        || abs64((int64_t)figure.x_top_right - (int64_t)figure.x_bottom_right) > height) {
+        || figure.x_top_right < figure.x_top_left) {
         result->outcome = OVC_FORMAT_ERROR;
         return result->outcome;
     }
 
+    /* Zero area, ahead of the side check, so a flat figure is never an error */
     if (height == 0
         || (figure.x_bottom_right == figure.x_bottom_left && figure.x_top_right == figure.x_top_left)) {
         result->outcome = OVC_ZERO_AREA;
+        return result->outcome;
+    }
+
+    /* Sides flatter than 45 degrees */
+    if (abs64((int64_t)figure.x_top_left - (int64_t)figure.x_bottom_left) > height
+        || abs64((int64_t)figure.x_top_right - (int64_t)figure.x_bottom_right) > height) {
+        result->outcome = OVC_FORMAT_ERROR;
         return result->outcome;
     }
 
@@ -431,21 +474,7 @@ enum ovc_outcome ovc_model_figure(const uint32_t figure_word[4],
         }
     }
 
-    /* Cut */
-    memset(&c, 0, sizeof(c));
-    c.x0 = result->x[0];
-    c.y0 = result->y[0];
-    c.x1 = result->x[1];
-    c.y1 = result->y[1];
-    c.x2 = result->x[2];
-    c.y2 = result->y[2];
-    c.x3 = result->x[3];
-    c.y3 = result->y[3];
-    c.tolerance = config->tolerance;
-    c.dose = figure.dose;
-    c.result = result;
-    c.shots = shots;
-    result->outcome = refracture(&c);
+    result->outcome = ovc_refracture(result->x, result->y, config->tolerance, figure.dose, result, shots);
     return result->outcome;
 }
 

@@ -107,6 +107,11 @@ enum ovc_outcome ovc_model_figure(const uint32_t figure_word[4],
                                   struct ovc_result *result,
                                   struct ovc_shot_list *shots);
 
+/* Re-fracture of four corrected vertices (BL, BR, TL, TR), as the vertex
+   assembly hands them on. Returns OVC_SHOTS or OVC_FOLDED. */
+enum ovc_outcome ovc_refracture(const int64_t x[4], const int64_t y[4], uint32_t tolerance,
+                                uint32_t dose, struct ovc_result *result, struct ovc_shot_list *shots);
+
 /* PACKING */
 void ovc_figure_pack(const struct ovc_figure *figure, uint32_t word[4]);
 void ovc_figure_unpack(const uint32_t word[4], struct ovc_figure *figure);

@@ -201,8 +201,113 @@ static const struct hand_case hand_cases[] = {
         "zero area", { 8, CENTRE, CENTRE }, { CENTRE, CENTRE, 0 }, { 0 },
         { 0, 100, 30, 30, 30, 30, 0, DOSE, 0, 0, 0, 0 },
         OVC_ZERO_AREA, { 0 }, { 0 }, 0, 0, { { 0 } }
+    },
+    /* Order of the checks. A flat figure whose top is offset, and a figure
+       of zero-width edges whose sides run 270 nm over 100, have zero area
+       before their sides are looked at. An inverted edge is an error even
+       at zero height. */
+    {
+        "flat and offset", { 8, CENTRE, CENTRE }, { CENTRE, CENTRE, 0 }, { 0 },
+        { 100, 100, 0, 500, 200, 900, 0, DOSE, 0, 0, 0, 0 },
+        OVC_ZERO_AREA, { 0 }, { 0 }, 0, 0, { { 0 } }
+    },
+    {
+        "zero width, flat sides", { 8, CENTRE, CENTRE }, { CENTRE, CENTRE, 0 }, { 0 },
+        { 0, 100, 30, 30, 300, 300, 0, DOSE, 0, 0, 0, 0 },
+        OVC_ZERO_AREA, { 0 }, { 0 }, 0, 0, { { 0 } }
+    },
+    {
+        "inverted at zero height", { 8, CENTRE, CENTRE }, { CENTRE, CENTRE, 0 }, { 0 },
+        { 100, 100, 50, 40, 50, 60, 0, DOSE, 0, 0, 0, 0 },
+        OVC_FORMAT_ERROR, { 0 }, { 0 }, 0, 0, { { 0 } }
+    },
+    /* Outside the field a flat side is still a format error and zero area
+       still no error, because both are checked before the range. */
+    {
+        "flat side outside", { 8, CENTRE, CENTRE }, { 0xF0002, CENTRE, 0 }, { 0 },
+        { 0, 100, 65000, 65535, 65300, 65535, 0, DOSE, 0, 0, 0, 0 },
+        OVC_FORMAT_ERROR, { 0 }, { 0 }, 0, 0, { { 0 } }
+    },
+    {
+        "zero area outside", { 8, CENTRE, CENTRE }, { 0xF0002, CENTRE, 0 }, { 0 },
+        { 0, 0, 65000, 65535, 65000, 65535, 0, DOSE, 0, 0, 0, 0 },
+        OVC_ZERO_AREA, { 0 }, { 0 }, 0, 0, { { 0 } }
+    },
+    /* Uncrossed grid row. c[11] = 2^22 gives corr_y = floor((u + 2) / 4),
+       so BL (0, 0), BR u = 64 (2048, 16), TL u = 32 (1024, 1032) and
+       TR u = 96 (3072, 1048). dyb = dyt = 16 > 8: grid mode, scan left to
+       right. devl = devr = 1024, h = floor(8 * 1032 / 1024) = 8,
+       w = 8 * 2048 / 16 = 1024. Rows from 0 to 1048, 131 of them. Rows 0
+       and 1 are crossed by the bottom (ya < 16), rows 129 and 130 by the
+       top (yb > 1032).
+       Row 0: L = 0, R = 2048 + fdiv(-16384, 1032) = 2032. Cell at 0 gives
+       (0, 0, 1024, 8). Cell at 1024: B = 8, empty.
+       Row 1: L = fdiv(8192, 1032) = 7, R = 2040. Cells at 7, B = 0 and
+       T = 1032 + fdiv(-16272, 2048) = 1024, and at 1031, B = 8: (7, 8,
+       1024, 8) and (1031, 8, 1009, 8).
+       Row 2: L = 15, R = 2048, one cell (15, 16, 2033, 8).
+       Row 128, ya = 1024: L = 1016, R = 2048 + 1000 = 3048. The top line
+       would give T(1016) = 1032 + fdiv(-128, 2048) = 1031 and a one-step
+       gap, but the row is uncrossed: (1016, 1024, 2032, 8).
+       Row 129: L = 1024, R = 3056. Cell at 1024 has T = 1032, empty. Cell
+       at 2048: B = 16, T = 1040, (2048, 1032, 1008, 8).
+       Row 130: L = 1031, R = 3064. Cells at 1031 (T = 1032) and at 2055
+       (T = 1040) are empty, so the final cell is empty: end marker.
+       1 + 2 + 127 + 1 shots and the marker. */
+    {
+        "uncrossed grid row", { 8, CENTRE, CENTRE }, { CENTRE, CENTRE, 0 },
+        { 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1 << 22 },
+        { 0, 128, 0, 256, 128, 384, 0, DOSE, 0, 0, 0, 0 },
+        OVC_SHOTS, { 0, 2048, 1024, 3072 }, { 0, 16, 1032, 1048 },
+        132, 7,
+        {
+            { 0, 0, 0, 1024, 8, 0, 1, 0 },
+            { 1, 7, 8, 1024, 8, 0, 0, 0 },
+            { 2, 1031, 8, 1009, 8, 0, 0, 0 },
+            { 3, 15, 16, 2033, 8, 0, 0, 0 },
+            { 129, 1016, 1024, 2032, 8, 0, 0, 0 },
+            { 130, 2048, 1032, 1008, 8, 0, 0, 0 },
+            { 131, 0, 0, 0, 0, 15, 0, 1 }
+        }
+    },
+    /* Row mode, both widths zero. Vertices (8000, 0) twice, (8000, 8000),
+       (8040, 8000). Right side s = 0, dev = 40, h = 8 * 8000 / 40 = 1600.
+       Row 0: L = R = 8000 and both sides vertical, so both widths are zero
+       and cell (0, 0) is empty: no shot has the first marker. Row k:
+       R = 8000 + fdiv(40 * 1600k, 8000) = 8000 + 8k. */
+    {
+        "both widths zero", { 8, CENTRE, CENTRE }, { CENTRE, CENTRE, 0 }, { 0 },
+        { 0, 1000, 1000, 1000, 1000, 1005, 0, DOSE, 0, 0, 0, 0 },
+        OVC_SHOTS, { 8000, 8000, 8000, 8040 }, { 0, 0, 8000, 8000 },
+        4, 4,
+        {
+            { 0, 8000, 1600, 8, 1600, 0, 0, 0 },
+            { 1, 8000, 3200, 16, 1600, 0, 0, 0 },
+            { 2, 8000, 4800, 24, 1600, 0, 0, 0 },
+            { 3, 8000, 6400, 32, 1600, 0, 0, 1 }
+        }
     }
 };
+
+static void expect_shots(const char *name, const struct ovc_shot_list *shots,
+                         const struct expected_shot *shot, size_t listed)
+{
+    size_t i;
+
+    for (i = 0; i < listed && shot[i].index < shots->count; i++) {
+        const struct expected_shot *want = &shot[i];
+        const struct ovc_shot *got = &shots->shot[want->index];
+
+        expect_equal(name, "shot x", got->x, want->x);
+        expect_equal(name, "shot y", got->y, want->y);
+        expect_equal(name, "shot width", got->width, want->width);
+        expect_equal(name, "shot height", got->height, want->height);
+        expect_equal(name, "shot type", got->type, want->type);
+        expect_equal(name, "shot dose", got->dose, want->type == OVC_TYPE_END ? 0 : DOSE);
+        expect_equal(name, "first marker", got->first, want->first);
+        expect_equal(name, "last marker", got->last, want->last);
+    }
+}
 
 static void run_hand_case(const struct hand_case *h)
 {
@@ -222,20 +327,165 @@ static void run_hand_case(const struct hand_case *h)
             expect_equal(h->name, "corrected y", result.y[i], h->y[i]);
         }
     }
-    for (i = 0; i < h->listed && h->shot[i].index < shots.count; i++) {
-        const struct expected_shot *want = &h->shot[i];
-        const struct ovc_shot *got = &shots.shot[want->index];
-
-        expect_equal(h->name, "shot x", got->x, want->x);
-        expect_equal(h->name, "shot y", got->y, want->y);
-        expect_equal(h->name, "shot width", got->width, want->width);
-        expect_equal(h->name, "shot height", got->height, want->height);
-        expect_equal(h->name, "shot type", got->type, want->type);
-        expect_equal(h->name, "shot dose", got->dose, DOSE);
-        expect_equal(h->name, "first marker", got->first, want->first);
-        expect_equal(h->name, "last marker", got->last, want->last);
-    }
+    expect_shots(h->name, &shots, h->shot, h->listed);
     ovc_shot_list_free(&shots);
+}
+
+/* HAND-WORKED CUTS OF CORRECTED VERTICES */
+struct cut_case {
+    const char *name;
+    uint32_t tolerance;
+    int64_t x[4], y[4];
+    enum ovc_outcome outcome;
+    size_t shots;
+    size_t listed;
+    struct expected_shot shot[4];
+};
+
+static const struct cut_case cut_cases[] = {
+    /* Row mode, bottom width negative. BL (1000, 0), BR (1004, 6),
+       TL (0, 1000), TR (2010, 1006). Both edges snap, span 2010. Left
+       s = -1, dev = 0. Right s = +1, dev = 6, h = 8 * 1000 / 6 = 1333, one
+       row from 0 to 1000. L(0) = 1000, R(0) = 1004 - 6 + fdiv(-36, 1000)
+       = 997: the bottom width is -3, the only cell is empty, and the figure
+       gives an end marker alone. */
+    {
+        "negative bottom width", 8, { 1000, 1004, 0, 2010 }, { 0, 6, 1000, 1006 },
+        OVC_SHOTS, 1, 1, { { 0, 0, 0, 0, 0, 15, 0, 1 } }
+    },
+    /* Row mode, apex cut to nothing. BL (0, 0), BR (36, 0), apex (17, 33).
+       Left s = +1, dev = -16, hl = floor(8 * 33 / 16) = 16. Right s = -1,
+       dev = 14, hr = 18. h = 16, rows at 0, 16 and 32.
+       Row 0: width 36, top width 36 - 2 * 16 = 4: (0, 0, 36, 16).
+       Row 1: L = 16 + fdiv(-256, 33) = 8, R = 20 + fdiv(224, 33) = 26,
+       width 18, top width -14: height cut to 9, (8, 16, 18, 9).
+       Row 2: L = 32 - 16 = 16, R = 4 + 13 = 17, width 1, top width -1:
+       height cut to floor(1 / 2) = 0, empty, so an end marker closes the
+       figure. Type 1 | 2 << 2 = 9. */
+    {
+        "apex cut to nothing", 8, { 0, 36, 17, 17 }, { 0, 0, 33, 33 },
+        OVC_SHOTS, 3, 3,
+        {
+            { 0, 0, 0, 36, 16, 9, 1, 0 },
+            { 1, 8, 16, 18, 9, 9, 0, 0 },
+            { 2, 0, 0, 0, 0, 15, 0, 1 }
+        }
+    },
+    /* WB = 5 - 10 < 0: folded */
+    {
+        "folded", 8, { 10, 5, 0, 20 }, { 0, 0, 100, 100 },
+        OVC_FOLDED, 0, 0, { { 0 } }
+    }
+};
+
+static void run_cut_case(const struct cut_case *h)
+{
+    struct ovc_shot_list shots = { NULL, 0, 0 };
+    struct ovc_result result;
+
+    ovc_refracture(h->x, h->y, h->tolerance, DOSE, &result, &shots);
+    expect_equal(h->name, "outcome", result.outcome, h->outcome);
+    expect_equal(h->name, "shot count", (long long)shots.count, (long long)h->shots);
+    expect_shots(h->name, &shots, h->shot, h->listed);
+    ovc_shot_list_free(&shots);
+}
+
+/* TOLERANCE CHECK ON CHANGED SHOTS
+   Shots of hand-worked figures pass the check as the model writes them.
+   Each change must be caught, except where it stays within t + 1. */
+enum change {
+    CHANGE_NONE,
+    CHANGE_WIDER,                     /* right side moved out */
+    CHANGE_LOWER,                     /* bottom moved down, top kept */
+    CHANGE_SHORTER,                   /* top moved down, a gap under the next row */
+    CHANGE_TWICE,                     /* shot written twice */
+    CHANGE_MISSING                    /* shot left out */
+};
+
+static void check_changed(const char *name, size_t hand_index, size_t victim, enum change change,
+                          uint32_t amount, int want_miss)
+{
+    const struct hand_case *h = &hand_cases[hand_index];
+    struct ovc_shot_list shots = { NULL, 0, 0 };
+    struct ovc_result result;
+    struct ovc_check total;
+    struct ovc_shot *shot;
+    size_t count;
+    uint32_t word[4];
+    int miss;
+
+    ovc_figure_pack(&h->figure, word);
+    ovc_model_figure(word, &h->entry, h->coef, &h->config, &result, &shots);
+    shot = calloc(shots.count + 1, sizeof(*shot));
+    if (!shot) {
+        printf("FAIL %s: out of memory\n", name);
+        exit(2);
+    }
+    memcpy(shot, shots.shot, shots.count * sizeof(*shot));
+    count = shots.count;
+
+    switch (change) {
+    case CHANGE_NONE:
+        break;
+    case CHANGE_WIDER:
+        shot[victim].width += amount;
+        break;
+    case CHANGE_LOWER:
+        shot[victim].y -= (int32_t)amount;
+        shot[victim].height += amount;
+        break;
+    case CHANGE_SHORTER:
+        shot[victim].height -= amount;
+        break;
+    case CHANGE_TWICE:
+        shot[count++] = shot[victim];
+        break;
+    case CHANGE_MISSING:
+        memmove(&shot[victim], &shot[victim + 1], (count - victim - 1) * sizeof(*shot));
+        count--;
+        break;
+    }
+
+    memset(&total, 0, sizeof(total));
+    miss = ovc_check_figure(&result, shot, count, h->config.tolerance, 1, &total, NULL);
+    expect_equal(name, "tolerance miss", miss, want_miss);
+    free(shot);
+    ovc_shot_list_free(&shots);
+}
+
+static size_t hand_case_index(const char *name)
+{
+    size_t i;
+
+    for (i = 0; i < sizeof(hand_cases) / sizeof(hand_cases[0]); i++)
+        if (strcmp(hand_cases[i].name, name) == 0)
+            return i;
+    printf("FAIL no hand case named %s\n", name);
+    exit(2);
+}
+
+static void check_tolerance_check(void)
+{
+    size_t rectangle = hand_case_index("rectangle");
+    size_t row = hand_case_index("row cut");
+    size_t grid = hand_case_index("grid cut");
+
+    /* t = 8, so a shot edge may stand 9 steps off its line */
+    check_changed("rectangle as written", rectangle, 0, CHANGE_NONE, 0, 0);
+    check_changed("rectangle 9 wider", rectangle, 0, CHANGE_WIDER, 9, 0);
+    check_changed("rectangle 10 wider", rectangle, 0, CHANGE_WIDER, 10, 1);
+    check_changed("rectangle 9 lower", rectangle, 0, CHANGE_LOWER, 9, 0);
+    check_changed("rectangle 10 lower", rectangle, 0, CHANGE_LOWER, 10, 1);
+    check_changed("row cut as written", row, 0, CHANGE_NONE, 0, 0);
+    check_changed("row cut, a row wider", row, 50, CHANGE_WIDER, 10, 1);
+    check_changed("row cut, a row shorter", row, 50, CHANGE_SHORTER, 1, 1);
+    check_changed("row cut, a row twice", row, 50, CHANGE_TWICE, 0, 1);
+    check_changed("row cut, a row missing", row, 50, CHANGE_MISSING, 0, 1);
+    check_changed("grid cut as written", grid, 0, CHANGE_NONE, 0, 0);
+    check_changed("grid cut, a column wider", grid, 7, CHANGE_WIDER, 10, 1);
+    check_changed("grid cut, a column twice", grid, 7, CHANGE_TWICE, 0, 1);
+    check_changed("grid cut, a column missing", grid, 7, CHANGE_MISSING, 0, 1);
+    check_changed("grid cut, a column lower", grid, 7, CHANGE_LOWER, 10, 1);
 }
 
 /* SHOT WORD LAYOUT */
@@ -264,6 +514,7 @@ static void check_packing(void)
 }
 
 /* TOLERANCE OF RANDOM FIGURES */
+#define SWEEP_SHOT_LIMIT 2000000
 static uint64_t random_state = 0x6F76632D73656C66ULL;
 
 static uint64_t next_random(void)
@@ -352,6 +603,8 @@ static int check_random_tolerance(int figures)
     struct ovc_check total;
     struct ovc_shot_list shots = { NULL, 0, 0 };
     long missed = 0;
+    long missed_fast_side = 0;
+    long skipped = 0;
     int n;
 
     memset(&total, 0, sizeof(total));
@@ -376,10 +629,22 @@ static int check_random_tolerance(int figures)
 
         shots.count = 0;
         ovc_model_figure(word, &entry, coef, &config, &result, &shots);
-        if (result.outcome != OVC_SHOTS || shots.count > 20000)
+        if (result.outcome != OVC_SHOTS)
             continue;
+        if (shots.count > SWEEP_SHOT_LIMIT) {
+            skipped++;
+            continue;
+        }
         if (ovc_check_figure(&result, shots.shot, shots.count, config.tolerance, (uint64_t)n, &total, NULL)) {
+            int64_t t = config.tolerance;
+
+            /* A grid-mode side that runs more than t in x per step of y
+               moves by more than t within a row of one step */
             missed++;
+            if (result.mode == OVC_GRID_MODE
+                && (llabs(result.x[2] - result.x[0]) > t * (result.y[2] - result.y[0])
+                    || llabs(result.x[3] - result.x[1]) > t * (result.y[3] - result.y[1])))
+                missed_fast_side++;
             printf("figure %d: t %u, %s mode, vertices (%lld, %lld) (%lld, %lld) (%lld, %lld) (%lld, %lld), %zu shots\n",
                    n, config.tolerance, result.mode == OVC_ROW_MODE ? "row" : "grid",
                    (long long)result.x[0], (long long)result.y[0], (long long)result.x[1], (long long)result.y[1],
@@ -391,10 +656,14 @@ static int check_random_tolerance(int figures)
     }
     ovc_shot_list_free(&shots);
 
-    printf("random figures: %ld with shots, %ld shots, %ld figures missed\n", total.figures, total.shots, missed);
-    printf("shot corners beyond t + 1: %ld in distance (worst by %.1f steps), %ld per axis (worst by %.1f)\n",
-           total.beyond_distance, total.worst_distance, total.beyond_axis, total.worst_axis);
-    printf("inner points: %ld uncovered, %ld under two shots\n", total.uncovered, total.overlapped);
+    printf("random figures: %ld with shots, %ld shots, %ld figures missed, %ld of them in grid mode "
+           "with a side that runs more than t in x per step of y\n",
+           total.figures, total.shots, missed, missed_fast_side);
+    printf("figures of more than %d shots, not checked: %ld\n", SWEEP_SHOT_LIMIT, skipped);
+    printf("exposed pieces off the outline: %ld sides, %ld bottoms or tops (worst %.4f steps beyond t + 1)\n",
+           total.side_misses, total.edge_misses, total.worst_excess);
+    printf("overlapping pairs: %ld; inner points: %ld tried, %ld uncovered\n",
+           total.overlaps, total.samples, total.uncovered);
     checks++;
     if (missed)
         failures++;
@@ -406,10 +675,15 @@ int main(int argc, char **argv)
     size_t i;
 
     if (argc > 2 && strcmp(argv[1], "random") == 0) {
+        if (argc > 3)
+            random_state = strtoull(argv[3], NULL, 0);
         check_random_tolerance(atoi(argv[2]));
     } else {
         for (i = 0; i < sizeof(hand_cases) / sizeof(hand_cases[0]); i++)
             run_hand_case(&hand_cases[i]);
+        for (i = 0; i < sizeof(cut_cases) / sizeof(cut_cases[0]); i++)
+            run_cut_case(&cut_cases[i]);
+        check_tolerance_check();
         check_packing();
     }
 
