@@ -303,30 +303,24 @@ static uint32_t vertex_field(int64_t value)
     return (uint32_t)value & 0x1FFFFFF;
 }
 
-/* Subfield markers go on the figures that give shots, so that a dropped
-   figure never carries one. */
+/* A subfield start marker goes on every figure whose subfield differs from
+   the one before it and the field end marker on the last figure, whatever
+   their outcome, because a dropped figure keeps its place and its markers
+   count. Builders may set more field end markers. */
 static void set_markers(struct case_data *c)
 {
-    struct ovc_result result;
     uint32_t previous = 0xFFFFFFFF;
-    size_t last_valid = c->figures;
     size_t i;
 
+    if (c->figures == 0)
+        fail("no figures", c->name);
     for (i = 0; i < c->figures; i++) {
         struct ovc_figure *f = &c->figure[i];
 
-        f->subfield_start = 0;
-        f->field_end = 0;
-        if (run_figure(c, f, &result, &c->scratch) != OVC_SHOTS)
-            continue;
-        if (f->subfield != previous)
-            f->subfield_start = 1;
+        f->subfield_start = f->subfield != previous;
         previous = f->subfield;
-        last_valid = i;
     }
-    if (last_valid == c->figures)
-        fail("no figure gives shots", c->name);
-    c->figure[last_valid].field_end = 1;
+    c->figure[c->figures - 1].field_end = 1;
 }
 
 static void write_case(struct case_data *c)
@@ -342,6 +336,8 @@ static void write_case(struct case_data *c)
     size_t sliced = 0;
     size_t end_markers = 0;
     size_t grid = 0;
+    size_t dropped_markers = 0;
+    size_t kept = 0;
     size_t first_shot_index;
     uint32_t word[16];
     FILE *figures;
@@ -407,7 +403,10 @@ static void write_case(struct case_data *c)
             format_errors++;
         if (result.outcome == OVC_RANGE_ERROR || result.outcome == OVC_FOLDED)
             range_errors++;
+        if (result.outcome != OVC_SHOTS)
+            dropped_markers += c->figure[i].subfield_start + c->figure[i].field_end;
         if (result.outcome == OVC_SHOTS) {
+            kept++;
             sliced += result.shots > 1;
             end_markers += result.end_marker;
             grid += result.mode == OVC_GRID_MODE;
@@ -437,6 +436,8 @@ static void write_case(struct case_data *c)
         fprintf(shot_file, "%08X%08X%08X\n", word[2], word[1], word[0]);
     }
     close_case_file(shot_file, "shots.hex");
+    if (!kept)
+        fail("no figure gives shots", c->name);
 
     /* Configuration and tables */
     out = open_case_file(c, "config.hex");
@@ -478,9 +479,10 @@ static void write_case(struct case_data *c)
     }
 
     printf("%-16s t %4u, %5zu figures, %6zu shots, %3zu format errors, %3zu range errors, "
-           "%4zu sliced, %3zu in grid mode, %3zu end markers, %2zu tolerance misses\n",
+           "%4zu sliced, %3zu in grid mode, %3zu end markers, %3zu markers without shots, "
+           "%2zu tolerance misses\n",
            c->name, c->config.tolerance, c->figures, shots.count, format_errors, range_errors,
-           sliced, grid, end_markers, miss_count);
+           sliced, grid, end_markers, dropped_markers, miss_count);
 
     free(misses);
     ovc_shot_list_free(&shots);
@@ -538,8 +540,7 @@ struct virus_scale {
 };
 
 /* A set holds while each of its figures is one shot that also passes the
-   polygon check. The check binds first: at the one-shot limit alone, shot
-   corners of 45-degree figures lie up to about 2t from the polygon. */
+   tolerance check */
 static int virus_set_holds(struct virus_scale *s)
 {
     size_t i;
@@ -622,7 +623,8 @@ static void virus_scale_set(struct virus_scale *s, struct rng *r)
         virus_grow_coefficient(s, order[i]);
 }
 
-/* A figure of 6 to 7.8 um with at least one side at 45 degrees */
+/* A figure 6 to 7.9 um across, with at least one side at 45 degrees. The
+   row-mode span of 63487 steps (7.94 um) bounds its extent. */
 static void virus_figure(struct case_data *c, struct ovc_figure *f, uint32_t subfield)
 {
     static const int runs[6][2] = { { 1, 1 }, { -1, -1 }, { 0, 1 }, { 0, -1 }, { 1, 0 }, { -1, 0 } };
@@ -630,8 +632,8 @@ static void virus_figure(struct case_data *c, struct ovc_figure *f, uint32_t sub
 
     for (;;) {
         int kind = (int)rng_range(r, 0, 5);
-        int64_t height = rng_range(r, 6000, 7700);
-        int64_t extent = rng_range(r, 6000, 7800);
+        int64_t height = rng_range(r, 6000, 7800);
+        int64_t extent = rng_range(r, 6000, 7900);
         int64_t left_run = runs[kind][0] * height;
         int64_t right_run = runs[kind][1] * height;
         int64_t left_extent = left_run < 0 ? -left_run : 0;
@@ -1167,6 +1169,12 @@ static void build_refracture_tolerance_1(struct case_data *c)
     add_trapezoid(c, t.centre, 20000, 10000, 0, 1000, -1000, 1000);
     add_trapezoid(c, t.centre, 30000, 10000, 2000, 1010, 1000, -1000);
 
+    /* A 45-degree parallelogram turned by -10 mrad. Its sides run 808 steps
+       over 792, so a row of one step moves them by more than t, and with the
+       floor of fdiv a side stands up to 0.01 steps beyond t + 1. It is a
+       known miss of the tolerance rule and is listed as one. */
+    add_trapezoid(c, t.rotation[5], 20000, 20000, 200, 100, 100, 100);
+
     for (i = 0; i < ROTATIONS; i++)
         tilted[i] = t.rotation[i];
     add_feature(c, tilted, ROTATIONS, FEATURE_RIGHT_TO_LEFT, 300, 2);
@@ -1292,12 +1300,45 @@ static void build_errors(struct case_data *c)
     if (!found)
         fail("no folded figure found", c->name);
 
-    /* Zero area among the errors, which is no error, and a flat figure
-       whose edges differ, which is a format error */
+    /* Order of the checks. Zero area comes before the side check, so a flat
+       figure whose edges differ and a figure of zero-width edges with flat
+       sides give no shot and no error. An inverted edge at zero height is
+       an error. Outside the field a flat side is a format error and zero
+       area no error. */
     add_trapezoid(c, 2, 1000, 1000, 500, 0, 0, 0);
     add_trapezoid(c, 2, 1000, 1000, 500, 0, 0, 0);
     c->figure[c->figures - 1].x_top_right = 1400;
-    add_mixed_figures(c, 12, 4, 2);
+    add_trapezoid(c, 2, 1000, 1000, 500, 0, 0, 0);
+    c->figure[c->figures - 1].x_top_left = 1300;
+    add_trapezoid(c, 3, 2000, 2000, 0, 100, 270, 270);
+    add_trapezoid(c, 3, 2000, 2000, 500, 0, 0, 0);
+    c->figure[c->figures - 1].x_bottom_right = 1999;
+    add_mixed_figures(c, 4, 4, 2);
+    add_trapezoid(c, 6, 0xFFFF - 500, 1000, 500, 200, 300, 0);
+    add_trapezoid(c, 6, 0xFFFF - 500, 1000, 500, 0, 0, 0);
+    add_trapezoid(c, 10, 900, 1000, 2, 1, -1, -1);
+    c->figure[c->figures - 1].x_top_left = 897;
+    add_mixed_figures(c, 8, 4, 2);
+
+    /* Field ends on a format error, a range error, a folded figure and a
+       figure of zero area, each followed by a figure with shots */
+    for (i = 0; i < 4; i++) {
+        static const int outcome[4] = { OVC_FORMAT_ERROR, OVC_RANGE_ERROR, OVC_FOLDED, OVC_ZERO_AREA };
+        size_t n;
+
+        for (n = 0; n < c->figures; n++) {
+            struct ovc_result result;
+
+            if (run_figure(c, &c->figure[n], &result, &c->scratch) == (enum ovc_outcome)outcome[i])
+                break;
+        }
+        if (n == c->figures)
+            fail("no figure of a wanted outcome", c->name);
+        f = c->figure[n];
+        f.field_end = 1;
+        add_figure(c, &f);
+        add_mixed_figures(c, 3, 4, 2);
+    }
 }
 
 /* CASES */
