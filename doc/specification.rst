@@ -251,20 +251,22 @@ it from the latency check.
 Tolerance
 ~~~~~~~~~
 
-The tolerance is an edge placement error, measured along the axis that
-crosses the edge. Within a row a side moves at most ``t`` steps in x away
-from the shot's side, and within a column the bottom and top edges move at
-most ``t`` steps in y away from the shot's edge. With the rounding of
-``fdiv``:
+The tolerance is an edge placement error, measured across the edge. Within
+a row a side moves at most ``t`` steps in x away from the shot's side, and
+within a column the bottom and top edges move at most ``t`` steps in y away
+from the shot's edge. With the rounding of ``fdiv``:
 
-* every shot side that lies on a figure side is within ``t + 1`` steps in x
-  of that side's line, over the shot's height;
-* every shot bottom or top that lies on the figure's bottom or top edge is
-  within ``t + 1`` steps in y of that edge's line, over the shot's width;
-* every other shot edge is a cut shared with the neighbouring shot, and
-  shots of one figure do not overlap;
+* every part of a shot edge that no other shot of the figure meets lies
+  within ``t + 1`` steps of a line of the outline, measured across that line
+  (in x for a side, in y for the bottom or top edge), within the line's
+  extent plus ``t + 1`` steps at each end;
+* shots of one figure do not overlap;
 * every point of the polygon further than ``t + 1`` steps from its outline
   is covered.
+
+A side that the correction has turned to run more than ``t`` steps in x for
+each step in y (possible only with ``t`` = 1 and a strong gradient) is cut
+into rows of one step, and its bound is ``|dev|/H + 1`` steps instead.
 
 At a vertex where a side meets a tilted bottom or top edge the two errors
 add along the side, so a shot corner can lie up to about ``2t + 2`` steps
