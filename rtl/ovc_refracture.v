@@ -1,0 +1,1250 @@
+// Re-fracture unit: cuts each corrected figure into shots within the tolerance.
+module ovc_refracture #(
+  parameter FIFO_DEPTH = 8
+) (
+  input         clk,
+  input         rst_n,
+  input         scan_en,
+  input  [9:0]  tolerance,
+  input         fig_valid,
+  input  [24:0] x0,
+  input  [24:0] y0,
+  input  [24:0] x1,
+  input  [24:0] y1,
+  input  [24:0] x2,
+  input  [24:0] y2,
+  input  [24:0] x3,
+  input  [24:0] y3,
+  input  [7:0]  dose,
+  input         drop,
+  input         field_end,
+  output        fifo_pop,
+  output        shot_valid,
+  input         shot_ready,
+  output [95:0] shot_word,
+  output        fold_error,
+  output        figure_done,
+  output        figure_done_field_end,
+  output        idle
+);
+
+  function integer index_width;
+    input integer count;
+    integer value;
+    begin
+      index_width = 1;
+      for (value = 2; value < count; value = value * 2)
+        index_width = index_width + 1;
+    end
+  endfunction
+
+  // A figure stays stored until its last job retires. Up to seven figures
+  // can be in the pipeline or waiting for replay on top of the queued ones.
+  localparam ENTRIES     = FIFO_DEPTH + 8;
+  localparam INDEX_WIDTH = index_width(ENTRIES);
+  localparam ENTRY_WIDTH = 202;
+  localparam RETIRE_LOW  = 48;
+
+  localparam [INDEX_WIDTH-1:0] LAST_INDEX = ENTRIES - 1;
+
+  localparam [1:0] JOB_FIRST = 2'd0;
+  localparam [1:0] JOB_ROW   = 2'd1;
+  localparam [1:0] JOB_CELL  = 2'd2;
+
+  localparam [1:0] ISSUE_CELLS = 2'd0;
+  localparam [1:0] ISSUE_ROW   = 2'd1;
+  localparam [1:0] ISSUE_WAIT  = 2'd2;
+
+  localparam [15:0] STEP_MAX = 16'hffff;
+
+  localparam CARRY_WIDTH = 121;
+  localparam FLAG_WIDTH  = 11;
+
+  // STATE DECLARED AHEAD OF USE
+  reg                   shot_valid_q;
+  reg                   issued_q;
+  reg                   slice_issue;
+  reg  [1:0]            issue_state;
+  reg  [INDEX_WIDTH-1:0] write_index;
+  reg  [INDEX_WIDTH-1:0] commit_index;
+  reg  [INDEX_WIDTH-1:0] issue_index;
+  reg  [INDEX_WIDTH-1:0] popped_index;
+
+  reg                   s1_valid;
+  reg                   s2_valid;
+  reg                   s3_valid;
+  reg                   s4_valid;
+  reg  [9:5]            carry_valid;
+  reg                   s10_valid;
+  reg                   s11_valid;
+  reg                   s12_valid;
+
+  // context of the figure being sliced
+  reg  [15:0]           context_h;
+  reg  [15:0]           context_w;
+  reg                   context_row_mode;
+  reg                   context_ltr;
+  reg  signed [23:0]    context_bottom_max;    // max(y0, y1)
+  reg  signed [23:0]    context_top_min;       // min(y2, y3)
+  reg  [15:0]           row_width;             // column width of the current grid row
+  reg                   row_crossed;           // a tilted edge crosses the current grid row
+
+  // rows as issued
+  reg  signed [23:0]    issue_row_top;
+  reg  signed [24:0]    issue_row_remaining;
+  reg  [15:0]           issue_row_step;
+  reg                   issue_row_next_last;
+  reg                   issue_row_last;
+
+  // rows as retired
+  reg  signed [23:0]    retire_row_bottom;
+  reg  signed [23:0]    retire_row_top;
+  reg  signed [24:0]    retire_row_remaining;
+  reg  [15:0]           retire_row_step;
+  reg                   retire_row_next_last;
+  reg                   retire_row_last;
+
+  // cells as issued and as retired
+  reg  signed [27:0]    issue_cell_position;
+  reg  signed [27:0]    issue_cell_remaining;
+  reg  signed [27:0]    retire_cell_position;
+  reg  signed [27:0]    retire_cell_remaining;
+  reg  [15:0]           retire_cell_width;
+  reg                   retire_cell_last;
+
+  wire advance = ~(shot_valid_q & ~shot_ready);
+
+  // FIGURE STORE
+  wire [ENTRY_WIDTH-1:0] incoming = {field_end, drop, dose, y3[23:0], y2[23:0], y1[23:0], y0[23:0], x1[23:0], x0[23:0], x3[23:0], x2[23:0]};
+  wire [INDEX_WIDTH-1:0] read_index = slice_issue ? commit_index : issue_index;
+  wire [ENTRY_WIDTH-1:0] store_entry [0:ENTRIES-1];
+
+  genvar entry_index;
+  generate
+    for (entry_index = 0; entry_index < ENTRIES; entry_index = entry_index + 1) begin : gen_entry
+      localparam [INDEX_WIDTH-1:0] THIS_INDEX = entry_index;
+
+      wire entry_clk;
+      reg  [ENTRY_WIDTH-1:0] figure_q;
+
+      ovc_clock_gate u_gate (
+        .clk(clk),
+        .enable(fig_valid & (write_index == THIS_INDEX)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        figure_q <= incoming;
+      end
+
+      assign store_entry[entry_index] = figure_q;
+    end
+  endgenerate
+
+  // x2 and x3 are read only at issue
+  wire [ENTRY_WIDTH-1:0] stored_figure = store_entry[read_index];
+  wire [ENTRY_WIDTH-1:RETIRE_LOW] retiring_figure = store_entry[commit_index][ENTRY_WIDTH-1:RETIRE_LOW];
+
+  // ISSUE
+  wire queue_has_figure = issue_index != write_index;
+  wire slot_free = advance & ~issued_q;
+  wire issue_first = slot_free & ~slice_issue & (queue_has_figure | fig_valid);
+  wire slice_job_ready = issue_state != ISSUE_WAIT;
+  wire issue_slice = slot_free & slice_issue & slice_job_ready;
+  wire issue_job = issue_first | issue_slice;
+  wire issue_row_job = issue_state == ISSUE_ROW;
+  wire [1:0] issue_type = issue_first ? JOB_FIRST : (issue_row_job ? JOB_ROW : JOB_CELL);
+  wire take_bypass = ~slice_issue & ~queue_has_figure;
+  wire [ENTRY_WIDTH-1:0] job_figure = take_bypass ? incoming : stored_figure;
+
+  wire signed [27:0] issue_row_coordinate = {{4{issue_row_top[23]}}, issue_row_top};
+  wire signed [27:0] issue_coordinate = issue_row_job ? issue_row_coordinate : issue_cell_position;
+
+  // DIFFERENCES
+  wire signed [24:0] job_x2 = {job_figure[23], job_figure[23:0]};
+  wire signed [24:0] job_x3 = {job_figure[47], job_figure[47:24]};
+  wire signed [24:0] job_x0 = {job_figure[71], job_figure[71:48]};
+  wire signed [24:0] job_x1 = {job_figure[95], job_figure[95:72]};
+  wire signed [24:0] job_y0 = {job_figure[119], job_figure[119:96]};
+  wire signed [24:0] job_y1 = {job_figure[143], job_figure[143:120]};
+  wire signed [24:0] job_y2 = {job_figure[167], job_figure[167:144]};
+  wire signed [24:0] job_y3 = {job_figure[191], job_figure[191:168]};
+
+  wire signed [24:0] height_left  = job_y2 - job_y0;
+  wire signed [24:0] height_right = job_y3 - job_y1;
+  wire signed [24:0] width_bottom = job_x1 - job_x0;
+  wire signed [24:0] width_top    = job_x3 - job_x2;
+  wire signed [24:0] run_left     = job_x2 - job_x0;
+  wire signed [24:0] run_right    = job_x3 - job_x1;
+  wire signed [24:0] rise_bottom  = job_y1 - job_y0;
+  wire signed [24:0] rise_top     = job_y3 - job_y2;
+  wire signed [24:0] y3_minus_y0  = job_y3 - job_y0;
+  wire signed [24:0] y2_minus_y1  = job_y2 - job_y1;
+  wire signed [24:0] x1_minus_x2  = job_x1 - job_x2;
+
+  // factors of the two edge numerators: FIRST y0-y1 and x0-x2, ROW ya-y0 and
+  // ya-y1, CELL xe-x0 and xe-x2
+  wire signed [27:0] job_x0_wide = {{3{job_x0[24]}}, job_x0};
+  wire signed [27:0] job_x2_wide = {{3{job_x2[24]}}, job_x2};
+  wire signed [27:0] job_y0_wide = {{3{job_y0[24]}}, job_y0};
+  wire signed [27:0] job_y1_wide = {{3{job_y1[24]}}, job_y1};
+  wire first_job = issue_type == JOB_FIRST;
+  wire row_job = issue_type == JOB_ROW;
+  wire signed [27:0] factor_a_plus  = first_job ? job_y0_wide : issue_coordinate;
+  wire signed [27:0] factor_a_minus = first_job ? job_y1_wide : (row_job ? job_y0_wide : job_x0_wide);
+  wire signed [27:0] factor_b_plus  = first_job ? job_x0_wide : issue_coordinate;
+  wire signed [27:0] factor_b_minus = first_job ? job_x2_wide : (row_job ? job_y1_wide : job_x2_wide);
+  wire signed [27:0] factor_a = factor_a_plus - factor_a_minus;
+  wire signed [27:0] factor_b = factor_b_plus - factor_b_minus;
+
+  // STAGE 1
+  wire               kill;
+  wire               s1_clk;
+  reg  [1:0]         s1_type;
+  reg                s1_uncrossed;
+  reg  signed [23:0] s1_x0;
+  reg  signed [23:0] s1_x1;
+  reg  signed [23:0] s1_y0;
+  reg  signed [23:0] s1_y2;
+  reg  signed [24:0] s1_hl;
+  reg  signed [24:0] s1_hr;
+  reg  signed [24:0] s1_wb;
+  reg  signed [24:0] s1_wt;
+  reg  signed [24:0] s1_dxl;
+  reg  signed [24:0] s1_dxr;
+  reg  signed [24:0] s1_dyb;
+  reg  signed [24:0] s1_dyt;
+  reg  signed [24:0] s1_y3_y0;
+  reg  signed [24:0] s1_y2_y1;
+  reg  signed [24:0] s1_x1_x2;
+  reg  signed [27:0] s1_fa;
+  reg  signed [27:0] s1_fb;
+
+  ovc_clock_gate u_gate_s1 (
+    .clk(clk),
+    .enable(advance & issue_job),
+    .test_enable(scan_en),
+    .gated_clk(s1_clk)
+  );
+
+  always @(posedge s1_clk) begin
+    s1_type <= issue_type;
+    s1_uncrossed <= issue_slice & ~issue_row_job & ~row_crossed;
+    s1_x0 <= job_x0[23:0];
+    s1_x1 <= job_x1[23:0];
+    s1_y0 <= job_y0[23:0];
+    s1_y2 <= job_y2[23:0];
+    s1_hl <= height_left;
+    s1_hr <= height_right;
+    s1_wb <= width_bottom;
+    s1_wt <= width_top;
+    s1_dxl <= run_left;
+    s1_dxr <= run_right;
+    s1_dyb <= rise_bottom;
+    s1_dyt <= rise_top;
+    s1_y3_y0 <= y3_minus_y0;
+    s1_y2_y1 <= y2_minus_y1;
+    s1_x1_x2 <= x1_minus_x2;
+    s1_fa <= factor_a;
+    s1_fb <= factor_b;
+  end
+
+  // CLASSIFICATION
+  wire signed [24:0] tolerance_plus  = {15'd0, tolerance};
+  wire signed [24:0] tolerance_minus = -tolerance_plus;
+
+  wire snap_bottom = ((s1_dyb <= tolerance_plus) & (s1_dyb >= tolerance_minus)) | (s1_wb == 25'sd0);
+  wire snap_top    = ((s1_dyt <= tolerance_plus) & (s1_dyt >= tolerance_minus)) | (s1_wt == 25'sd0);
+
+  wire signed [26:0] wb_wide = {{2{s1_wb[24]}}, s1_wb};
+  wire signed [26:0] dxr_wide = {{2{s1_dxr[24]}}, s1_dxr};
+  wire signed [26:0] dxl_wide = {{2{s1_dxl[24]}}, s1_dxl};
+  wire signed [26:0] span_right = (s1_dxr > 25'sd0) ? dxr_wide : 27'sd0;
+  wire signed [26:0] span_left = (s1_dxl < 25'sd0) ? dxl_wide : 27'sd0;
+  wire signed [26:0] span = wb_wide + span_right - span_left;
+  wire row_mode = snap_bottom & snap_top & (span <= 27'sd63487);
+
+  wire folded = (s1_hl <= 25'sd0) | (s1_hr <= 25'sd0) | (s1_wb < 25'sd0) | (s1_wt < 25'sd0);
+  wire ltr = snap_bottom | (s1_dyb >= 25'sd0);
+
+  // side slopes: +1 where 2dx > H, -1 where 2dx < -H, 0 on a tie
+  wire signed [25:0] dxl_twice = {s1_dxl, 1'b0};
+  wire signed [25:0] dxr_twice = {s1_dxr, 1'b0};
+  wire signed [25:0] hl_wide = {s1_hl[24], s1_hl};
+  wire signed [25:0] hr_wide = {s1_hr[24], s1_hr};
+  wire left_up    = row_mode & (dxl_twice - hl_wide > 26'sd0);
+  wire left_down  = row_mode & (dxl_twice + hl_wide < 26'sd0);
+  wire right_up   = row_mode & (dxr_twice - hr_wide > 26'sd0);
+  wire right_down = row_mode & (dxr_twice + hr_wide < 26'sd0);
+
+  wire signed [24:0] dev_left  = left_up ? s1_dxl - s1_hl : (left_down ? s1_dxl + s1_hl : s1_dxl);
+  wire signed [24:0] dev_right = right_up ? s1_dxr - s1_hr : (right_down ? s1_dxr + s1_hr : s1_dxr);
+
+  wire s1_first = s1_type == JOB_FIRST;
+  wire s1_row = s1_type == JOB_ROW;
+  wire s1_cell = s1_type == JOB_CELL;
+
+  // operands of the edge divisions
+  wire signed [27:0] dyb_wide = {{3{s1_dyb[24]}}, s1_dyb};
+  wire signed [27:0] x1_x2_wide = {{3{s1_x1_x2[24]}}, s1_x1_x2};
+  wire signed [24:0] mul_a_A = (s1_first & ltr) ? dev_right : (s1_cell ? s1_dyb : dev_left);
+  wire signed [27:0] mul_b_A = (s1_first & ~ltr) ? dyb_wide : s1_fa;
+  wire signed [24:0] mul_a_B = s1_row ? dev_right : s1_dyt;
+  wire signed [27:0] mul_b_B = (s1_first & ~ltr) ? x1_x2_wide : s1_fb;
+  wire [23:0] div_A = (s1_first & ltr) ? s1_hr[23:0] : (s1_cell ? s1_wb[23:0] : s1_hl[23:0]);
+  wire [23:0] div_B = s1_row ? s1_hr[23:0] : s1_wt[23:0];
+
+  // bases the quotients are added to: FIRST R(y0) or L(y1) and T-Y0, ROW L
+  // and R, CELL B and T
+  wire signed [27:0] s1_x0_wide = {{4{s1_x0[23]}}, s1_x0};
+  wire signed [27:0] s1_x1_wide = {{4{s1_x1[23]}}, s1_x1};
+  wire signed [27:0] s1_y0_wide = {{4{s1_y0[23]}}, s1_y0};
+  wire signed [27:0] s1_y2_wide = {{4{s1_y2[23]}}, s1_y2};
+  wire signed [27:0] hl_base = {{3{s1_hl[24]}}, s1_hl};
+  wire signed [27:0] y2_y1_base = {{3{s1_y2_y1[24]}}, s1_y2_y1};
+  wire base_a_up   = (s1_first & ltr & right_up) | (s1_row & left_up);
+  wire base_a_down = (s1_first & ltr & right_down) | (s1_row & left_down);
+  wire signed [27:0] base_a_origin = (s1_first & ltr) ? s1_x1_wide : (s1_cell ? s1_y0_wide : s1_x0_wide);
+  wire signed [27:0] base_a = base_a_up ? base_a_origin + s1_fa : (base_a_down ? base_a_origin - s1_fa : base_a_origin);
+  wire signed [27:0] base_b_row = right_up ? s1_x1_wide + s1_fb : (right_down ? s1_x1_wide - s1_fb : s1_x1_wide);
+  wire signed [27:0] base_b_first = ltr ? hl_base : y2_y1_base;
+  wire signed [27:0] base_b = s1_first ? base_b_first : (s1_row ? base_b_row : s1_y2_wide);
+
+  // first row: Y1 - Y0 and min(y2, y3) - Y0
+  wire top_rises = ~snap_top & (s1_dyt > 25'sd0);
+  wire top_falls = s1_dyt < 25'sd0;
+  wire signed [24:0] height_total = ltr ? (top_rises ? s1_y3_y0 : s1_hl) : (top_rises ? s1_hr : s1_y2_y1);
+  wire signed [24:0] cross_top = ltr ? (top_falls ? s1_y3_y0 : s1_hl) : (top_falls ? s1_hr : s1_y2_y1);
+
+  wire [23:0] abs_dyb = s1_dyb[24] ? 24'd0 - s1_dyb[23:0] : s1_dyb[23:0];
+  wire [23:0] abs_dyt = s1_dyt[24] ? 24'd0 - s1_dyt[23:0] : s1_dyt[23:0];
+  wire [23:0] abs_dev_left  = dev_left[24] ? 24'd0 - dev_left[23:0] : dev_left[23:0];
+  wire [23:0] abs_dev_right = dev_right[24] ? 24'd0 - dev_right[23:0] : dev_right[23:0];
+
+  // STAGE 2
+  wire               s2_clk;
+  reg  [1:0]         s2_type;
+  reg                s2_row_mode;
+  reg                s2_ltr;
+  reg                s2_snap_bottom;
+  reg                s2_snap_top;
+  reg                s2_folded;
+  reg  [1:0]         s2_slope_left;
+  reg  [1:0]         s2_slope_right;
+  reg                s2_zero_a;
+  reg                s2_zero_b;
+  reg  signed [24:0] s2_mul_a_A;
+  reg  signed [27:0] s2_mul_b_A;
+  reg  signed [24:0] s2_mul_a_B;
+  reg  signed [27:0] s2_mul_b_B;
+  reg  [23:0]        s2_div_A;
+  reg  [23:0]        s2_div_B;
+  reg  [23:0]        s2_abs_dev_left;
+  reg  [23:0]        s2_abs_dev_right;
+  reg  [23:0]        s2_abs_dyb;
+  reg  [23:0]        s2_abs_dyt;
+  reg  [23:0]        s2_hr;
+  reg  [23:0]        s2_wt;
+  reg  signed [27:0] s2_base_a;
+  reg  signed [27:0] s2_base_b;
+  reg  signed [24:0] s2_height_total;
+  reg  signed [24:0] s2_cross_top;
+
+  ovc_clock_gate u_gate_s2 (
+    .clk(clk),
+    .enable(advance & s1_valid),
+    .test_enable(scan_en),
+    .gated_clk(s2_clk)
+  );
+
+  always @(posedge s2_clk) begin
+    s2_type <= s1_type;
+    s2_row_mode <= row_mode;
+    s2_ltr <= ltr;
+    s2_snap_bottom <= snap_bottom;
+    s2_snap_top <= snap_top;
+    s2_folded <= folded;
+    s2_slope_left <= {left_down, left_up};
+    s2_slope_right <= {right_down, right_up};
+    s2_zero_a <= s1_cell & (snap_bottom | s1_uncrossed);
+    s2_zero_b <= (~s1_row & snap_top) | s1_uncrossed;
+    s2_mul_a_A <= mul_a_A;
+    s2_mul_b_A <= mul_b_A;
+    s2_mul_a_B <= mul_a_B;
+    s2_mul_b_B <= mul_b_B;
+    s2_div_A <= div_A;
+    s2_div_B <= div_B;
+    s2_abs_dev_left <= abs_dev_left;
+    s2_abs_dev_right <= abs_dev_right;
+    s2_abs_dyb <= abs_dyb;
+    s2_abs_dyt <= abs_dyt;
+    s2_hr <= s1_hr[23:0];
+    s2_wt <= s1_wt[23:0];
+    s2_base_a <= base_a;
+    s2_base_b <= base_b;
+    s2_height_total <= height_total;
+    s2_cross_top <= cross_top;
+  end
+
+  // STEP NUMERATORS
+  // One multiplier pair serves both step divisions of a job: t*HL and t*WB
+  // from stage 1, t*HR and t*WT from stage 2 a cycle later.
+  wire [23:0] step_height_factor = s1_valid ? s1_hl[23:0] : s2_hr;
+  wire [23:0] step_width_factor  = s1_valid ? s1_wb[23:0] : s2_wt;
+  wire [33:0] step_height_product = tolerance * step_height_factor;
+  wire [33:0] step_width_product  = tolerance * step_width_factor;
+
+  wire        step_in_clk;
+  reg  [33:0] step_height_numerator_q;
+  reg  [33:0] step_width_numerator_q;
+
+  ovc_clock_gate u_gate_step_in (
+    .clk(clk),
+    .enable(advance & (s1_valid | s2_valid)),
+    .test_enable(scan_en),
+    .gated_clk(step_in_clk)
+  );
+
+  always @(posedge step_in_clk) begin
+    step_height_numerator_q <= step_height_product;
+    step_width_numerator_q <= step_width_product;
+  end
+
+  // STAGE 3
+  wire               s3_clk;
+  reg  [1:0]         s3_type;
+  reg                s3_row_mode;
+  reg                s3_ltr;
+  reg                s3_snap_bottom;
+  reg                s3_snap_top;
+  reg                s3_folded;
+  reg  [1:0]         s3_slope_left;
+  reg  [1:0]         s3_slope_right;
+  reg                s3_zero_a;
+  reg                s3_zero_b;
+  reg                s3_negative_a;
+  reg  signed [24:0] s3_mul_a_B;
+  reg  signed [27:0] s3_mul_b_B;
+  reg  [23:0]        s3_div_A;
+  reg  [23:0]        s3_div_B;
+  reg  [23:0]        s3_abs_dev_right;
+  reg  [23:0]        s3_abs_dyt;
+  reg  signed [27:0] s3_base_a;
+  reg  signed [27:0] s3_base_b;
+  reg  signed [24:0] s3_height_total;
+  reg  signed [24:0] s3_cross_top;
+
+  // EDGE NUMERATORS
+  // One multiplier serves both divisions of a job, operand A from stage 2 and
+  // operand B from stage 3 a cycle later. Jobs are at least two stages apart.
+  wire signed [24:0] edge_mul_a = s2_valid ? s2_mul_a_A : s3_mul_a_B;
+  wire signed [27:0] edge_mul_b = s2_valid ? s2_mul_b_A : s3_mul_b_B;
+  wire signed [52:0] edge_product = edge_mul_a * edge_mul_b;
+
+  // floor division of a negative numerator a: fdiv(a, d) = ~(~a / d)
+  wire edge_negative = edge_product[52];
+  wire [52:0] edge_magnitude = edge_negative ? ~edge_product : edge_product;
+  wire edge_too_large = |edge_magnitude[52:48];
+  wire [47:0] edge_numerator = edge_magnitude[47:0] | {48{edge_too_large}};
+
+  wire        edge_in_clk;
+  reg  [47:0] edge_numerator_q;
+
+  ovc_clock_gate u_gate_edge_in (
+    .clk(clk),
+    .enable(advance & (s2_valid | s3_valid)),
+    .test_enable(scan_en),
+    .gated_clk(edge_in_clk)
+  );
+
+  always @(posedge edge_in_clk) begin
+    edge_numerator_q <= edge_numerator;
+  end
+
+  ovc_clock_gate u_gate_s3 (
+    .clk(clk),
+    .enable(advance & s2_valid),
+    .test_enable(scan_en),
+    .gated_clk(s3_clk)
+  );
+
+  always @(posedge s3_clk) begin
+    s3_type <= s2_type;
+    s3_row_mode <= s2_row_mode;
+    s3_ltr <= s2_ltr;
+    s3_snap_bottom <= s2_snap_bottom;
+    s3_snap_top <= s2_snap_top;
+    s3_folded <= s2_folded;
+    s3_slope_left <= s2_slope_left;
+    s3_slope_right <= s2_slope_right;
+    s3_zero_a <= s2_zero_a;
+    s3_zero_b <= s2_zero_b;
+    s3_negative_a <= edge_negative;
+    s3_mul_a_B <= s2_mul_a_B;
+    s3_mul_b_B <= s2_mul_b_B;
+    s3_div_A <= s2_div_A;
+    s3_div_B <= s2_div_B;
+    s3_abs_dev_right <= s2_abs_dev_right;
+    s3_abs_dyt <= s2_abs_dyt;
+    s3_base_a <= s2_base_a;
+    s3_base_b <= s2_base_b;
+    s3_height_total <= s2_height_total;
+    s3_cross_top <= s2_cross_top;
+  end
+
+  // STAGE 4
+  wire               s4_clk;
+  reg  [1:0]         s4_type;
+  reg                s4_row_mode;
+  reg                s4_ltr;
+  reg                s4_snap_bottom;
+  reg                s4_snap_top;
+  reg                s4_folded;
+  reg  [1:0]         s4_slope_left;
+  reg  [1:0]         s4_slope_right;
+  reg                s4_zero_a;
+  reg                s4_zero_b;
+  reg                s4_negative_a;
+  reg                s4_negative_b;
+  reg  [23:0]        s4_div_B;
+  reg  signed [27:0] s4_base_a;
+  reg  signed [27:0] s4_base_b;
+  reg  signed [24:0] s4_height_total;
+  reg  signed [24:0] s4_cross_top;
+
+  ovc_clock_gate u_gate_s4 (
+    .clk(clk),
+    .enable(advance & s3_valid),
+    .test_enable(scan_en),
+    .gated_clk(s4_clk)
+  );
+
+  always @(posedge s4_clk) begin
+    s4_type <= s3_type;
+    s4_row_mode <= s3_row_mode;
+    s4_ltr <= s3_ltr;
+    s4_snap_bottom <= s3_snap_bottom;
+    s4_snap_top <= s3_snap_top;
+    s4_folded <= s3_folded;
+    s4_slope_left <= s3_slope_left;
+    s4_slope_right <= s3_slope_right;
+    s4_zero_a <= s3_zero_a;
+    s4_zero_b <= s3_zero_b;
+    s4_negative_a <= s3_negative_a;
+    s4_negative_b <= edge_negative;
+    s4_div_B <= s3_div_B;
+    s4_base_a <= s3_base_a;
+    s4_base_b <= s3_base_b;
+    s4_height_total <= s3_height_total;
+    s4_cross_top <= s3_cross_top;
+  end
+
+  // DIVIDERS
+  // The edge divider takes operation A of a job from stage 3 and operation B
+  // from stage 4 in the next cycle, the step dividers take theirs from
+  // stages 2 and 3.
+  wire [23:0] edge_quotient;
+  wire [15:0] step_height_quotient;
+  wire [15:0] step_width_quotient;
+
+  ovc_divider #(
+    .DIVISOR_WIDTH(24),
+    .QUOTIENT_WIDTH(24),
+    .STAGES(7)
+  ) u_edge_divider (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .advance(advance),
+    .in_valid(s3_valid | s4_valid),
+    .numerator(edge_numerator_q),
+    .divisor(s3_valid ? s3_div_A : s4_div_B),
+    .quotient(edge_quotient)
+  );
+
+  ovc_divider #(
+    .DIVISOR_WIDTH(24),
+    .QUOTIENT_WIDTH(16),
+    .STAGES(6)
+  ) u_height_divider (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .advance(advance),
+    .in_valid(s2_valid | s3_valid),
+    .numerator({6'd0, step_height_numerator_q}),
+    .divisor(s2_valid ? s2_abs_dev_left : s3_abs_dev_right),
+    .quotient(step_height_quotient)
+  );
+
+  ovc_divider #(
+    .DIVISOR_WIDTH(24),
+    .QUOTIENT_WIDTH(16),
+    .STAGES(6)
+  ) u_width_divider (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .advance(advance),
+    .in_valid(s2_valid | s3_valid),
+    .numerator({6'd0, step_width_numerator_q}),
+    .divisor(s2_valid ? s2_abs_dyb : s3_abs_dyt),
+    .quotient(step_width_quotient)
+  );
+
+  // STAGES 5 TO 10
+  // The job waits for its divisions. Stage 9 also takes the first quotients
+  // of the step divisions, stage 10 the step sizes.
+  wire [CARRY_WIDTH-1:0] carry_stage [4:10];
+
+  assign carry_stage[4] = {
+    s4_type, s4_row_mode, s4_ltr, s4_snap_bottom, s4_snap_top, s4_folded,
+    s4_slope_left, s4_slope_right, s4_zero_a, s4_zero_b, s4_negative_a, s4_negative_b,
+    s4_base_a, s4_base_b, s4_height_total, s4_cross_top
+  };
+
+  wire carry_valid_in [5:10];
+
+  assign carry_valid_in[5]  = s4_valid;
+  assign carry_valid_in[6]  = carry_valid[5];
+  assign carry_valid_in[7]  = carry_valid[6];
+  assign carry_valid_in[8]  = carry_valid[7];
+  assign carry_valid_in[9]  = carry_valid[8];
+  assign carry_valid_in[10] = carry_valid[9];
+
+  genvar carry_index;
+  generate
+    for (carry_index = 5; carry_index <= 10; carry_index = carry_index + 1) begin : gen_carry
+      wire carry_clk;
+      reg  [CARRY_WIDTH-1:0] carry_q;
+
+      ovc_clock_gate u_gate (
+        .clk(clk),
+        .enable(advance & carry_valid_in[carry_index]),
+        .test_enable(scan_en),
+        .gated_clk(carry_clk)
+      );
+
+      always @(posedge carry_clk) begin
+        carry_q <= carry_stage[carry_index-1];
+      end
+
+      assign carry_stage[carry_index] = carry_q;
+    end
+  endgenerate
+
+  wire               s9_snap_bottom = carry_stage[9][CARRY_WIDTH-5];
+  wire               s9_snap_top    = carry_stage[9][CARRY_WIDTH-6];
+  wire               s9_clk;
+  reg  [15:0]        s9_hl;
+  reg  [15:0]        s9_wb;
+
+  ovc_clock_gate u_gate_s9 (
+    .clk(clk),
+    .enable(advance & carry_valid[8]),
+    .test_enable(scan_en),
+    .gated_clk(s9_clk)
+  );
+
+  always @(posedge s9_clk) begin
+    s9_hl <= step_height_quotient;
+    s9_wb <= step_width_quotient;
+  end
+
+  // STEP SIZES
+  wire [15:0] hl_limited = (s9_hl == 16'd0) ? 16'd1 : s9_hl;
+  wire [15:0] hr_limited = (step_height_quotient == 16'd0) ? 16'd1 : step_height_quotient;
+  wire [15:0] row_height = (hl_limited < hr_limited) ? hl_limited : hr_limited;
+  wire [15:0] wb_quotient = (s9_wb == 16'd0) ? 16'd1 : s9_wb;
+  wire [15:0] wt_quotient = (step_width_quotient == 16'd0) ? 16'd1 : step_width_quotient;
+  wire [15:0] wb_limited = s9_snap_bottom ? STEP_MAX : wb_quotient;
+  wire [15:0] wt_limited = s9_snap_top ? STEP_MAX : wt_quotient;
+  wire [15:0] column_width = (wb_limited < wt_limited) ? wb_limited : wt_limited;
+
+  wire               s10_clk;
+  reg  [15:0]        s10_h;
+  reg  [15:0]        s10_w;
+
+  ovc_clock_gate u_gate_s10 (
+    .clk(clk),
+    .enable(advance & carry_valid[9]),
+    .test_enable(scan_en),
+    .gated_clk(s10_clk)
+  );
+
+  always @(posedge s10_clk) begin
+    s10_h <= row_height;
+    s10_w <= column_width;
+  end
+
+  wire [1:0]         s10_type;
+  wire               s10_row_mode;
+  wire               s10_ltr;
+  wire               s10_snap_bottom;
+  wire               s10_snap_top;
+  wire               s10_folded;
+  wire [1:0]         s10_slope_left;
+  wire [1:0]         s10_slope_right;
+  wire               s10_zero_a;
+  wire               s10_zero_b;
+  wire               s10_negative_a;
+  wire               s10_negative_b;
+  wire signed [27:0] s10_base_a;
+  wire signed [27:0] s10_base_b;
+  wire signed [24:0] s10_height_total;
+  wire signed [24:0] s10_cross_top;
+
+  assign {
+    s10_type, s10_row_mode, s10_ltr, s10_snap_bottom, s10_snap_top, s10_folded,
+    s10_slope_left, s10_slope_right, s10_zero_a, s10_zero_b, s10_negative_a, s10_negative_b,
+    s10_base_a, s10_base_b, s10_height_total, s10_cross_top
+  } = carry_stage[10];
+
+  // QUOTIENT A: FIRST far side, ROW left side, CELL bottom edge
+  wire signed [24:0] edge_quotient_wide = {1'b0, edge_quotient};
+  wire signed [24:0] quotient_a_signed = s10_negative_a ? ~edge_quotient_wide : edge_quotient_wide;
+  wire signed [27:0] quotient_a_extended = {{3{quotient_a_signed[24]}}, quotient_a_signed};
+  wire signed [27:0] quotient_a = s10_zero_a ? 28'sd0 : quotient_a_extended;
+  wire signed [27:0] result_a = s10_base_a + quotient_a;
+
+  wire s10_cell = s10_type == JOB_CELL;
+  wire signed [27:0] row_bottom_wide = {{4{retire_row_bottom[23]}}, retire_row_bottom};
+  wire signed [27:0] cell_bottom = (result_a > row_bottom_wide) ? result_a : row_bottom_wide;
+
+  // first row: height, whether it is the last row, and its column width
+  wire signed [24:0] h_wide = {9'd0, s10_h};
+  wire [15:0] row0_height = (h_wide < s10_height_total) ? s10_h : s10_height_total[15:0];
+  wire last_row0 = h_wide >= s10_height_total;
+  wire crosses_top = (h_wide > s10_cross_top) & (s10_height_total > s10_cross_top);
+  wire crossed0 = ~s10_snap_bottom | (~s10_snap_top & crosses_top);
+  wire [15:0] width0 = (crossed0 & ~s10_row_mode) ? s10_w : STEP_MAX;
+  wire signed [24:0] remaining0 = last_row0 ? 25'sd0 : s10_height_total - h_wide;
+
+  // STAGE 11
+  wire                   s11_clk;
+  reg  [FLAG_WIDTH-1:0]  s11_flags;
+  reg                    s11_zero_b;
+  reg                    s11_negative_b;
+  reg  signed [27:0]     s11_base_b;
+  reg  signed [27:0]     s11_result_a;
+  reg  [15:0]            s11_row0_height;
+  reg                    s11_last_row0;
+  reg  [15:0]            s11_w0;
+  reg  [15:0]            s11_h;
+  reg  [15:0]            s11_w;
+  reg  signed [24:0]     s11_remaining0;
+  reg                    s11_crossed0;
+
+  ovc_clock_gate u_gate_s11 (
+    .clk(clk),
+    .enable(advance & s10_valid),
+    .test_enable(scan_en),
+    .gated_clk(s11_clk)
+  );
+
+  always @(posedge s11_clk) begin
+    s11_flags <= {s10_type, s10_row_mode, s10_ltr, s10_snap_bottom, s10_snap_top, s10_folded, s10_slope_left, s10_slope_right};
+    s11_zero_b <= s10_zero_b;
+    s11_negative_b <= s10_negative_b;
+    s11_base_b <= s10_base_b;
+    s11_result_a <= s10_cell ? cell_bottom : result_a;
+    s11_row0_height <= row0_height;
+    s11_last_row0 <= last_row0;
+    s11_w0 <= width0;
+    s11_h <= s10_h;
+    s11_w <= s10_w;
+    s11_remaining0 <= remaining0;
+    s11_crossed0 <= crossed0;
+  end
+
+  wire [1:0] s11_type     = s11_flags[10:9];
+  wire       s11_row_mode = s11_flags[8];
+  wire       s11_ltr      = s11_flags[7];
+
+  // QUOTIENT B: FIRST top edge less Y0, ROW right side, CELL top edge
+  wire signed [24:0] quotient_b_signed = s11_negative_b ? ~edge_quotient_wide : edge_quotient_wide;
+  wire signed [27:0] quotient_b_extended = {{3{quotient_b_signed[24]}}, quotient_b_signed};
+  wire signed [27:0] quotient_b = s11_zero_b ? 28'sd0 : quotient_b_extended;
+  wire signed [27:0] result_b = s11_base_b + quotient_b;
+
+  wire s11_first = s11_type == JOB_FIRST;
+
+  // corners of the retiring figure, valid from stage 11 on
+  wire signed [23:0] retire_x0 = retiring_figure[71:48];
+  wire signed [23:0] retire_x1 = retiring_figure[95:72];
+  wire signed [23:0] retire_y0 = retiring_figure[119:96];
+  wire signed [23:0] retire_y1 = retiring_figure[143:120];
+  wire signed [23:0] retire_y2 = retiring_figure[167:144];
+  wire signed [23:0] retire_y3 = retiring_figure[191:168];
+  wire [7:0]         retire_dose = retiring_figure[199:192];
+  wire               retire_drop = retiring_figure[200];
+  wire               retire_field_end = retiring_figure[201];
+
+  // first cell: extent of the first row from the near vertex, then its width
+  wire signed [27:0] retire_x0_wide = {{4{retire_x0[23]}}, retire_x0};
+  wire signed [27:0] retire_x1_wide = {{4{retire_x1[23]}}, retire_x1};
+  wire signed [27:0] w0_wide = {12'd0, s11_w0};
+  wire signed [27:0] extent0 = s11_ltr ? s11_result_a - retire_x0_wide : retire_x1_wide - s11_result_a;
+  wire last_in_row0 = s11_row_mode | (extent0 <= w0_wide);
+  wire signed [27:0] width0_cell = last_in_row0 ? extent0 : w0_wide;
+  wire signed [27:0] next_position0 = s11_ltr ? retire_x0_wide + w0_wide : retire_x1_wide - w0_wide;
+  wire signed [27:0] first_x = s11_ltr ? retire_x0_wide : (last_in_row0 ? s11_result_a : next_position0);
+  wire signed [27:0] rest0 = extent0 - w0_wide;
+  wire signed [27:0] row0_height_wide = {12'd0, s11_row0_height};
+  wire signed [27:0] first_height = (s11_crossed0 & (result_b < row0_height_wide)) ? result_b : row0_height_wide;
+
+  // rows: width R - L; cells: height min(yb, T) - ylo
+  wire signed [27:0] row_extent = result_b - s11_result_a;
+  wire signed [27:0] row_top_wide = {{4{retire_row_top[23]}}, retire_row_top};
+  wire signed [27:0] cell_top_room = row_top_wide - s11_result_a;
+  wire signed [27:0] cell_edge_room = result_b - s11_result_a;
+  wire signed [27:0] cell_height = (cell_edge_room < cell_top_room) ? cell_edge_room : cell_top_room;
+
+  // STAGE 12
+  wire                   s12_clk;
+  reg  [FLAG_WIDTH-1:0]  s12_flags;
+  reg  signed [27:0]     s12_width;
+  reg  signed [27:0]     s12_height;
+  reg  signed [27:0]     s12_x;
+  reg  signed [27:0]     s12_next_position;
+  reg  signed [27:0]     s12_rest;
+  reg                    s12_last_in_row;
+  reg                    s12_last_row0;
+  reg  [15:0]            s12_w0;
+  reg  [15:0]            s12_h;
+  reg  [15:0]            s12_w;
+  reg  [15:0]            s12_row0_height;
+  reg  signed [24:0]     s12_remaining0;
+  reg                    s12_crossed0;
+
+  ovc_clock_gate u_gate_s12 (
+    .clk(clk),
+    .enable(advance & s11_valid),
+    .test_enable(scan_en),
+    .gated_clk(s12_clk)
+  );
+
+  // s12_x holds ylo for a cell, whose x comes from the cell cursor
+  always @(posedge s12_clk) begin
+    s12_flags <= s11_flags;
+    s12_width <= s11_first ? width0_cell : row_extent;
+    s12_height <= s11_first ? first_height : cell_height;
+    s12_x <= s11_first ? first_x : s11_result_a;
+    s12_next_position <= s11_first ? next_position0 : result_b;
+    s12_rest <= rest0;
+    s12_last_in_row <= last_in_row0;
+    s12_last_row0 <= s11_last_row0;
+    s12_w0 <= s11_w0;
+    s12_h <= s11_h;
+    s12_w <= s11_w;
+    s12_row0_height <= s11_row0_height;
+    s12_remaining0 <= s11_remaining0;
+    s12_crossed0 <= s11_crossed0;
+  end
+
+  wire [1:0] s12_type;
+  wire       s12_row_mode;
+  wire       s12_ltr;
+  wire       s12_snap_bottom;
+  wire       s12_snap_top;
+  wire       s12_folded;
+  wire [1:0] s12_slope_left;
+  wire [1:0] s12_slope_right;
+
+  assign {s12_type, s12_row_mode, s12_ltr, s12_snap_bottom, s12_snap_top, s12_folded, s12_slope_left, s12_slope_right} = s12_flags;
+
+  // RETIRE
+  wire retire = advance & s12_valid;
+  wire s12_first = s12_type == JOB_FIRST;
+  wire s12_row = s12_type == JOB_ROW;
+  wire s12_cell = s12_type == JOB_CELL;
+
+  // height of a row-mode shot before the apex cut
+  wire [15:0] row_shot_height = s12_first ? s12_height[15:0] : retire_row_step;
+  wire signed [27:0] row_shot_height_wide = {12'd0, row_shot_height};
+  wire signed [27:0] row_shot_height_twice = {11'd0, row_shot_height, 1'b0};
+
+  // apex: where the top width turns negative the height is cut to
+  // floor(width / (sl - sr)), and a height of zero empties the cell
+  wire left_leans_right = s12_slope_left == 2'b01;
+  wire left_vertical = s12_slope_left == 2'b00;
+  wire right_leans_left = s12_slope_right == 2'b10;
+  wire right_vertical = s12_slope_right == 2'b00;
+  wire slopes_close_by_one = (left_leans_right & right_vertical) | (left_vertical & right_leans_left);
+  wire slopes_close_by_two = left_leans_right & right_leans_left;
+  wire apex_cut = (slopes_close_by_one & (s12_width < row_shot_height_wide)) | (slopes_close_by_two & (s12_width < row_shot_height_twice));
+  wire signed [27:0] apex_height = slopes_close_by_two ? {s12_width[27], s12_width[27:1]} : s12_width;
+  wire [15:0] row_height_cut = apex_cut ? apex_height[15:0] : row_shot_height;
+  wire apex_empty = apex_cut & (apex_height == 28'sd0);
+
+  // A row-mode shot with a bottom width of zero stands on its apex and is
+  // kept where the top width grows.
+  wire right_leans_right = s12_slope_right == 2'b01;
+  wire left_leans_left = s12_slope_left == 2'b10;
+  wire widening = (right_leans_right & ~left_leans_right) | (left_leans_left & ~right_leans_left);
+  wire row_shot_empty = (s12_width < 28'sd0) | ((s12_width == 28'sd0) & ~widening) | apex_empty;
+
+  // first cell
+  wire first_dropped = retire_drop;
+  wire first_folded = s12_folded & ~retire_drop;
+  wire grid_first_empty = (s12_width <= 28'sd0) | (s12_height <= 28'sd0);
+  wire first_empty = s12_row_mode ? row_shot_empty : grid_first_empty;
+  wire first_final = s12_last_row0 & s12_last_in_row;
+  wire signed [23:0] first_y = s12_ltr ? retire_y0 : retire_y1;
+  wire first_continues = ~first_dropped & ~first_folded & ~first_final;
+
+  // row of row mode
+  wire row_final = retire_row_next_last;
+
+  // row of grid mode: the cells follow unless it is empty
+  wire grid_row_empty = s12_width <= 28'sd0;
+  wire signed [23:0] next_row_top = retire_row_top + {8'd0, retire_row_step};
+  wire next_row_crossed = (~s12_snap_bottom & (retire_row_top < context_bottom_max)) | (~s12_snap_top & (next_row_top > context_top_min));
+  wire [15:0] next_row_width = next_row_crossed ? context_w : STEP_MAX;
+  wire signed [27:0] context_w_wide = {12'd0, context_w};
+  wire row_fits_crossed = s12_width <= context_w_wide;
+  wire row_fits_open = s12_width <= 28'sd65535;
+  wire [15:0] first_cell_width_crossed = row_fits_crossed ? s12_width[15:0] : context_w;
+  wire [15:0] first_cell_width_open = row_fits_open ? s12_width[15:0] : STEP_MAX;
+  wire [15:0] grid_first_cell_width = next_row_crossed ? first_cell_width_crossed : first_cell_width_open;
+  wire grid_first_cell_last = next_row_crossed ? row_fits_crossed : row_fits_open;
+
+  // cell of grid mode
+  wire cell_empty = s12_height <= 28'sd0;
+  wire cell_final = retire_row_last & retire_cell_last;
+  wire signed [27:0] cell_width_wide = {12'd0, retire_cell_width};
+  wire signed [27:0] cell_x = s12_ltr ? retire_cell_position : retire_cell_position - cell_width_wide;
+
+  wire row_mode_row = s12_row & s12_row_mode;
+  wire grid_row = s12_row & ~s12_row_mode;
+
+  reg job_final;
+  reg job_empty;
+
+  always @(*) begin
+    if (s12_first) begin
+      job_final = first_final | first_dropped | first_folded;
+      job_empty = first_empty;
+    end else if (row_mode_row) begin
+      job_final = row_final;
+      job_empty = row_shot_empty;
+    end else if (grid_row) begin
+      job_final = grid_row_empty & row_final;
+      job_empty = 1'b1;
+    end else begin
+      job_final = cell_final;
+      job_empty = cell_empty;
+    end
+  end
+
+  wire job_no_shot = s12_first & (first_dropped | first_folded);
+  wire emit = retire & ~job_no_shot & (~job_empty | job_final);
+  wire commit = retire & job_final;
+  wire done_at_retire = retire & job_no_shot;
+  assign kill = retire & s12_first & first_continues;
+
+  // SHOT WORD
+  wire signed [27:0] shot_x = s12_cell ? cell_x : s12_x;
+  wire [23:0] shot_y = s12_first ? first_y : (s12_cell ? s12_x[23:0] : retire_row_top);
+  wire [15:0] shot_width = s12_cell ? retire_cell_width : s12_width[15:0];
+  wire [15:0] shot_height = s12_cell ? s12_height[15:0] : row_height_cut;
+  wire [95:0] cell_shot = {2'b00, job_final, s12_first, retire_dose, s12_slope_right, s12_slope_left, shot_height, shot_width, shot_y, shot_x[23:0]};
+  wire [95:0] end_marker = {2'b00, 1'b1, 1'b0, 8'd0, 4'hf, 80'd0};
+  wire [95:0] next_shot = job_empty ? end_marker : cell_shot;
+
+  // OUTPUT REGISTER
+  wire take = shot_valid_q & shot_ready;
+  wire        shot_clk;
+  reg  [95:0] shot_word_q;
+  reg         shot_field_end_q;
+
+  ovc_clock_gate u_gate_shot (
+    .clk(clk),
+    .enable(emit),
+    .test_enable(scan_en),
+    .gated_clk(shot_clk)
+  );
+
+  always @(posedge shot_clk) begin
+    shot_word_q <= next_shot;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shot_valid_q <= 1'b0;
+      shot_field_end_q <= 1'b0;
+    end else if (emit) begin
+      shot_valid_q <= 1'b1;
+      shot_field_end_q <= retire_field_end & job_final;
+    end else if (take) begin
+      shot_valid_q <= 1'b0;
+    end
+  end
+
+  // EVENTS
+  wire pop_now = issue_first & (issue_index == popped_index);
+  wire last_shot_taken = take & shot_word_q[93];
+
+  reg fifo_pop_q;
+  reg figure_done_q;
+  reg figure_done_field_end_q;
+  reg fold_error_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_pop_q <= 1'b0;
+      figure_done_q <= 1'b0;
+      figure_done_field_end_q <= 1'b0;
+      fold_error_q <= 1'b0;
+    end else begin
+      fifo_pop_q <= pop_now;
+      figure_done_q <= last_shot_taken | done_at_retire;
+      figure_done_field_end_q <= done_at_retire ? retire_field_end : (last_shot_taken & shot_field_end_q);
+      fold_error_q <= retire & s12_first & first_folded;
+    end
+  end
+
+  // VALID PIPELINE
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      carry_valid <= 5'd0;
+      s10_valid <= 1'b0;
+      s11_valid <= 1'b0;
+      s12_valid <= 1'b0;
+    end else if (advance) begin
+      s1_valid <= issue_job & ~kill;
+      s2_valid <= s1_valid & ~kill;
+      s3_valid <= s2_valid & ~kill;
+      s4_valid <= s3_valid & ~kill;
+      carry_valid[5] <= s4_valid & ~kill;
+      carry_valid[6] <= carry_valid[5] & ~kill;
+      carry_valid[7] <= carry_valid[6] & ~kill;
+      carry_valid[8] <= carry_valid[7] & ~kill;
+      carry_valid[9] <= carry_valid[8] & ~kill;
+      s10_valid <= carry_valid[9] & ~kill;
+      s11_valid <= s10_valid & ~kill;
+      s12_valid <= s11_valid & ~kill;
+    end
+  end
+
+  // POINTERS
+  wire [INDEX_WIDTH-1:0] write_index_next  = (write_index == LAST_INDEX) ? {INDEX_WIDTH{1'b0}} : write_index + 1'b1;
+  wire [INDEX_WIDTH-1:0] commit_index_next = (commit_index == LAST_INDEX) ? {INDEX_WIDTH{1'b0}} : commit_index + 1'b1;
+  wire [INDEX_WIDTH-1:0] issue_index_next  = (issue_index == LAST_INDEX) ? {INDEX_WIDTH{1'b0}} : issue_index + 1'b1;
+  wire [INDEX_WIDTH-1:0] popped_index_next = (popped_index == LAST_INDEX) ? {INDEX_WIDTH{1'b0}} : popped_index + 1'b1;
+
+  // A kill replays every figure behind the one that is sliced.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= {INDEX_WIDTH{1'b0}};
+      commit_index <= {INDEX_WIDTH{1'b0}};
+      issue_index <= {INDEX_WIDTH{1'b0}};
+      popped_index <= {INDEX_WIDTH{1'b0}};
+      issued_q <= 1'b0;
+    end else begin
+      if (fig_valid)
+        write_index <= write_index_next;
+      if (commit)
+        commit_index <= commit_index_next;
+      if (kill)
+        issue_index <= commit_index_next;
+      else if (issue_first)
+        issue_index <= issue_index_next;
+      if (pop_now)
+        popped_index <= popped_index_next;
+      if (advance)
+        issued_q <= issue_job;
+    end
+  end
+
+  // SLICING CONTEXT
+  wire signed [23:0] bottom_max = (retire_y1 > retire_y0) ? retire_y1 : retire_y0;
+  wire signed [23:0] top_min = (retire_y3 < retire_y2) ? retire_y3 : retire_y2;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_h <= 16'd0;
+      context_w <= 16'd0;
+      context_row_mode <= 1'b0;
+      context_ltr <= 1'b0;
+      context_bottom_max <= 24'sd0;
+      context_top_min <= 24'sd0;
+    end else if (kill) begin
+      context_h <= s12_h;
+      context_w <= s12_w;
+      context_row_mode <= s12_row_mode;
+      context_ltr <= s12_ltr;
+      context_bottom_max <= bottom_max;
+      context_top_min <= top_min;
+    end
+  end
+
+  // ROW CURSORS
+  // Each cursor holds the top of its last row, the height left above it,
+  // the height of the next row and whether that row is the last.
+  wire [15:0] first_step = (s12_remaining0 < {9'd0, s12_h}) ? s12_remaining0[15:0] : s12_h;
+  wire first_next_last = s12_remaining0 <= {9'd0, s12_h};
+  wire signed [23:0] first_top = first_y + {8'd0, s12_row0_height};
+
+  wire signed [24:0] issue_remaining_next = issue_row_remaining - {9'd0, issue_row_step};
+  wire [15:0] issue_step_next = (issue_remaining_next < {9'd0, context_h}) ? issue_remaining_next[15:0] : context_h;
+  wire issue_next_last_next = issue_remaining_next <= {9'd0, context_h};
+
+  wire signed [24:0] retire_remaining_next = retire_row_remaining - {9'd0, retire_row_step};
+  wire [15:0] retire_step_next = (retire_remaining_next < {9'd0, context_h}) ? retire_remaining_next[15:0] : context_h;
+  wire retire_next_last_next = retire_remaining_next <= {9'd0, context_h};
+
+  wire issue_row_taken = issue_slice & issue_row_job;
+  wire retire_row_taken = retire & s12_row;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_row_top <= 24'sd0;
+      issue_row_remaining <= 25'sd0;
+      issue_row_step <= 16'd0;
+      issue_row_next_last <= 1'b0;
+      issue_row_last <= 1'b0;
+    end else if (kill) begin
+      issue_row_top <= first_top;
+      issue_row_remaining <= s12_remaining0;
+      issue_row_step <= first_step;
+      issue_row_next_last <= first_next_last;
+      issue_row_last <= s12_last_row0;
+    end else if (issue_row_taken) begin
+      issue_row_top <= issue_row_top + {8'd0, issue_row_step};
+      issue_row_remaining <= issue_remaining_next;
+      issue_row_step <= issue_step_next;
+      issue_row_next_last <= issue_next_last_next;
+      issue_row_last <= issue_row_next_last;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_row_bottom <= 24'sd0;
+      retire_row_top <= 24'sd0;
+      retire_row_remaining <= 25'sd0;
+      retire_row_step <= 16'd0;
+      retire_row_next_last <= 1'b0;
+      retire_row_last <= 1'b0;
+    end else if (kill) begin
+      retire_row_bottom <= first_y;
+      retire_row_top <= first_top;
+      retire_row_remaining <= s12_remaining0;
+      retire_row_step <= first_step;
+      retire_row_next_last <= first_next_last;
+      retire_row_last <= s12_last_row0;
+    end else if (retire_row_taken) begin
+      retire_row_bottom <= retire_row_top;
+      retire_row_top <= next_row_top;
+      retire_row_remaining <= retire_remaining_next;
+      retire_row_step <= retire_step_next;
+      retire_row_next_last <= retire_next_last_next;
+      retire_row_last <= retire_row_next_last;
+    end
+  end
+
+  // CELL CURSORS
+  wire signed [27:0] row_width_wide = {12'd0, row_width};
+  wire issue_cell_last = issue_cell_remaining <= row_width_wide;
+  wire issue_cell_taken = issue_slice & ~issue_row_job;
+  wire retire_cell_taken = retire & s12_cell;
+  wire grid_row_starts = retire & grid_row & ~grid_row_empty;
+  wire signed [27:0] grid_row_position = s12_ltr ? s12_x : s12_next_position;
+
+  wire [15:0] first_cell_width = (s12_rest < {12'd0, s12_w0}) ? s12_rest[15:0] : s12_w0;
+  wire first_cell_last = s12_rest <= {12'd0, s12_w0};
+
+  wire signed [27:0] retire_cell_remaining_next = retire_cell_remaining - row_width_wide;
+  wire [15:0] retire_cell_width_next = (retire_cell_remaining_next < row_width_wide) ? retire_cell_remaining_next[15:0] : row_width;
+  wire retire_cell_last_next = retire_cell_remaining_next <= row_width_wide;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_width <= 16'd0;
+      row_crossed <= 1'b0;
+      issue_cell_position <= 28'sd0;
+      issue_cell_remaining <= 28'sd0;
+      retire_cell_position <= 28'sd0;
+      retire_cell_remaining <= 28'sd0;
+      retire_cell_width <= 16'd0;
+      retire_cell_last <= 1'b0;
+    end else begin
+      if (kill) begin
+        row_width <= s12_w0;
+        row_crossed <= s12_crossed0;
+        issue_cell_position <= s12_next_position;
+        issue_cell_remaining <= s12_rest;
+        retire_cell_position <= s12_next_position;
+        retire_cell_remaining <= s12_rest;
+        retire_cell_width <= first_cell_width;
+        retire_cell_last <= first_cell_last;
+      end else if (grid_row_starts) begin
+        row_width <= next_row_width;
+        row_crossed <= next_row_crossed;
+        issue_cell_position <= grid_row_position;
+        issue_cell_remaining <= s12_width;
+        retire_cell_position <= grid_row_position;
+        retire_cell_remaining <= s12_width;
+        retire_cell_width <= grid_first_cell_width;
+        retire_cell_last <= grid_first_cell_last;
+      end else begin
+        if (issue_cell_taken) begin
+          issue_cell_position <= context_ltr ? issue_cell_position + row_width_wide : issue_cell_position - row_width_wide;
+          issue_cell_remaining <= issue_cell_remaining - row_width_wide;
+        end
+        if (retire_cell_taken) begin
+          retire_cell_position <= s12_ltr ? retire_cell_position + row_width_wide : retire_cell_position - row_width_wide;
+          retire_cell_remaining <= retire_cell_remaining_next;
+          retire_cell_width <= retire_cell_width_next;
+          retire_cell_last <= retire_cell_last_next;
+        end
+      end
+    end
+  end
+
+  // SLICE ISSUE
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_issue <= 1'b0;
+      issue_state <= ISSUE_ROW;
+    end else if (kill) begin
+      slice_issue <= 1'b1;
+      issue_state <= (s12_row_mode | s12_last_in_row) ? ISSUE_ROW : ISSUE_CELLS;
+    end else if (issue_slice) begin
+      if (issue_row_job) begin
+        if (context_row_mode & issue_row_next_last)
+          slice_issue <= 1'b0;
+        if (~context_row_mode)
+          issue_state <= ISSUE_WAIT;
+      end else if (issue_cell_last) begin
+        if (issue_row_last)
+          slice_issue <= 1'b0;
+        else
+          issue_state <= ISSUE_ROW;
+      end
+    end else if (retire & grid_row) begin
+      if (~grid_row_empty)
+        issue_state <= ISSUE_CELLS;
+      else if (row_final)
+        slice_issue <= 1'b0;
+      else
+        issue_state <= ISSUE_ROW;
+    end
+  end
+
+  // OUTPUTS
+  assign fifo_pop = fifo_pop_q;
+  assign shot_valid = shot_valid_q;
+  assign shot_word = shot_word_q;
+  assign fold_error = fold_error_q;
+  assign figure_done = figure_done_q;
+  assign figure_done_field_end = figure_done_field_end_q;
+  assign idle = (write_index == commit_index) & ~shot_valid_q;
+
+endmodule
