@@ -79,7 +79,8 @@ module ovc_refracture #(
   reg                   s11_valid;
   reg                   s12_valid;
 
-  // context of the figure being sliced
+  // context of the figure being sliced, qualified by slice_issue and the job
+  // valid bits
   reg  [15:0]           context_h;
   reg  [15:0]           context_w;
   reg                   context_row_mode;
@@ -1065,23 +1066,22 @@ module ovc_refracture #(
   // SLICING CONTEXT
   wire signed [23:0] bottom_max = (retire_y1 > retire_y0) ? retire_y1 : retire_y0;
   wire signed [23:0] top_min = (retire_y3 < retire_y2) ? retire_y3 : retire_y2;
+  wire context_clk;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      context_h <= 16'd0;
-      context_w <= 16'd0;
-      context_row_mode <= 1'b0;
-      context_ltr <= 1'b0;
-      context_bottom_max <= 24'sd0;
-      context_top_min <= 24'sd0;
-    end else if (kill) begin
-      context_h <= s12_h;
-      context_w <= s12_w;
-      context_row_mode <= s12_row_mode;
-      context_ltr <= s12_ltr;
-      context_bottom_max <= bottom_max;
-      context_top_min <= top_min;
-    end
+  ovc_clock_gate u_gate_context (
+    .clk(clk),
+    .enable(kill),
+    .test_enable(scan_en),
+    .gated_clk(context_clk)
+  );
+
+  always @(posedge context_clk) begin
+    context_h <= s12_h;
+    context_w <= s12_w;
+    context_row_mode <= s12_row_mode;
+    context_ltr <= s12_ltr;
+    context_bottom_max <= bottom_max;
+    context_top_min <= top_min;
   end
 
   // ROW CURSORS
@@ -1101,21 +1101,24 @@ module ovc_refracture #(
 
   wire issue_row_taken = issue_slice & issue_row_job;
   wire retire_row_taken = retire & s12_row;
+  wire issue_row_clk;
+  wire retire_row_clk;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_row_top <= 24'sd0;
-      issue_row_remaining <= 25'sd0;
-      issue_row_step <= 16'd0;
-      issue_row_next_last <= 1'b0;
-      issue_row_last <= 1'b0;
-    end else if (kill) begin
+  ovc_clock_gate u_gate_issue_row (
+    .clk(clk),
+    .enable(kill | issue_row_taken),
+    .test_enable(scan_en),
+    .gated_clk(issue_row_clk)
+  );
+
+  always @(posedge issue_row_clk) begin
+    if (kill) begin
       issue_row_top <= first_top;
       issue_row_remaining <= s12_remaining0;
       issue_row_step <= first_step;
       issue_row_next_last <= first_next_last;
       issue_row_last <= s12_last_row0;
-    end else if (issue_row_taken) begin
+    end else begin
       issue_row_top <= issue_row_top + {8'd0, issue_row_step};
       issue_row_remaining <= issue_remaining_next;
       issue_row_step <= issue_step_next;
@@ -1124,22 +1127,22 @@ module ovc_refracture #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      retire_row_bottom <= 24'sd0;
-      retire_row_top <= 24'sd0;
-      retire_row_remaining <= 25'sd0;
-      retire_row_step <= 16'd0;
-      retire_row_next_last <= 1'b0;
-      retire_row_last <= 1'b0;
-    end else if (kill) begin
+  ovc_clock_gate u_gate_retire_row (
+    .clk(clk),
+    .enable(kill | retire_row_taken),
+    .test_enable(scan_en),
+    .gated_clk(retire_row_clk)
+  );
+
+  always @(posedge retire_row_clk) begin
+    if (kill) begin
       retire_row_bottom <= first_y;
       retire_row_top <= first_top;
       retire_row_remaining <= s12_remaining0;
       retire_row_step <= first_step;
       retire_row_next_last <= first_next_last;
       retire_row_last <= s12_last_row0;
-    end else if (retire_row_taken) begin
+    end else begin
       retire_row_bottom <= retire_row_top;
       retire_row_top <= next_row_top;
       retire_row_remaining <= retire_remaining_next;
@@ -1164,47 +1167,66 @@ module ovc_refracture #(
   wire [15:0] retire_cell_width_next = (retire_cell_remaining_next < row_width_wide) ? retire_cell_remaining_next[15:0] : row_width;
   wire retire_cell_last_next = retire_cell_remaining_next <= row_width_wide;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row_width <= 16'd0;
-      row_crossed <= 1'b0;
-      issue_cell_position <= 28'sd0;
-      issue_cell_remaining <= 28'sd0;
-      retire_cell_position <= 28'sd0;
-      retire_cell_remaining <= 28'sd0;
-      retire_cell_width <= 16'd0;
-      retire_cell_last <= 1'b0;
+  wire row_start = kill | grid_row_starts;
+  wire row_clk;
+  wire issue_cell_clk;
+  wire retire_cell_clk;
+
+  ovc_clock_gate u_gate_row (
+    .clk(clk),
+    .enable(row_start),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always @(posedge row_clk) begin
+    row_width <= kill ? s12_w0 : next_row_width;
+    row_crossed <= kill ? s12_crossed0 : next_row_crossed;
+  end
+
+  ovc_clock_gate u_gate_issue_cell (
+    .clk(clk),
+    .enable(row_start | issue_cell_taken),
+    .test_enable(scan_en),
+    .gated_clk(issue_cell_clk)
+  );
+
+  always @(posedge issue_cell_clk) begin
+    if (kill) begin
+      issue_cell_position <= s12_next_position;
+      issue_cell_remaining <= s12_rest;
+    end else if (grid_row_starts) begin
+      issue_cell_position <= grid_row_position;
+      issue_cell_remaining <= s12_width;
     end else begin
-      if (kill) begin
-        row_width <= s12_w0;
-        row_crossed <= s12_crossed0;
-        issue_cell_position <= s12_next_position;
-        issue_cell_remaining <= s12_rest;
-        retire_cell_position <= s12_next_position;
-        retire_cell_remaining <= s12_rest;
-        retire_cell_width <= first_cell_width;
-        retire_cell_last <= first_cell_last;
-      end else if (grid_row_starts) begin
-        row_width <= next_row_width;
-        row_crossed <= next_row_crossed;
-        issue_cell_position <= grid_row_position;
-        issue_cell_remaining <= s12_width;
-        retire_cell_position <= grid_row_position;
-        retire_cell_remaining <= s12_width;
-        retire_cell_width <= grid_first_cell_width;
-        retire_cell_last <= grid_first_cell_last;
-      end else begin
-        if (issue_cell_taken) begin
-          issue_cell_position <= context_ltr ? issue_cell_position + row_width_wide : issue_cell_position - row_width_wide;
-          issue_cell_remaining <= issue_cell_remaining - row_width_wide;
-        end
-        if (retire_cell_taken) begin
-          retire_cell_position <= s12_ltr ? retire_cell_position + row_width_wide : retire_cell_position - row_width_wide;
-          retire_cell_remaining <= retire_cell_remaining_next;
-          retire_cell_width <= retire_cell_width_next;
-          retire_cell_last <= retire_cell_last_next;
-        end
-      end
+      issue_cell_position <= context_ltr ? issue_cell_position + row_width_wide : issue_cell_position - row_width_wide;
+      issue_cell_remaining <= issue_cell_remaining - row_width_wide;
+    end
+  end
+
+  ovc_clock_gate u_gate_retire_cell (
+    .clk(clk),
+    .enable(row_start | retire_cell_taken),
+    .test_enable(scan_en),
+    .gated_clk(retire_cell_clk)
+  );
+
+  always @(posedge retire_cell_clk) begin
+    if (kill) begin
+      retire_cell_position <= s12_next_position;
+      retire_cell_remaining <= s12_rest;
+      retire_cell_width <= first_cell_width;
+      retire_cell_last <= first_cell_last;
+    end else if (grid_row_starts) begin
+      retire_cell_position <= grid_row_position;
+      retire_cell_remaining <= s12_width;
+      retire_cell_width <= grid_first_cell_width;
+      retire_cell_last <= grid_first_cell_last;
+    end else begin
+      retire_cell_position <= s12_ltr ? retire_cell_position + row_width_wide : retire_cell_position - row_width_wide;
+      retire_cell_remaining <= retire_cell_remaining_next;
+      retire_cell_width <= retire_cell_width_next;
+      retire_cell_last <= retire_cell_last_next;
     end
   end
 
