@@ -531,7 +531,10 @@ module ovc_tb;
     longint x [4];
     longint y [4];
     longint margin;
+    longint left_margin;
+    longint right_margin;
     bit convex;
+    bit row_mode;
     longint area_sum;
     longint area_slack;
     longint keys [$];
@@ -546,6 +549,9 @@ module ovc_tb;
       y[vertex] = info_y(info, vertex);
     end
     convex = quad_convex(x, y);
+    row_mode = quad_row_mode(x, y, tolerance);
+    left_margin = side_margin(x[2] - x[0], y[2] - y[0], row_mode, tolerance);
+    right_margin = side_margin(x[3] - x[1], y[3] - y[1], row_mode, tolerance);
     if (!convex)
       nonconvex_figures++;
     figures_checked++;
@@ -586,7 +592,7 @@ module ovc_tb;
       corner_x[3] = shot_right_at(shot, shot_y(shot) + shot_height(shot));
       corner_y[3] = corner_y[2];
       for (int corner = 0; corner < 4; corner++) begin
-        if (!point_near_quad(x, y, corner_x[corner], corner_y[corner], 2 * margin, convex) || !point_within_edges(x, y, corner_x[corner], corner_y[corner], margin))
+        if (!point_near_quad(x, y, corner_x[corner], corner_y[corner], 2 * margin, convex) || !point_within_edges(x, y, corner_x[corner], corner_y[corner], margin, left_margin, right_margin))
           geometry_fail($sformatf("%s: corner (%0d, %0d) beyond %0d steps of an edge line or %0d steps of the corrected polygon (%0d,%0d) (%0d,%0d) (%0d,%0d) (%0d,%0d)", where, corner_x[corner], corner_y[corner], margin, 2 * margin, x[0], y[0], x[1], y[1], x[2], y[2], x[3], y[3]));
       end
       area_sum += shot_area2(shot);
@@ -1678,6 +1684,7 @@ module ovc_tb;
     axi.read(SUBFIELD_BASE + 16'(8 * first_entry), data, RESP_SLVERR);
     axi.write(REG_CONTROL, 32'd1, RESP_SLVERR);
     axi.write(REG_BIST_CONTROL, 32'd1, RESP_SLVERR);
+    expect_status(32'h48, 32'h79, "start while the test runs");
     axi.check(REG_ID, ID_VALUE);
     axi.check(REG_CONTROL, 32'd0);
     start = cycle;
@@ -1694,7 +1701,7 @@ module ovc_tb;
       wait_cycles(500);
     end
     note($sformatf("memory test done within %0d cycles", cycle - start));
-    expect_status(32'h92, 32'hFF, "test done");
+    expect_status(32'hD2, 32'hFF, "test done");
     axi.check(REG_BIST_RESULT, 32'd0);
     axi.check(REG_IRQ_STATUS, 32'h2, 32'h2);
     wait_cycles(4);
@@ -1742,7 +1749,7 @@ module ovc_tb;
       if (!data[ST_CORE_RESET] || data[ST_ENABLED])
         fail($sformatf("STATUS 0x%02h during the core reset", data));
       axi.check(REG_FIGURE_COUNT, 32'd0);
-      axi.read(REG_CONTROL, data, RESP_SLVERR);
+      axi.check(REG_CONTROL, 32'd0);
       axi.check(REG_TOLERANCE, tolerance);
       axi.read(SUBFIELD_BASE + 16'(8 * entry), data, RESP_SLVERR);
       axi.write(COEF_BASE, 32'h0BAD_0BAD, RESP_SLVERR);

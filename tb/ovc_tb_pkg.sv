@@ -356,14 +356,14 @@ package ovc_tb_pkg;
   // in x against the side lines, in y against the bottom and top lines. A side line is taken
   // at any height. The bottom and top lines are taken only over their own x span, because a
   // corner beyond a vertex carries the side's error as well.
-  function automatic bit point_within_edges(longint x[4], longint y[4], longint px, longint py, longint margin);
+  function automatic bit point_within_edges(longint x[4], longint y[4], longint px, longint py, longint margin, longint left_margin, longint right_margin);
     longint height;
     longint width;
     height = y[2] - y[0];
-    if (height > 0 && (px - x[0]) * height - (x[2] - x[0]) * (py - y[0]) < -margin * height)
+    if (height > 0 && (px - x[0]) * height - (x[2] - x[0]) * (py - y[0]) < -left_margin * height)
       return 1'b0;
     height = y[3] - y[1];
-    if (height > 0 && (px - x[1]) * height - (x[3] - x[1]) * (py - y[1]) > margin * height)
+    if (height > 0 && (px - x[1]) * height - (x[3] - x[1]) * (py - y[1]) > right_margin * height)
       return 1'b0;
     width = x[1] - x[0];
     if (width > 0 && px >= x[0] && px <= x[1])
@@ -374,6 +374,41 @@ package ovc_tb_pkg;
       if ((py - y[2]) * width - (y[3] - y[2]) * (px - x[2]) > margin * width)
         return 1'b0;
     return 1'b1;
+  endfunction
+
+  // Row mode needs both the bottom and the top edge to snap and the figure to fit one shot's width.
+  function automatic bit quad_row_mode(longint x[4], longint y[4], longint tolerance);
+    longint left;
+    longint right;
+    bit bottom_snaps;
+    bit top_snaps;
+    bottom_snaps = abs64(y[1] - y[0]) <= tolerance || x[1] == x[0];
+    top_snaps = abs64(y[3] - y[2]) <= tolerance || x[3] == x[2];
+    left = (x[0] < x[2]) ? x[0] : x[2];
+    right = (x[1] > x[3]) ? x[1] : x[3];
+    return bottom_snaps && top_snaps && right - left <= 63487;
+  endfunction
+
+  // Deviation of a side from its slope of -1, 0 or +1, which grid mode takes as 0.
+  function automatic longint side_deviation(longint run, longint height, bit row_mode);
+    longint best;
+    if (!row_mode)
+      return abs64(run);
+    best = abs64(run);
+    if (abs64(run - height) < best)
+      best = abs64(run - height);
+    if (abs64(run + height) < best)
+      best = abs64(run + height);
+    return best;
+  endfunction
+
+  // A side steeper than the tolerance a step is cut into one-step rows, which leave |dev|/H + 1.
+  function automatic longint side_margin(longint run, longint height, bit row_mode, longint tolerance);
+    longint deviation;
+    deviation = side_deviation(run, height, row_mode);
+    if (height > 0 && deviation > tolerance * height)
+      return (deviation + height - 1) / height + 1;
+    return tolerance + 1;
   endfunction
 
   // SHOT GEOMETRY
