@@ -348,7 +348,11 @@ Latency is counted from the rising edge at which a figure is accepted
 shot is taken (``shot_valid`` and ``shot_ready`` high), with ``shot_ready``
 held high. It is the same for every figure that has a first shot, except
 where the figure waited behind back-pressure from ``shot_ready`` or behind
-extra shots of earlier figures. The budget is:
+the extra cells of earlier figures. An earlier figure has extra cells when it
+gives more than one shot word, or when it gives no first shot (its cell
+``(0, 0)`` is empty). Once the unit has finished such a figure and
+``shot_ready`` has stayed high, the fixed latency returns for the next
+figure accepted into an empty queue. The budget is:
 
 .. list-table::
    :header-rows: 1
