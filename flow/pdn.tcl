@@ -55,7 +55,8 @@ pdngen -dont_add_pins
 
 # TAPS
 # Each rail enters at six TopMetal2 taps, three on each of the north and south edges, at 1/6, 1/2 and 5/6 of the
-# width. A VSS tap reaches its inner bus through a gap in the VDD bus, so that gap loses its VDD metal and vias.
+# width. A VSS tap reaches its inner bus through a gap in the VDD bus, so that gap loses its VDD bus metal and the
+# vias from TopMetal1 up to it; the via stacks below TopMetal1 stay.
 set tap_width 30.0
 set tap_gap [expr {$tap_width + 2 * $bus_spacing}]
 set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
@@ -70,7 +71,8 @@ proc cut_vdd_bus {net left right y0 y1} {
             lassign $box x0 b x1 t
             if {$x1 <= $left || $x0 >= $right || $t <= $y0 || $b >= $y1} continue
             if {[$sbox isVia]} {
-                odb::dbSBox_destroy $sbox
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                if {[$via getTopLayer] eq $top_metal2} { odb::dbSBox_destroy $sbox }
             } elseif {[$sbox getTechLayer] eq $top_metal2} {
                 set shape [$sbox getWireShapeType]
                 odb::dbSBox_destroy $sbox
