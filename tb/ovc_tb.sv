@@ -185,7 +185,7 @@ module ovc_tb;
   // CYCLE COUNT
   // The count read at a rising edge of clk_core is that edge's number.
   longint cycle = 0;
-  longint watchdog_cycles = 2000000;
+  longint watchdog_cycles = 400000;
 
   always @(posedge clk_core)
     cycle <= cycle + 1;
@@ -1267,7 +1267,9 @@ module ovc_tb;
   endtask
 
   // RUN: BACKPRESSURE
+  // The case is streamed three times, each time under other random patterns.
   task automatic run_backpressure();
+    stream_count = 3 * figure_count;
     load_tables();
     configure();
     source_end = stream_count;
@@ -1947,7 +1949,7 @@ module ovc_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     if ($value$plusargs("watchdog_cycles=%d", watchdog_cycles) == 0)
-      watchdog_cycles = 2000000;
+      watchdog_cycles = 400000;
     note($sformatf("case %s, clk_core period %0.4f ns", case_name, period_ns));
     load_case(case_name);
     start_run();

@@ -88,7 +88,8 @@ for run in $RUNS; do
     if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
         printf '%-28s pass  %6.1f s\n' "$name" "$seconds"
     else
-        printf '%-28s FAIL  %6.1f s  %s\n' "$name" "$seconds" "$(grep -m1 'BENCH FAIL' "$log" || tail -1 "$log")"
+        reason=$(grep -m1 -e 'BENCH FAIL' -e '%Error' -e 'rror:' "$log" || tail -1 "$log")
+        printf '%-28s FAIL  %6.1f s  %s\n' "$name" "$seconds" "$reason"
         failed=$((failed + 1))
     fi
 done
