@@ -599,7 +599,7 @@ module ovc_tb;
       keys.push_back(((shot_y(shot) + 64'sd8388608) <<< 16) | longint'(index));
     end
 
-    // overlap between shots of the figure
+    // no overlap
     keys.sort();
     sorted_count = keys.size();
     tallest_shot = 1;
@@ -627,7 +627,7 @@ module ovc_tb;
     if (abs64(area_sum - quad_area2(x, y)) > area_slack)
       geometry_fail($sformatf("figure %0d: shots cover %0d half-steps squared, polygon %0d, allowed difference %0d", figure, area_sum, quad_area2(x, y), area_slack));
 
-    // points just outside each shot edge, where they lie well inside the polygon, are covered once
+    // coverage beside every shot edge
     for (int index = 0; index < sorted_count; index++) begin
       logic [95:0] shot;
       longint bottom;
@@ -660,7 +660,7 @@ module ovc_tb;
       end
     end
 
-    // points well inside the polygon are covered once
+    // coverage of inner sample points
     for (int row = 1; row < 8; row++) begin
       longint bottom;
       longint top;
@@ -795,7 +795,7 @@ module ovc_tb;
     note($sformatf("case %s: %0d figures, %0d shots, tolerance %0d, centre (0x%05h, 0x%05h)", name, figure_count, shot_total, tolerance, centre_x, centre_y));
   endtask
 
-  // The figure records must follow the correction and the error rules of the specification.
+  // Each figure record must agree with the bench's own correction and error checks.
   task automatic check_case_model();
     for (int figure = 0; figure < figure_count; figure++) begin
       logic [127:0] word;
@@ -1363,7 +1363,7 @@ module ovc_tb;
   endfunction
 
   // RUN: AXI
-  // Register steps: write data with strobes (none for a read-only check), then read back under a mask.
+  // A register step is a write with strobes or a read compared with its expected value.
   typedef struct {
     logic [15:0] address;
     bit write;
@@ -1452,7 +1452,7 @@ module ovc_tb;
     steps.push_back(read_step(REG_SUBFIELD_COUNT, 32'd0));
     steps.push_back(read_step(REG_BIST_RESULT, 32'd0));
 
-    // widths, the tolerance floor and byte strobes
+    // widths, floor and strobes
     steps.push_back(write_step(REG_TOLERANCE, 32'hFFFFFFFF));
     steps.push_back(read_step(REG_TOLERANCE, 32'h3FF));
     steps.push_back(write_step(REG_TOLERANCE, 32'd0));
@@ -1486,7 +1486,7 @@ module ovc_tb;
     steps.push_back(write_step(16'h000A, 32'h55));
     steps.push_back(read_step(REG_TOLERANCE, 32'h55));
 
-    // unmapped addresses answer DECERR and change nothing
+    // unmapped addresses
     unmapped = '{16'h0038, 16'h003C, 16'h0100, 16'h1000, 16'h1FFC, 16'h2800, 16'h3FFC, 16'h8000, 16'hA000, 16'hFFFC};
     foreach (unmapped[index]) begin
       steps.push_back(write_step(unmapped[index], 32'hFFFFFFFF, 4'hF, RESP_DECERR));
@@ -1497,7 +1497,7 @@ module ovc_tb;
     steps.push_back(read_step(REG_IRQ_ENABLE, 32'h0));
     run_register_steps(steps);
 
-    // a write and a read offered together: the write goes first
+    // write before a simultaneous read
     axi.write_with_read(REG_TOLERANCE, 32'h123, REG_TOLERANCE, response, data, read_response);
     if (response !== RESP_OKAY || read_response !== RESP_OKAY || data !== 32'h123)
       fail($sformatf("write with read: responses %0d and %0d, read 0x%08h, expected the new value 0x123", response, read_response, data));
@@ -1543,7 +1543,7 @@ module ovc_tb;
     end
     check_tables("after writes to spare locations");
 
-    // read and write responses held while not taken
+    // responses held while not taken
     axi.ready_random = 1'b1;
     for (int index = 0; index < 24; index++) begin
       axi.check(REG_ID, ID_VALUE);
@@ -1562,14 +1562,14 @@ module ovc_tb;
     enable();
     axi.check(REG_CONTROL, 32'd1);
 
-    // enable while enabled keeps the loaded configuration
+    // enable while enabled
     changed_tolerance = (tolerance > 1) ? 1 : 1023;
     axi.write(REG_TOLERANCE, changed_tolerance);
     axi.write(REG_CONTROL, 32'd1);
     expect_status(32'h01, 32'h01, "enable while enabled");
     axi.write(REG_TOLERANCE, tolerance);
 
-    // memory writes while figures trickle in
+    // memory writes during the stream
     valid_percent = 10;
     ready_percent = 100;
     source_end = stream_count / 2;
@@ -1595,7 +1595,7 @@ module ovc_tb;
         axi.write(SUBFIELD_BASE + 16'(8 * spare_entry), 32'h000F_0000 + round);
     end
 
-    // disable while figures are offered and shots are held back, then refuse to enable
+    // disable under load, refused enable
     valid_percent = 100;
     wait_accepted(stream_count / 2, 400 * stream_count + 2000, "stream before disable");
     source_end = stream_count;
@@ -1621,7 +1621,7 @@ module ovc_tb;
     wait_accepted(stream_count, 40 * stream_count + 10000, "stream after enable");
     wait_drained("end of stream");
 
-    // interrupt output follows status and enable
+    // interrupt output
     axi.read(REG_IRQ_STATUS, data);
     wait_cycles(4);
     if (irq !== |(data[2:0]))

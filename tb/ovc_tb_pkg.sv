@@ -110,7 +110,8 @@ package ovc_tb_pkg;
     return (value < 0) ? -value : value;
   endfunction
 
-  // The figure checks in the order of the specification: order, zero area, side run.
+  // FIGURE CHECKS
+  // Applied in this order: vertex order, zero area, side run.
   function automatic bit fig_order_error(logic [127:0] figure);
     if (fig_shape(figure) > 1)
       return 1'b1;
