@@ -46,4 +46,15 @@ outline. The subfield table moved into the gap between the two queue pairs.
 
 The bands between coefficient pairs are then only 90 um high, so they are
 mostly routing channels, and the registers behind the single-port read sit at
-their east mouths. The outline is re-derived once the re-fracture unit is in.
+their east mouths.
+
+With the whole RTL (1.82 mm2 of cells, the re-fracture unit alone 0.69 mm2)
+the core is 3,099.84 by 1,939.14 um. The same check, run with the first
+floorplan script on that netlist, still stops::
+
+    Outline: cells 1824216 um2, macros 1898972 um2, core 3099.84 x 1939.14 um
+    Lane bands 493 um high, logic column -0 um wide
+    Error: the logic column between the coefficient store and the shot buffer is only -0.10 um wide
+
+The column arrangement leaves a logic column of 824 um and bands of 127 um
+there (run 03).
