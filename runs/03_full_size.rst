@@ -71,7 +71,14 @@ usage, so the straps are not its cause, and they stay. Detailed routing, not
 run here, will tell whether the pin edges of the coefficient column need a
 wider band.
 
-The floorplan check passed on the floorplan and on the placed design, and the
+The floorplan check passed on the floorplan and on the placed design. On a
+copy of the placed DEF with coefficient macro 0 turned to R90 (the command in
+the layout notes) it failed as it should::
+
+    MISS  u_coef_store.u_ram_0.u_macro stands in R90; macros lie flat (R0 or MX)
+    check_floorplan: 1 misses
+
+The
 early sign-off (lock, sdc, constrained, exceptions) passed in every mode. It
 notes that the two multicycle paths through the port-B outputs need the
 project's own proof, which the port-B assertions in the RTL give.
