@@ -78,9 +78,8 @@ the layout notes) it failed as it should::
     MISS  u_coef_store.u_ram_0.u_macro stands in R90; macros lie flat (R0 or MX)
     check_floorplan: 1 misses
 
-The
-early sign-off (lock, sdc, constrained, exceptions) passed in every mode. It
-notes that the two multicycle paths through the port-B outputs need the
+The early sign-off (lock, sdc, constrained, exceptions) passed in every mode.
+It notes that the two multicycle paths through the port-B outputs need the
 project's own proof, which the port-B assertions in the RTL give.
 
 .. image:: placed.png
