@@ -3,12 +3,9 @@ Repairs and legalization at placement
 
 The placement stage first repaired setup on the globally placed cells and then
 legalized them. On the RTL as it stood before the re-fracture unit landed,
-with a register stand-in for that unit, the repair closed every path with
-ideal clocks, and legalization then lost it again::
-
-    repair_timing  final ... WNS 0.672  TNS 0.0
-    detailed_placement  average displacement 4.9 u, max displacement 453.0 u
-    worst slack max -2.14
+with a register stand-in for that unit, the setup repair ended at a worst
+slack of +0.67 ns with ideal clocks. The legalization after it moved cells by
+4.9 um on average and up to 453 um, and the worst slack fell to -2.14 ns.
 
 Cause
 -----

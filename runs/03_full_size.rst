@@ -59,12 +59,9 @@ spare, and the reset bounds 2.25 ns. The hold misses are the SRAM inputs
 left to the early clock branch and the hold repair after the tree.
 
 The trial global route has no overflow and uses 20% of Metal2, 27% of Metal3,
-37% of Metal4, 21% of Metal5 and 21% of TopMetal1. The router warns of one
-spot::
-
-    [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 142% near (979.2, 1569.6) um.
-
-That spot lies on coefficient macro 1 next to its pin edge, where only Metal5
+37% of Metal4, 21% of Metal5 and 21% of TopMetal1. The router warns that 10%
+of the die asks for more than detailed routing can fill, up to 142% near
+(979, 1570) um. That spot lies on coefficient macro 1 next to its pin edge, where only Metal5
 and TopMetal1 pass over the macro. Halving the Metal5 straps over the macros
 (4 um at 80 um in place of 6 um at 40 um) moved it to 146% with the same
 usage, so the straps are not its cause, and they stay. Detailed routing, not
