@@ -19,7 +19,7 @@ export SYNTH_NETLIST
 
 STAGE = scripts/run_stage.sh
 
-.PHONY: synth floorplan place early check-floorplan check-def clean
+.PHONY: synth floorplan place early check-floorplan check-def clean ci model-check function
 
 # SYNTHESIS
 synth:
@@ -55,6 +55,14 @@ place: floorplan
 		openroad -exit flow/picture.tcl
 
 # CHECKS
+model-check:
+	$(MAKE) -C model check
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_function
+
+ci: model-check function place early check-floorplan
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_detail_place.def
 
