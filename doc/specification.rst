@@ -476,3 +476,49 @@ stitched after the first global placement. Register banks with an enable
 are clock-gated through ``ovc_clock_gate`` (``sg13g2_slgcp_1``, test
 enable from ``scan_en``). ``test_mode`` bypasses the reset synchronizers and
 forces the SRAM enables low.
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell area and the 1.899 mm2 of
+macros at 62% utilization, 1.6 times as wide as it is tall. With the RTL of
+the first full synthesis (1.82 mm2 of cells) that is 3,099.84 by 1,939.14 um.
+Every macro lies flat (R0 or MX), on the manufacturing grid, with 40 um kept
+free of cells on its pin edge and 20 um on the others, and every pin edge
+faces logic.
+
+* West zone: the figure queue in two facing pairs, one at the north and one
+  at the south edge, each around an 80 um channel between its pin edges. The
+  figure pins, the input register and the subfield table lie between the
+  pairs.
+* Middle zone: the coefficient store in one column of four facing pairs.
+  Four rows of two, as first planned, need 3,100 um of core width before any
+  logic column, which the synthesized area does not give.
+* Logic column: the vertex lanes, the re-fracture unit and the AXI-side
+  logic, between the coefficient store and the shot buffer, with the
+  AXI4-Lite pins over it on the north edge and the clock, reset and test pins
+  under it on the south edge.
+* East zone: the shot buffer, a facing pair at the north edge around the
+  output channel and one more macro at the south edge, with the output stage
+  and the shot pins between them.
+
+The layout notes, section Outline, derive the widths of the zones and the
+bands between the coefficient pairs.
+
+Power grid
+----------
+
+VDD and VSS each enter at six TopMetal2 taps, three on the north edge and
+three on the south, at 1/6, 1/2 and 5/6 of the core width. Only these taps
+are pins of the supply nets. A TopMetal2 bus runs along each of those edges,
+horizontal TopMetal2 straps and vertical TopMetal1 straps cover the core,
+Metal5 straps cross every macro's Metal4 supply bars, and Metal1 follows the
+rows. Signals route on Metal1 to TopMetal1 and never on TopMetal2.
+
+The limit is a static drop of 2% per rail at 1.25 times the virus workload's
+power, which is 1.6% at the virus power itself. The plan expects 150 to
+250 mW at the typical corner, so up to 0.26 A per rail at 1.25 times, and
+about 0.09 ohm from the taps to the worst cell. The layout notes, section
+Power grid, share that budget between the buses, straps and rails; the
+power estimate of the placed design and the drop maps replace the plan's
+figures.
