@@ -175,3 +175,30 @@ Second review
      - The specification allows 100 ps of pin-to-pin skew, and the constraints
        add it to the uncertainty of every path between the clocks.
      - timing in ``func`` and ``mbist``; ``signoff run --early``
+
+Changes after the reviews
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - At the synthesized area (1.82 mm2 of cells) the core is 3,100 um wide,
+       and four rows of two coefficient macros with a queue and a shot-buffer
+       macro beside them take all 3,100 um, leaving no logic column for the
+       lanes.
+     - high
+     - The coefficient store stands in one column of four facing pairs, and
+       the lanes sit in the logic column beside it under the full grid. The
+       change was worked through again: the farthest coefficient bits now
+       travel about 1 mm to the lanes through the pin, crossing and broadcast
+       registers, and each pair's pins leave through a band of 127 um.
+     - floorplan runs 01 and 03 (placed setup slack +0.62 ns, trial global
+       route without overflow but one spot at 142% of detailed-routing
+       capacity at coefficient macro 1); routing in the first full pass
