@@ -1308,19 +1308,65 @@ module ovc_tb;
   endtask
 
   // RUN: ERRORS
+  // The case is streamed twice: figure by figure, with the error count and the interrupt status
+  // read after each, then back to back with core resets while range errors are in the lanes.
   task automatic run_errors();
     int edge_figures;
-    load_tables();
-    configure();
-    valid_percent = 100;
-    ready_percent = 100;
-    source_end = stream_count;
+    longint format_errors;
+    longint range_errors;
+    logic [31:0] data;
     edge_figures = count_field_edge_figures();
     if (edge_figures == 0)
       fail("case has no figure on the field edge with an outward correction");
     else
       note($sformatf("%0d figures on the field edge corrected outward, each kept and compared", edge_figures));
-    wait_accepted(stream_count, 40 * stream_count + 10000, "stream");
+    stream_count = 2 * figure_count;
+    load_tables();
+    configure();
+    valid_percent = 100;
+    ready_percent = 100;
+
+    // figure by figure
+    format_errors = 0;
+    range_errors = 0;
+    for (int figure = 0; figure < figure_count; figure++) begin
+      int outcome;
+      bit error_event;
+      source_end = figure + 1;
+      wait_accepted(figure + 1, 2000, "figure by figure");
+      wait_drained("figure by figure");
+      outcome = outcome_of(figure);
+      if (outcome == OUTCOME_FORMAT)
+        format_errors++;
+      if (outcome == OUTCOME_RANGE || outcome == OUTCOME_FOLDED)
+        range_errors++;
+      error_event = outcome == OUTCOME_FORMAT || outcome == OUTCOME_RANGE || outcome == OUTCOME_FOLDED;
+      axi.read(REG_ERROR_COUNT, data);
+      if (data !== {16'(range_errors), 16'(format_errors)})
+        fail($sformatf("figure %0d (outcome %0d): ERROR_COUNT 0x%08h, expected %0d range and %0d format errors", figure, outcome, data, range_errors, format_errors));
+      axi.read(REG_IRQ_STATUS, data);
+      if (data[2] != error_event || data[0] != figure_word(figure)[117])
+        fail($sformatf("figure %0d (outcome %0d, field end %0b): IRQ_STATUS 0x%0h", figure, outcome, figure_word(figure)[117], data));
+      if (data[2:0] != 3'd0)
+        axi.write(REG_IRQ_STATUS, 32'h5);
+    end
+    interrupts_checked = 1'b1;
+
+    // back to back, with core resets behind range errors
+    source_end = stream_count;
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      int target;
+      target = source_next;
+      while (target < stream_count && outcome_of(target) != OUTCOME_RANGE)
+        target++;
+      if (target >= stream_count)
+        break;
+      wait_accepted(target + 1, 40 * figure_count + 2000, "before a reset behind a range error");
+      wait_cycles(8 + 4 * pulse);
+      pulse_core_reset(0.3 + 2.5 * pulse, 8, 1'b0);
+      enable();
+    end
+    wait_accepted(stream_count, 40 * stream_count + 10000, "back to back");
     end_run();
   endtask
 
@@ -1902,10 +1948,15 @@ module ovc_tb;
     figures_before = source_next;
     note($sformatf("queue full after %0d figures", figures_before));
 
-    // AXI reset with the queue full, shots released at the same time
+    // AXI reset with the queue full and a read in flight, shots released at the same time
+    @(negedge clk_core);
+    if (clk_axi)
+      @(negedge clk_core);
+    axi.start_read(REG_CENTRE_X);
     @(posedge clk_axi);
     #(period_ns * 0.7);
     rst_axi_n = 1'b0;
+    axi.abandon();
     ready_percent = 100;
     axi_resets++;
     wait (axi_in_reset);

@@ -282,6 +282,13 @@ module ovc_tb_axi (
     arvalid = 1'b1;
   endtask
 
+  // Drops an access that a reset cuts off. Its answer may still come before the reset acts.
+  task automatic abandon();
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+  endtask
+
   // Completes an access begun with start_read, from the next AXI edge on.
   task automatic finish_read(output logic [31:0] data, output logic [1:0] response, output bit answered);
     bit address_done;
