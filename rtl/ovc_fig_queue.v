@@ -340,6 +340,7 @@ module ovc_fig_queue #(
   // SIDE TESTS
   // A side is a format error when it runs further in x than in y, |x_top - x_bottom| > y_top - y_bottom.
   // The runs and the height are registered first, and the comparisons are signs of sums in the next cycle.
+  // A zero-area figure is dropped without an error before the side test, so it masks that test.
 
   wire side_clk;
 
@@ -368,8 +369,8 @@ module ovc_fig_queue #(
 
   wire side_long = left_margin_out[17] | left_margin_in[17] | right_margin_out[17] | right_margin_in[17];
 
-  assign out_format_error = (|out_tests[3:0]) | side_long;
   assign out_zero_area = out_tests[4] | (out_tests[5] & out_tests[6]);
+  assign out_format_error = (|out_tests[3:0]) | (side_long & ~out_zero_area);
 
   reg check_valid;
 
