@@ -223,6 +223,7 @@ module ovc_fig_queue #(
 
   ovc_sram_2p512x32 u_ram_0 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .a_men       (in_valid),
     .a_wen       (1'b1),
@@ -244,6 +245,7 @@ module ovc_fig_queue #(
 
   ovc_sram_2p512x32 u_ram_1 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .a_men       (in_valid),
     .a_wen       (1'b1),
@@ -265,6 +267,7 @@ module ovc_fig_queue #(
 
   ovc_sram_2p512x32 u_ram_2 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .a_men       (in_valid),
     .a_wen       (1'b1),
@@ -286,6 +289,7 @@ module ovc_fig_queue #(
 
   ovc_sram_2p512x32 u_ram_3 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .a_men       (in_valid),
     .a_wen       (1'b1),

@@ -101,6 +101,7 @@ module ovc_shot_buffer (
 
   ovc_sram_2p512x32 u_ram_0 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .a_men       (write),
     .a_wen       (1'b1),
@@ -122,6 +123,7 @@ module ovc_shot_buffer (
 
   ovc_sram_2p512x32 u_ram_1 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .a_men       (write),
     .a_wen       (1'b1),
@@ -143,6 +145,7 @@ module ovc_shot_buffer (
 
   ovc_sram_2p512x32 u_ram_2 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .a_men       (write),
     .a_wen       (1'b1),

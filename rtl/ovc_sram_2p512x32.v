@@ -1,6 +1,7 @@
 // Two-port 512 x 32 SRAM, written on port A and read on port B in two cycles.
 module ovc_sram_2p512x32 (
   input         clk,
+  input         rst_n,       // the owner's reset, seen only by the read pattern checks
   input         test_mode,
   input         a_men,
   input         a_wen,
@@ -60,10 +61,11 @@ module ovc_sram_2p512x32 (
   // PORT B READ PATTERN
   // B_DOUT settles only after the following edge, so every read must be followed by an idle cycle with the
   // address held, or the register behind it would capture a mixture of two words.
-  functional_read_then_idle: assert property (@(posedge clk) disable iff (test_mode)
+  // A reset ends the read and its data is discarded, so the checks are off while the owner is in reset.
+  functional_read_then_idle: assert property (@(posedge clk) disable iff (test_mode | ~rst_n)
     (b_men & b_ren & ~bist_en) |=> (~b_men & (b_addr == $past(b_addr))));
 
-  bist_read_then_idle: assert property (@(posedge clk) disable iff (test_mode)
+  bist_read_then_idle: assert property (@(posedge clk) disable iff (test_mode | ~rst_n)
     (bist_b_men & bist_b_ren & bist_en) |=> (~bist_b_men & (bist_b_addr == $past(bist_b_addr))));
 
 endmodule
