@@ -452,7 +452,8 @@ takes ``MEN`` and ``REN`` for one cycle, holds its address through the next
 cycle with ``MEN`` low, and its output register captures the data two edges
 after the read edge. Port A writes independently. The single-port macros are
 read in one cycle into a register next to their pins. ``A_DLY`` and ``B_DLY``
-are tied high.
+are tied high. A core reset ends a port-B read in flight, and its data is
+discarded.
 
 Memory test
 -----------
