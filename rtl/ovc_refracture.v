@@ -38,12 +38,13 @@ module ovc_refracture #(
     end
   endfunction
 
-  // A figure stays stored until its last job retires. Up to seven figures
-  // can be in the pipeline or waiting for replay on top of the queued ones.
-  localparam ENTRIES     = FIFO_DEPTH + 8;
+  // A figure stays stored until its last job retires. Besides the queued
+  // figures, at most six that have left the input buffer are in flight: the
+  // pipeline holds a job every other stage, and a job issued as a figure is
+  // sliced does not count as taken.
+  localparam ENTRIES     = FIFO_DEPTH + 6;
   localparam INDEX_WIDTH = index_width(ENTRIES);
   localparam ENTRY_WIDTH = 202;
-  localparam RETIRE_LOW  = 48;
 
   localparam [INDEX_WIDTH-1:0] LAST_INDEX = ENTRIES - 1;
 
@@ -57,67 +58,56 @@ module ovc_refracture #(
 
   localparam [15:0] STEP_MAX = 16'hffff;
 
-  localparam CARRY_WIDTH = 121;
-  localparam FLAG_WIDTH  = 11;
+  // job word: type, figure index, classification
+  localparam JOB_WIDTH = INDEX_WIDTH + 13;
 
   // STATE DECLARED AHEAD OF USE
-  reg                   shot_valid_q;
-  reg                   issued_q;
-  reg                   slice_issue;
-  reg  [1:0]            issue_state;
+  reg                    shot_valid_q;
+  reg                    issued_q;
+  reg                    slice_issue;
+  reg  [1:0]             issue_state;
   reg  [INDEX_WIDTH-1:0] write_index;
   reg  [INDEX_WIDTH-1:0] commit_index;
   reg  [INDEX_WIDTH-1:0] issue_index;
   reg  [INDEX_WIDTH-1:0] popped_index;
+  reg  [12:1]            valid;
 
-  reg                   s1_valid;
-  reg                   s2_valid;
-  reg                   s3_valid;
-  reg                   s4_valid;
-  reg  [9:5]            carry_valid;
-  reg                   s10_valid;
-  reg                   s11_valid;
-  reg                   s12_valid;
-
-  // context of the figure being sliced, qualified by slice_issue and the job
-  // valid bits
-  reg  [15:0]           context_h;
-  reg  [15:0]           context_w;
-  reg                   context_row_mode;
-  reg                   context_ltr;
-  reg  signed [23:0]    context_bottom_max;    // max(y0, y1)
-  reg  signed [23:0]    context_top_min;       // min(y2, y3)
-  reg  [15:0]           row_width;             // column width of the current grid row
-  reg                   row_crossed;           // a tilted edge crosses the current grid row
+  // context of the figure being sliced
+  reg  [15:0]            context_h;
+  reg  [15:0]            context_w;
+  reg                    context_row_mode;
+  reg                    context_ltr;
+  reg  [15:0]            row_width;            // column width of the current grid row
+  reg                    row_crossed;          // a tilted edge crosses the current grid row
 
   // rows as issued
-  reg  signed [23:0]    issue_row_top;
-  reg  signed [24:0]    issue_row_remaining;
-  reg  [15:0]           issue_row_step;
-  reg                   issue_row_next_last;
-  reg                   issue_row_last;
+  reg  signed [23:0]     issue_row_top;
+  reg  signed [24:0]     issue_row_remaining;
+  reg  [15:0]            issue_row_step;
+  reg                    issue_row_next_last;
+  reg                    issue_row_last;
 
   // rows as retired
-  reg  signed [23:0]    retire_row_bottom;
-  reg  signed [23:0]    retire_row_top;
-  reg  signed [24:0]    retire_row_remaining;
-  reg  [15:0]           retire_row_step;
-  reg                   retire_row_next_last;
-  reg                   retire_row_last;
+  reg  signed [23:0]     retire_row_bottom;
+  reg  signed [23:0]     retire_row_top;
+  reg  signed [24:0]     retire_row_remaining;
+  reg  [15:0]            retire_row_step;
+  reg                    retire_row_next_last;
+  reg                    retire_row_last;
 
   // cells as issued and as retired
-  reg  signed [27:0]    issue_cell_position;
-  reg  signed [27:0]    issue_cell_remaining;
-  reg  signed [27:0]    retire_cell_position;
-  reg  signed [27:0]    retire_cell_remaining;
-  reg  [15:0]           retire_cell_width;
-  reg                   retire_cell_last;
+  reg  signed [27:0]     issue_cell_position;
+  reg  signed [27:0]     issue_cell_remaining;
+  reg  signed [27:0]     retire_cell_position;
+  reg  signed [27:0]     retire_cell_remaining;
+  reg  [15:0]            retire_cell_width;
+  reg                    retire_cell_last;
 
   wire advance = ~(shot_valid_q & ~shot_ready);
+  wire kill;
 
   // FIGURE STORE
-  wire [ENTRY_WIDTH-1:0] incoming = {field_end, drop, dose, y3[23:0], y2[23:0], y1[23:0], y0[23:0], x1[23:0], x0[23:0], x3[23:0], x2[23:0]};
-  wire [INDEX_WIDTH-1:0] read_index = slice_issue ? commit_index : issue_index;
+  wire [ENTRY_WIDTH-1:0] incoming = {field_end, drop, dose, y3[23:0], y2[23:0], y1[23:0], y0[23:0], x3[23:0], x2[23:0], x1[23:0], x0[23:0]};
   wire [ENTRY_WIDTH-1:0] store_entry [0:ENTRIES-1];
 
   genvar entry_index;
@@ -143,14 +133,18 @@ module ovc_refracture #(
     end
   endgenerate
 
-  // x2 and x3 are read only at issue
+  // The one read port serves the issue and, for the job in stage 9, the
+  // retiring side. A figure issued from the store waits while stage 9 holds
+  // a job, which on the two-cycle job spacing costs it at most one cycle.
+  wire [JOB_WIDTH+1:0]   carry_stage [2:12];
+  wire [INDEX_WIDTH-1:0] s9_index = carry_stage[9][INDEX_WIDTH+1:2];
+  wire [INDEX_WIDTH-1:0] read_index = valid[9] ? s9_index : (slice_issue ? commit_index : issue_index);
   wire [ENTRY_WIDTH-1:0] stored_figure = store_entry[read_index];
-  wire [ENTRY_WIDTH-1:RETIRE_LOW] retiring_figure = store_entry[commit_index][ENTRY_WIDTH-1:RETIRE_LOW];
 
   // ISSUE
   wire queue_has_figure = issue_index != write_index;
   wire slot_free = advance & ~issued_q;
-  wire issue_first = slot_free & ~slice_issue & (queue_has_figure | fig_valid);
+  wire issue_first = slot_free & ~slice_issue & (queue_has_figure ? ~valid[9] : fig_valid);
   wire slice_job_ready = issue_state != ISSUE_WAIT;
   wire issue_slice = slot_free & slice_issue & slice_job_ready;
   wire issue_job = issue_first | issue_slice;
@@ -158,15 +152,16 @@ module ovc_refracture #(
   wire [1:0] issue_type = issue_first ? JOB_FIRST : (issue_row_job ? JOB_ROW : JOB_CELL);
   wire take_bypass = ~slice_issue & ~queue_has_figure;
   wire [ENTRY_WIDTH-1:0] job_figure = take_bypass ? incoming : stored_figure;
+  wire [INDEX_WIDTH-1:0] job_index = slice_issue ? commit_index : issue_index;
 
   wire signed [27:0] issue_row_coordinate = {{4{issue_row_top[23]}}, issue_row_top};
   wire signed [27:0] issue_coordinate = issue_row_job ? issue_row_coordinate : issue_cell_position;
 
   // DIFFERENCES
-  wire signed [24:0] job_x2 = {job_figure[23], job_figure[23:0]};
-  wire signed [24:0] job_x3 = {job_figure[47], job_figure[47:24]};
-  wire signed [24:0] job_x0 = {job_figure[71], job_figure[71:48]};
-  wire signed [24:0] job_x1 = {job_figure[95], job_figure[95:72]};
+  wire signed [24:0] job_x0 = {job_figure[23], job_figure[23:0]};
+  wire signed [24:0] job_x1 = {job_figure[47], job_figure[47:24]};
+  wire signed [24:0] job_x2 = {job_figure[71], job_figure[71:48]};
+  wire signed [24:0] job_x3 = {job_figure[95], job_figure[95:72]};
   wire signed [24:0] job_y0 = {job_figure[119], job_figure[119:96]};
   wire signed [24:0] job_y1 = {job_figure[143], job_figure[143:120]};
   wire signed [24:0] job_y2 = {job_figure[167], job_figure[167:144]};
@@ -180,13 +175,11 @@ module ovc_refracture #(
   wire signed [24:0] run_right    = job_x3 - job_x1;
   wire signed [24:0] rise_bottom  = job_y1 - job_y0;
   wire signed [24:0] rise_top     = job_y3 - job_y2;
-  wire signed [24:0] y3_minus_y0  = job_y3 - job_y0;
-  wire signed [24:0] y2_minus_y1  = job_y2 - job_y1;
-  wire signed [24:0] x1_minus_x2  = job_x1 - job_x2;
 
-  // factors of the two edge numerators: FIRST y0-y1 and x0-x2, ROW ya-y0 and
+  // factors of the two edge numerators: FIRST y0-y1 and x1-x2, ROW ya-y0 and
   // ya-y1, CELL xe-x0 and xe-x2
   wire signed [27:0] job_x0_wide = {{3{job_x0[24]}}, job_x0};
+  wire signed [27:0] job_x1_wide = {{3{job_x1[24]}}, job_x1};
   wire signed [27:0] job_x2_wide = {{3{job_x2[24]}}, job_x2};
   wire signed [27:0] job_y0_wide = {{3{job_y0[24]}}, job_y0};
   wire signed [27:0] job_y1_wide = {{3{job_y1[24]}}, job_y1};
@@ -194,33 +187,26 @@ module ovc_refracture #(
   wire row_job = issue_type == JOB_ROW;
   wire signed [27:0] factor_a_plus  = first_job ? job_y0_wide : issue_coordinate;
   wire signed [27:0] factor_a_minus = first_job ? job_y1_wide : (row_job ? job_y0_wide : job_x0_wide);
-  wire signed [27:0] factor_b_plus  = first_job ? job_x0_wide : issue_coordinate;
-  wire signed [27:0] factor_b_minus = first_job ? job_x2_wide : (row_job ? job_y1_wide : job_x2_wide);
+  wire signed [27:0] factor_b_plus  = first_job ? job_x1_wide : issue_coordinate;
+  wire signed [27:0] factor_b_minus = row_job ? job_y1_wide : job_x2_wide;
   wire signed [27:0] factor_a = factor_a_plus - factor_a_minus;
   wire signed [27:0] factor_b = factor_b_plus - factor_b_minus;
 
   // STAGE 1
-  wire               kill;
-  wire               s1_clk;
-  reg  [1:0]         s1_type;
-  reg                s1_uncrossed;
-  reg  signed [23:0] s1_x0;
-  reg  signed [23:0] s1_x1;
-  reg  signed [23:0] s1_y0;
-  reg  signed [23:0] s1_y2;
-  reg  signed [24:0] s1_hl;
-  reg  signed [24:0] s1_hr;
-  reg  signed [24:0] s1_wb;
-  reg  signed [24:0] s1_wt;
-  reg  signed [24:0] s1_dxl;
-  reg  signed [24:0] s1_dxr;
-  reg  signed [24:0] s1_dyb;
-  reg  signed [24:0] s1_dyt;
-  reg  signed [24:0] s1_y3_y0;
-  reg  signed [24:0] s1_y2_y1;
-  reg  signed [24:0] s1_x1_x2;
-  reg  signed [27:0] s1_fa;
-  reg  signed [27:0] s1_fb;
+  wire                   s1_clk;
+  reg  [1:0]             s1_type;
+  reg  [INDEX_WIDTH-1:0] s1_index;
+  reg                    s1_uncrossed;
+  reg  signed [24:0]     s1_hl;
+  reg  signed [24:0]     s1_hr;
+  reg  signed [24:0]     s1_wb;
+  reg  signed [24:0]     s1_wt;
+  reg  signed [24:0]     s1_dxl;
+  reg  signed [24:0]     s1_dxr;
+  reg  signed [24:0]     s1_dyb;
+  reg  signed [24:0]     s1_dyt;
+  reg  signed [27:0]     s1_fa;
+  reg  signed [27:0]     s1_fb;
 
   ovc_clock_gate u_gate_s1 (
     .clk(clk),
@@ -231,11 +217,8 @@ module ovc_refracture #(
 
   always @(posedge s1_clk) begin
     s1_type <= issue_type;
+    s1_index <= job_index;
     s1_uncrossed <= issue_slice & ~issue_row_job & ~row_crossed;
-    s1_x0 <= job_x0[23:0];
-    s1_x1 <= job_x1[23:0];
-    s1_y0 <= job_y0[23:0];
-    s1_y2 <= job_y2[23:0];
     s1_hl <= height_left;
     s1_hr <= height_right;
     s1_wb <= width_bottom;
@@ -244,9 +227,6 @@ module ovc_refracture #(
     s1_dxr <= run_right;
     s1_dyb <= rise_bottom;
     s1_dyt <= rise_top;
-    s1_y3_y0 <= y3_minus_y0;
-    s1_y2_y1 <= y2_minus_y1;
-    s1_x1_x2 <= x1_minus_x2;
     s1_fa <= factor_a;
     s1_fb <= factor_b;
   end
@@ -286,161 +266,77 @@ module ovc_refracture #(
   wire s1_row = s1_type == JOB_ROW;
   wire s1_cell = s1_type == JOB_CELL;
 
-  // operands of the edge divisions
+  // operands of the edge divisions: A is FIRST the far side at the near
+  // vertex, ROW the left side, CELL the bottom edge; B is FIRST and CELL the
+  // top edge, ROW the right side
   wire signed [27:0] dyb_wide = {{3{s1_dyb[24]}}, s1_dyb};
-  wire signed [27:0] x1_x2_wide = {{3{s1_x1_x2[24]}}, s1_x1_x2};
-  wire signed [24:0] mul_a_A = (s1_first & ltr) ? dev_right : (s1_cell ? s1_dyb : dev_left);
+  wire signed [27:0] wb_factor = {{3{s1_wb[24]}}, s1_wb};
+  wire signed [24:0] mul_a_A = s1_first ? (ltr ? dev_right : dev_left) : (s1_row ? dev_left : s1_dyb);
   wire signed [27:0] mul_b_A = (s1_first & ~ltr) ? dyb_wide : s1_fa;
+  wire [23:0]        div_A = (s1_first & ltr) ? s1_hr[23:0] : (s1_cell ? s1_wb[23:0] : s1_hl[23:0]);
   wire signed [24:0] mul_a_B = s1_row ? dev_right : s1_dyt;
-  wire signed [27:0] mul_b_B = (s1_first & ~ltr) ? x1_x2_wide : s1_fb;
-  wire [23:0] div_A = (s1_first & ltr) ? s1_hr[23:0] : (s1_cell ? s1_wb[23:0] : s1_hl[23:0]);
-  wire [23:0] div_B = s1_row ? s1_hr[23:0] : s1_wt[23:0];
-
-  // bases the quotients are added to: FIRST R(y0) or L(y1) and T-Y0, ROW L
-  // and R, CELL B and T
-  wire signed [27:0] s1_x0_wide = {{4{s1_x0[23]}}, s1_x0};
-  wire signed [27:0] s1_x1_wide = {{4{s1_x1[23]}}, s1_x1};
-  wire signed [27:0] s1_y0_wide = {{4{s1_y0[23]}}, s1_y0};
-  wire signed [27:0] s1_y2_wide = {{4{s1_y2[23]}}, s1_y2};
-  wire signed [27:0] hl_base = {{3{s1_hl[24]}}, s1_hl};
-  wire signed [27:0] y2_y1_base = {{3{s1_y2_y1[24]}}, s1_y2_y1};
-  wire base_a_up   = (s1_first & ltr & right_up) | (s1_row & left_up);
-  wire base_a_down = (s1_first & ltr & right_down) | (s1_row & left_down);
-  wire signed [27:0] base_a_origin = (s1_first & ltr) ? s1_x1_wide : (s1_cell ? s1_y0_wide : s1_x0_wide);
-  wire signed [27:0] base_a = base_a_up ? base_a_origin + s1_fa : (base_a_down ? base_a_origin - s1_fa : base_a_origin);
-  wire signed [27:0] base_b_row = right_up ? s1_x1_wide + s1_fb : (right_down ? s1_x1_wide - s1_fb : s1_x1_wide);
-  wire signed [27:0] base_b_first = ltr ? hl_base : y2_y1_base;
-  wire signed [27:0] base_b = s1_first ? base_b_first : (s1_row ? base_b_row : s1_y2_wide);
-
-  // first row: Y1 - Y0 and min(y2, y3) - Y0
-  wire top_rises = ~snap_top & (s1_dyt > 25'sd0);
-  wire top_falls = s1_dyt < 25'sd0;
-  wire signed [24:0] height_total = ltr ? (top_rises ? s1_y3_y0 : s1_hl) : (top_rises ? s1_hr : s1_y2_y1);
-  wire signed [24:0] cross_top = ltr ? (top_falls ? s1_y3_y0 : s1_hl) : (top_falls ? s1_hr : s1_y2_y1);
+  wire signed [27:0] mul_b_B = (s1_first & ltr) ? s1_fb - wb_factor : s1_fb;
+  wire [23:0]        div_B = s1_row ? s1_hr[23:0] : s1_wt[23:0];
 
   wire [23:0] abs_dyb = s1_dyb[24] ? 24'd0 - s1_dyb[23:0] : s1_dyb[23:0];
   wire [23:0] abs_dyt = s1_dyt[24] ? 24'd0 - s1_dyt[23:0] : s1_dyt[23:0];
   wire [23:0] abs_dev_left  = dev_left[24] ? 24'd0 - dev_left[23:0] : dev_left[23:0];
   wire [23:0] abs_dev_right = dev_right[24] ? 24'd0 - dev_right[23:0] : dev_right[23:0];
 
+  wire zero_a = s1_cell & (snap_bottom | s1_uncrossed);
+  wire zero_b = (~s1_row & snap_top) | s1_uncrossed;
+
   // STAGE 2
+  // The job word travels to retirement. The B operands wait here for a cycle.
   wire               s2_clk;
-  reg  [1:0]         s2_type;
-  reg                s2_row_mode;
-  reg                s2_ltr;
-  reg                s2_snap_bottom;
-  reg                s2_snap_top;
-  reg                s2_folded;
-  reg  [1:0]         s2_slope_left;
-  reg  [1:0]         s2_slope_right;
-  reg                s2_zero_a;
-  reg                s2_zero_b;
-  reg  signed [24:0] s2_mul_a_A;
-  reg  signed [27:0] s2_mul_b_A;
+  reg  [JOB_WIDTH-1:0] s2_job;
   reg  signed [24:0] s2_mul_a_B;
   reg  signed [27:0] s2_mul_b_B;
-  reg  [23:0]        s2_div_A;
   reg  [23:0]        s2_div_B;
-  reg  [23:0]        s2_abs_dev_left;
-  reg  [23:0]        s2_abs_dev_right;
-  reg  [23:0]        s2_abs_dyb;
-  reg  [23:0]        s2_abs_dyt;
   reg  [23:0]        s2_hr;
   reg  [23:0]        s2_wt;
-  reg  signed [27:0] s2_base_a;
-  reg  signed [27:0] s2_base_b;
-  reg  signed [24:0] s2_height_total;
-  reg  signed [24:0] s2_cross_top;
+  reg  [23:0]        s2_abs_dev_right;
+  reg  [23:0]        s2_abs_dyt;
 
   ovc_clock_gate u_gate_s2 (
     .clk(clk),
-    .enable(advance & s1_valid),
+    .enable(advance & valid[1]),
     .test_enable(scan_en),
     .gated_clk(s2_clk)
   );
 
   always @(posedge s2_clk) begin
-    s2_type <= s1_type;
-    s2_row_mode <= row_mode;
-    s2_ltr <= ltr;
-    s2_snap_bottom <= snap_bottom;
-    s2_snap_top <= snap_top;
-    s2_folded <= folded;
-    s2_slope_left <= {left_down, left_up};
-    s2_slope_right <= {right_down, right_up};
-    s2_zero_a <= s1_cell & (snap_bottom | s1_uncrossed);
-    s2_zero_b <= (~s1_row & snap_top) | s1_uncrossed;
-    s2_mul_a_A <= mul_a_A;
-    s2_mul_b_A <= mul_b_A;
+    s2_job <= {folded, snap_top, snap_bottom, ltr, row_mode, right_down, right_up, left_down, left_up, zero_b, zero_a, s1_index, s1_type};
     s2_mul_a_B <= mul_a_B;
     s2_mul_b_B <= mul_b_B;
-    s2_div_A <= div_A;
     s2_div_B <= div_B;
-    s2_abs_dev_left <= abs_dev_left;
-    s2_abs_dev_right <= abs_dev_right;
-    s2_abs_dyb <= abs_dyb;
-    s2_abs_dyt <= abs_dyt;
     s2_hr <= s1_hr[23:0];
     s2_wt <= s1_wt[23:0];
-    s2_base_a <= base_a;
-    s2_base_b <= base_b;
-    s2_height_total <= height_total;
-    s2_cross_top <= cross_top;
+    s2_abs_dev_right <= abs_dev_right;
+    s2_abs_dyt <= abs_dyt;
   end
-
-  // STEP NUMERATORS
-  // One multiplier pair serves both step divisions of a job: t*HL and t*WB
-  // from stage 1, t*HR and t*WT from stage 2 a cycle later.
-  wire [23:0] step_height_factor = s1_valid ? s1_hl[23:0] : s2_hr;
-  wire [23:0] step_width_factor  = s1_valid ? s1_wb[23:0] : s2_wt;
-  wire [33:0] step_height_product = tolerance * step_height_factor;
-  wire [33:0] step_width_product  = tolerance * step_width_factor;
-
-  wire        step_in_clk;
-  reg  [33:0] step_height_numerator_q;
-  reg  [33:0] step_width_numerator_q;
-
-  ovc_clock_gate u_gate_step_in (
-    .clk(clk),
-    .enable(advance & (s1_valid | s2_valid)),
-    .test_enable(scan_en),
-    .gated_clk(step_in_clk)
-  );
-
-  always @(posedge step_in_clk) begin
-    step_height_numerator_q <= step_height_product;
-    step_width_numerator_q <= step_width_product;
-  end
-
-  // STAGE 3
-  wire               s3_clk;
-  reg  [1:0]         s3_type;
-  reg                s3_row_mode;
-  reg                s3_ltr;
-  reg                s3_snap_bottom;
-  reg                s3_snap_top;
-  reg                s3_folded;
-  reg  [1:0]         s3_slope_left;
-  reg  [1:0]         s3_slope_right;
-  reg                s3_zero_a;
-  reg                s3_zero_b;
-  reg                s3_negative_a;
-  reg  signed [24:0] s3_mul_a_B;
-  reg  signed [27:0] s3_mul_b_B;
-  reg  [23:0]        s3_div_A;
-  reg  [23:0]        s3_div_B;
-  reg  [23:0]        s3_abs_dev_right;
-  reg  [23:0]        s3_abs_dyt;
-  reg  signed [27:0] s3_base_a;
-  reg  signed [27:0] s3_base_b;
-  reg  signed [24:0] s3_height_total;
-  reg  signed [24:0] s3_cross_top;
 
   // EDGE NUMERATORS
-  // One multiplier serves both divisions of a job, operand A from stage 2 and
-  // operand B from stage 3 a cycle later. Jobs are at least two stages apart.
-  wire signed [24:0] edge_mul_a = s2_valid ? s2_mul_a_A : s3_mul_a_B;
-  wire signed [27:0] edge_mul_b = s2_valid ? s2_mul_b_A : s3_mul_b_B;
+  // One multiplier serves both divisions of a job: operation A in the cycle
+  // after classification, operation B a cycle later.
+  wire               edge_operand_clk;
+  reg  signed [24:0] edge_mul_a;
+  reg  signed [27:0] edge_mul_b;
+  reg  [23:0]        edge_divisor_in;
+
+  ovc_clock_gate u_gate_edge_operand (
+    .clk(clk),
+    .enable(advance & (valid[1] | valid[2])),
+    .test_enable(scan_en),
+    .gated_clk(edge_operand_clk)
+  );
+
+  always @(posedge edge_operand_clk) begin
+    edge_mul_a <= valid[1] ? mul_a_A : s2_mul_a_B;
+    edge_mul_b <= valid[1] ? mul_b_A : s2_mul_b_B;
+    edge_divisor_in <= valid[1] ? div_A : s2_div_B;
+  end
+
   wire signed [52:0] edge_product = edge_mul_a * edge_mul_b;
 
   // floor division of a negative numerator a: fdiv(a, d) = ~(~a / d)
@@ -451,100 +347,51 @@ module ovc_refracture #(
 
   wire        edge_in_clk;
   reg  [47:0] edge_numerator_q;
+  reg  [23:0] edge_divisor_q;
 
   ovc_clock_gate u_gate_edge_in (
     .clk(clk),
-    .enable(advance & (s2_valid | s3_valid)),
+    .enable(advance & (valid[2] | valid[3])),
     .test_enable(scan_en),
     .gated_clk(edge_in_clk)
   );
 
   always @(posedge edge_in_clk) begin
     edge_numerator_q <= edge_numerator;
+    edge_divisor_q <= edge_divisor_in;
   end
 
-  ovc_clock_gate u_gate_s3 (
+  // STEP NUMERATORS
+  // One multiplier pair serves both step divisions of a job: t*HL and t*WB
+  // from stage 1, t*HR and t*WT from stage 2 a cycle later.
+  wire [23:0] step_height_factor = valid[1] ? s1_hl[23:0] : s2_hr;
+  wire [23:0] step_width_factor  = valid[1] ? s1_wb[23:0] : s2_wt;
+  wire [33:0] step_height_product = tolerance * step_height_factor;
+  wire [33:0] step_width_product  = tolerance * step_width_factor;
+
+  wire        step_in_clk;
+  reg  [33:0] step_height_numerator_q;
+  reg  [33:0] step_width_numerator_q;
+  reg  [23:0] step_height_divisor_q;
+  reg  [23:0] step_width_divisor_q;
+
+  ovc_clock_gate u_gate_step_in (
     .clk(clk),
-    .enable(advance & s2_valid),
+    .enable(advance & (valid[1] | valid[2])),
     .test_enable(scan_en),
-    .gated_clk(s3_clk)
+    .gated_clk(step_in_clk)
   );
 
-  always @(posedge s3_clk) begin
-    s3_type <= s2_type;
-    s3_row_mode <= s2_row_mode;
-    s3_ltr <= s2_ltr;
-    s3_snap_bottom <= s2_snap_bottom;
-    s3_snap_top <= s2_snap_top;
-    s3_folded <= s2_folded;
-    s3_slope_left <= s2_slope_left;
-    s3_slope_right <= s2_slope_right;
-    s3_zero_a <= s2_zero_a;
-    s3_zero_b <= s2_zero_b;
-    s3_negative_a <= edge_negative;
-    s3_mul_a_B <= s2_mul_a_B;
-    s3_mul_b_B <= s2_mul_b_B;
-    s3_div_A <= s2_div_A;
-    s3_div_B <= s2_div_B;
-    s3_abs_dev_right <= s2_abs_dev_right;
-    s3_abs_dyt <= s2_abs_dyt;
-    s3_base_a <= s2_base_a;
-    s3_base_b <= s2_base_b;
-    s3_height_total <= s2_height_total;
-    s3_cross_top <= s2_cross_top;
-  end
-
-  // STAGE 4
-  wire               s4_clk;
-  reg  [1:0]         s4_type;
-  reg                s4_row_mode;
-  reg                s4_ltr;
-  reg                s4_snap_bottom;
-  reg                s4_snap_top;
-  reg                s4_folded;
-  reg  [1:0]         s4_slope_left;
-  reg  [1:0]         s4_slope_right;
-  reg                s4_zero_a;
-  reg                s4_zero_b;
-  reg                s4_negative_a;
-  reg                s4_negative_b;
-  reg  [23:0]        s4_div_B;
-  reg  signed [27:0] s4_base_a;
-  reg  signed [27:0] s4_base_b;
-  reg  signed [24:0] s4_height_total;
-  reg  signed [24:0] s4_cross_top;
-
-  ovc_clock_gate u_gate_s4 (
-    .clk(clk),
-    .enable(advance & s3_valid),
-    .test_enable(scan_en),
-    .gated_clk(s4_clk)
-  );
-
-  always @(posedge s4_clk) begin
-    s4_type <= s3_type;
-    s4_row_mode <= s3_row_mode;
-    s4_ltr <= s3_ltr;
-    s4_snap_bottom <= s3_snap_bottom;
-    s4_snap_top <= s3_snap_top;
-    s4_folded <= s3_folded;
-    s4_slope_left <= s3_slope_left;
-    s4_slope_right <= s3_slope_right;
-    s4_zero_a <= s3_zero_a;
-    s4_zero_b <= s3_zero_b;
-    s4_negative_a <= s3_negative_a;
-    s4_negative_b <= edge_negative;
-    s4_div_B <= s3_div_B;
-    s4_base_a <= s3_base_a;
-    s4_base_b <= s3_base_b;
-    s4_height_total <= s3_height_total;
-    s4_cross_top <= s3_cross_top;
+  always @(posedge step_in_clk) begin
+    step_height_numerator_q <= step_height_product;
+    step_width_numerator_q <= step_width_product;
+    step_height_divisor_q <= valid[1] ? abs_dev_left : s2_abs_dev_right;
+    step_width_divisor_q <= valid[1] ? abs_dyb : s2_abs_dyt;
   end
 
   // DIVIDERS
-  // The edge divider takes operation A of a job from stage 3 and operation B
-  // from stage 4 in the next cycle, the step dividers take theirs from
-  // stages 2 and 3.
+  // The edge divider takes operation A of a job in stage 3 and operation B
+  // in stage 4, the step dividers take theirs in stages 2 and 3.
   wire [23:0] edge_quotient;
   wire [15:0] step_height_quotient;
   wire [15:0] step_width_quotient;
@@ -552,317 +399,370 @@ module ovc_refracture #(
   ovc_divider #(
     .DIVISOR_WIDTH(24),
     .QUOTIENT_WIDTH(24),
-    .STAGES(7)
+    .STAGES(8)
   ) u_edge_divider (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .advance(advance),
-    .in_valid(s3_valid | s4_valid),
+    .in_valid(valid[3] | valid[4]),
     .numerator(edge_numerator_q),
-    .divisor(s3_valid ? s3_div_A : s4_div_B),
+    .divisor(edge_divisor_q),
     .quotient(edge_quotient)
   );
 
   ovc_divider #(
     .DIVISOR_WIDTH(24),
     .QUOTIENT_WIDTH(16),
-    .STAGES(6)
+    .STAGES(7)
   ) u_height_divider (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .advance(advance),
-    .in_valid(s2_valid | s3_valid),
+    .in_valid(valid[2] | valid[3]),
     .numerator({6'd0, step_height_numerator_q}),
-    .divisor(s2_valid ? s2_abs_dev_left : s3_abs_dev_right),
+    .divisor(step_height_divisor_q),
     .quotient(step_height_quotient)
   );
 
   ovc_divider #(
     .DIVISOR_WIDTH(24),
     .QUOTIENT_WIDTH(16),
-    .STAGES(6)
+    .STAGES(7)
   ) u_width_divider (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .advance(advance),
-    .in_valid(s2_valid | s3_valid),
+    .in_valid(valid[2] | valid[3]),
     .numerator({6'd0, step_width_numerator_q}),
-    .divisor(s2_valid ? s2_abs_dyb : s3_abs_dyt),
+    .divisor(step_width_divisor_q),
     .quotient(step_width_quotient)
   );
 
-  // STAGES 5 TO 10
-  // The job waits for its divisions. Stage 9 also takes the first quotients
-  // of the step divisions, stage 10 the step sizes.
-  wire [CARRY_WIDTH-1:0] carry_stage [4:10];
-
-  assign carry_stage[4] = {
-    s4_type, s4_row_mode, s4_ltr, s4_snap_bottom, s4_snap_top, s4_folded,
-    s4_slope_left, s4_slope_right, s4_zero_a, s4_zero_b, s4_negative_a, s4_negative_b,
-    s4_base_a, s4_base_b, s4_height_total, s4_cross_top
-  };
-
-  wire carry_valid_in [5:10];
-
-  assign carry_valid_in[5]  = s4_valid;
-  assign carry_valid_in[6]  = carry_valid[5];
-  assign carry_valid_in[7]  = carry_valid[6];
-  assign carry_valid_in[8]  = carry_valid[7];
-  assign carry_valid_in[9]  = carry_valid[8];
-  assign carry_valid_in[10] = carry_valid[9];
+  // STAGES 3 TO 12
+  // The job word, with the signs of the two edge numerators added in stages
+  // 3 and 4.
+  assign carry_stage[2] = {2'b00, s2_job};
 
   genvar carry_index;
   generate
-    for (carry_index = 5; carry_index <= 10; carry_index = carry_index + 1) begin : gen_carry
+    for (carry_index = 3; carry_index <= 12; carry_index = carry_index + 1) begin : gen_carry
       wire carry_clk;
-      reg  [CARRY_WIDTH-1:0] carry_q;
+      reg  [JOB_WIDTH+1:0] carry_q;
+      wire [JOB_WIDTH+1:0] carry_d;
+
+      if (carry_index == 3) begin : gen_sign_a
+        assign carry_d = {1'b0, edge_negative, carry_stage[2][JOB_WIDTH-1:0]};
+      end else if (carry_index == 4) begin : gen_sign_b
+        assign carry_d = {edge_negative, carry_stage[3][JOB_WIDTH:0]};
+      end else begin : gen_plain
+        assign carry_d = carry_stage[carry_index-1];
+      end
 
       ovc_clock_gate u_gate (
         .clk(clk),
-        .enable(advance & carry_valid_in[carry_index]),
+        .enable(advance & valid[carry_index-1]),
         .test_enable(scan_en),
         .gated_clk(carry_clk)
       );
 
       always @(posedge carry_clk) begin
-        carry_q <= carry_stage[carry_index-1];
+        carry_q <= carry_d;
       end
 
       assign carry_stage[carry_index] = carry_q;
     end
   endgenerate
 
-  wire               s9_snap_bottom = carry_stage[9][CARRY_WIDTH-5];
-  wire               s9_snap_top    = carry_stage[9][CARRY_WIDTH-6];
-  wire               s9_clk;
-  reg  [15:0]        s9_hl;
-  reg  [15:0]        s9_wb;
+  // STEP QUOTIENTS
+  // The step dividers deliver HL and WB in stage 9 and HR and WT in stage 10.
+  wire        step_hold_clk;
+  reg  [15:0] hl_quotient_q;
+  reg  [15:0] wb_quotient_q;
 
-  ovc_clock_gate u_gate_s9 (
+  ovc_clock_gate u_gate_step_hold (
     .clk(clk),
-    .enable(advance & carry_valid[8]),
+    .enable(advance & valid[9]),
     .test_enable(scan_en),
-    .gated_clk(s9_clk)
+    .gated_clk(step_hold_clk)
   );
 
-  always @(posedge s9_clk) begin
-    s9_hl <= step_height_quotient;
-    s9_wb <= step_width_quotient;
+  always @(posedge step_hold_clk) begin
+    hl_quotient_q <= step_height_quotient;
+    wb_quotient_q <= step_width_quotient;
   end
 
-  // STEP SIZES
-  wire [15:0] hl_limited = (s9_hl == 16'd0) ? 16'd1 : s9_hl;
-  wire [15:0] hr_limited = (step_height_quotient == 16'd0) ? 16'd1 : step_height_quotient;
-  wire [15:0] row_height = (hl_limited < hr_limited) ? hl_limited : hr_limited;
-  wire [15:0] wb_quotient = (s9_wb == 16'd0) ? 16'd1 : s9_wb;
-  wire [15:0] wt_quotient = (step_width_quotient == 16'd0) ? 16'd1 : step_width_quotient;
-  wire [15:0] wb_limited = s9_snap_bottom ? STEP_MAX : wb_quotient;
-  wire [15:0] wt_limited = s9_snap_top ? STEP_MAX : wt_quotient;
-  wire [15:0] column_width = (wb_limited < wt_limited) ? wb_limited : wt_limited;
-
+  // STAGE 10
+  // The figure of the job in stage 9 comes from the store.
   wire               s10_clk;
-  reg  [15:0]        s10_h;
-  reg  [15:0]        s10_w;
+  reg  signed [23:0] s10_x0;
+  reg  signed [23:0] s10_x1;
+  reg  signed [23:0] s10_y0;
+  reg  signed [23:0] s10_y1;
+  reg  signed [23:0] s10_y2;
+  reg  signed [23:0] s10_y3;
+  reg  [9:0]         s10_tag;      // field end, drop, dose
 
   ovc_clock_gate u_gate_s10 (
     .clk(clk),
-    .enable(advance & carry_valid[9]),
+    .enable(advance & valid[9]),
     .test_enable(scan_en),
     .gated_clk(s10_clk)
   );
 
   always @(posedge s10_clk) begin
-    s10_h <= row_height;
-    s10_w <= column_width;
+    s10_x0 <= stored_figure[23:0];
+    s10_x1 <= stored_figure[47:24];
+    s10_y0 <= stored_figure[119:96];
+    s10_y1 <= stored_figure[143:120];
+    s10_y2 <= stored_figure[167:144];
+    s10_y3 <= stored_figure[191:168];
+    s10_tag <= stored_figure[201:192];
   end
 
-  wire [1:0]         s10_type;
-  wire               s10_row_mode;
-  wire               s10_ltr;
-  wire               s10_snap_bottom;
-  wire               s10_snap_top;
-  wire               s10_folded;
-  wire [1:0]         s10_slope_left;
-  wire [1:0]         s10_slope_right;
-  wire               s10_zero_a;
-  wire               s10_zero_b;
-  wire               s10_negative_a;
-  wire               s10_negative_b;
-  wire signed [27:0] s10_base_a;
-  wire signed [27:0] s10_base_b;
-  wire signed [24:0] s10_height_total;
-  wire signed [24:0] s10_cross_top;
+  wire [1:0] s10_type        = carry_stage[10][1:0];
+  wire       s10_zero_a      = carry_stage[10][INDEX_WIDTH+2];
+  wire       s10_zero_b      = carry_stage[10][INDEX_WIDTH+3];
+  wire       s10_left_up     = carry_stage[10][INDEX_WIDTH+4];
+  wire       s10_left_down   = carry_stage[10][INDEX_WIDTH+5];
+  wire       s10_right_up    = carry_stage[10][INDEX_WIDTH+6];
+  wire       s10_right_down  = carry_stage[10][INDEX_WIDTH+7];
+  wire       s10_row_mode    = carry_stage[10][INDEX_WIDTH+8];
+  wire       s10_ltr         = carry_stage[10][INDEX_WIDTH+9];
+  wire       s10_snap_bottom = carry_stage[10][INDEX_WIDTH+10];
+  wire       s10_snap_top    = carry_stage[10][INDEX_WIDTH+11];
 
-  assign {
-    s10_type, s10_row_mode, s10_ltr, s10_snap_bottom, s10_snap_top, s10_folded,
-    s10_slope_left, s10_slope_right, s10_zero_a, s10_zero_b, s10_negative_a, s10_negative_b,
-    s10_base_a, s10_base_b, s10_height_total, s10_cross_top
-  } = carry_stage[10];
+  wire s10_first = s10_type == JOB_FIRST;
+  wire s10_row   = s10_type == JOB_ROW;
 
-  // QUOTIENT A: FIRST far side, ROW left side, CELL bottom edge
-  wire signed [24:0] edge_quotient_wide = {1'b0, edge_quotient};
-  wire signed [24:0] quotient_a_signed = s10_negative_a ? ~edge_quotient_wide : edge_quotient_wide;
-  wire signed [27:0] quotient_a_extended = {{3{quotient_a_signed[24]}}, quotient_a_signed};
-  wire signed [27:0] quotient_a = s10_zero_a ? 28'sd0 : quotient_a_extended;
-  wire signed [27:0] result_a = s10_base_a + quotient_a;
+  // step sizes
+  wire [15:0] hl_limited = (hl_quotient_q == 16'd0) ? 16'd1 : hl_quotient_q;
+  wire [15:0] hr_limited = (step_height_quotient == 16'd0) ? 16'd1 : step_height_quotient;
+  wire [15:0] row_height = (hl_limited < hr_limited) ? hl_limited : hr_limited;
+  wire [15:0] wb_quotient = (wb_quotient_q == 16'd0) ? 16'd1 : wb_quotient_q;
+  wire [15:0] wt_quotient = (step_width_quotient == 16'd0) ? 16'd1 : step_width_quotient;
+  wire [15:0] wb_limited = s10_snap_bottom ? STEP_MAX : wb_quotient;
+  wire [15:0] wt_limited = s10_snap_top ? STEP_MAX : wt_quotient;
+  wire [15:0] column_width = (wb_limited < wt_limited) ? wb_limited : wt_limited;
 
-  wire s10_cell = s10_type == JOB_CELL;
-  wire signed [27:0] row_bottom_wide = {{4{retire_row_bottom[23]}}, retire_row_bottom};
-  wire signed [27:0] cell_bottom = (result_a > row_bottom_wide) ? result_a : row_bottom_wide;
+  // first row: Y0 is the y of the near bottom vertex, Y1 the top of the figure
+  wire signed [24:0] x0_wide = {s10_x0[23], s10_x0};
+  wire signed [24:0] x1_wide = {s10_x1[23], s10_x1};
+  wire signed [24:0] y0_wide = {s10_y0[23], s10_y0};
+  wire signed [24:0] y1_wide = {s10_y1[23], s10_y1};
+  wire signed [24:0] y2_wide = {s10_y2[23], s10_y2};
+  wire signed [24:0] y3_wide = {s10_y3[23], s10_y3};
+  wire signed [23:0] near_x = s10_ltr ? s10_x0 : s10_x1;
+  wire signed [23:0] near_y = s10_ltr ? s10_y0 : s10_y1;
+  wire signed [24:0] near_y_wide = {near_y[23], near_y};
+  wire top_rises = ~s10_snap_top & (s10_y3 > s10_y2);
+  wire signed [24:0] figure_top = top_rises ? y3_wide : y2_wide;
+  wire signed [23:0] top_min = (s10_y3 < s10_y2) ? s10_y3 : s10_y2;
+  wire signed [23:0] bottom_max = (s10_y1 > s10_y0) ? s10_y1 : s10_y0;
+  wire signed [24:0] top_min_wide = {top_min[23], top_min};
+  wire signed [24:0] height_total = figure_top - near_y_wide;
+  wire signed [24:0] cross_top = top_min_wide - near_y_wide;
+  wire signed [24:0] top_above_near = y2_wide - near_y_wide;
 
-  // first row: height, whether it is the last row, and its column width
-  wire signed [24:0] h_wide = {9'd0, s10_h};
-  wire [15:0] row0_height = (h_wide < s10_height_total) ? s10_h : s10_height_total[15:0];
-  wire last_row0 = h_wide >= s10_height_total;
-  wire crosses_top = (h_wide > s10_cross_top) & (s10_height_total > s10_cross_top);
+  wire signed [24:0] h_wide = {9'd0, row_height};
+  wire [15:0] row0_height = (h_wide < height_total) ? row_height : height_total[15:0];
+  wire last_row0 = h_wide >= height_total;
+  wire crosses_top = (h_wide > cross_top) & (height_total > cross_top);
   wire crossed0 = ~s10_snap_bottom | (~s10_snap_top & crosses_top);
-  wire [15:0] width0 = (crossed0 & ~s10_row_mode) ? s10_w : STEP_MAX;
-  wire signed [24:0] remaining0 = last_row0 ? 25'sd0 : s10_height_total - h_wide;
+  wire [15:0] width0 = (crossed0 & ~s10_row_mode) ? column_width : STEP_MAX;
+  wire signed [24:0] remaining0 = last_row0 ? 25'sd0 : height_total - h_wide;
+
+  // extent of the first row less the far-side quotient: WB, plus the slope
+  // of the right side over y0-y1 when the scan runs left to right
+  wire signed [25:0] width_bottom_wide = {x1_wide[24], x1_wide} - {x0_wide[24], x0_wide};
+  wire signed [25:0] bottom_drop = {y0_wide[24], y0_wide} - {y1_wide[24], y1_wide};
+  wire signed [25:0] far_slope_term = (s10_ltr & s10_right_up) ? bottom_drop : ((s10_ltr & s10_right_down) ? -bottom_drop : 26'sd0);
+  wire signed [27:0] extent_base = {{2{width_bottom_wide[25]}}, width_bottom_wide} + {{2{far_slope_term[25]}}, far_slope_term};
+
+  // ROW: the row's bottom ya, one row ahead where the row before retires now
+  wire row_retires_now = valid[12] & (carry_stage[12][1:0] == JOB_ROW);
+  wire signed [23:0] row_ahead_top = retire_row_top + {8'd0, retire_row_step};
+  wire signed [23:0] row_bottom_ahead = row_retires_now ? row_ahead_top : retire_row_top;
+  wire signed [24:0] row_bottom_wide = {row_bottom_ahead[23], row_bottom_ahead};
+  wire signed [25:0] left_rise = {row_bottom_wide[24], row_bottom_wide} - {y0_wide[24], y0_wide};
+  wire signed [25:0] right_rise = {row_bottom_wide[24], row_bottom_wide} - {y1_wide[24], y1_wide};
+  wire signed [25:0] left_slope_term = s10_left_up ? left_rise : (s10_left_down ? -left_rise : 26'sd0);
+  wire signed [25:0] right_slope_term = s10_right_up ? right_rise : (s10_right_down ? -right_rise : 26'sd0);
+  wire signed [27:0] row_left_base = {{3{x0_wide[24]}}, x0_wide} + {{2{left_slope_term[25]}}, left_slope_term};
+  wire signed [27:0] row_right_base = {{3{x1_wide[24]}}, x1_wide} + {{2{right_slope_term[25]}}, right_slope_term};
 
   // STAGE 11
-  wire                   s11_clk;
-  reg  [FLAG_WIDTH-1:0]  s11_flags;
-  reg                    s11_zero_b;
-  reg                    s11_negative_b;
-  reg  signed [27:0]     s11_base_b;
-  reg  signed [27:0]     s11_result_a;
-  reg  [15:0]            s11_row0_height;
-  reg                    s11_last_row0;
-  reg  [15:0]            s11_w0;
-  reg  [15:0]            s11_h;
-  reg  [15:0]            s11_w;
-  reg  signed [24:0]     s11_remaining0;
-  reg                    s11_crossed0;
+  // base_a: FIRST extent base, ROW left base, CELL y0; base_b: ROW right
+  // base, CELL y2; FIRST also keeps its near vertex, first row and step sizes
+  wire               s11_clk;
+  reg  signed [27:0] s11_base_a;
+  reg  signed [27:0] s11_base_b;
+  reg  signed [23:0] s11_near_x;       // ROW: max(y0, y1)
+  reg  signed [23:0] s11_near_y;       // ROW: min(y2, y3)
+  reg  signed [24:0] s11_top_above;
+  reg  [15:0]        s11_row0_height;
+  reg                s11_last_row0;
+  reg                s11_crossed0;
+  reg  [15:0]        s11_w0;
+  reg  [15:0]        s11_h;
+  reg  [15:0]        s11_w;
+  reg  signed [24:0] s11_remaining0;
+  reg  [9:0]         s11_tag;
 
   ovc_clock_gate u_gate_s11 (
     .clk(clk),
-    .enable(advance & s10_valid),
+    .enable(advance & valid[10]),
     .test_enable(scan_en),
     .gated_clk(s11_clk)
   );
 
   always @(posedge s11_clk) begin
-    s11_flags <= {s10_type, s10_row_mode, s10_ltr, s10_snap_bottom, s10_snap_top, s10_folded, s10_slope_left, s10_slope_right};
-    s11_zero_b <= s10_zero_b;
-    s11_negative_b <= s10_negative_b;
-    s11_base_b <= s10_base_b;
-    s11_result_a <= s10_cell ? cell_bottom : result_a;
+    s11_base_a <= s10_first ? extent_base : (s10_row ? row_left_base : {{3{y0_wide[24]}}, y0_wide});
+    s11_base_b <= s10_row ? row_right_base : {{3{y2_wide[24]}}, y2_wide};
+    s11_near_x <= s10_row ? bottom_max : near_x;
+    s11_near_y <= s10_row ? top_min : near_y;
+    s11_top_above <= top_above_near;
     s11_row0_height <= row0_height;
     s11_last_row0 <= last_row0;
-    s11_w0 <= width0;
-    s11_h <= s10_h;
-    s11_w <= s10_w;
-    s11_remaining0 <= remaining0;
     s11_crossed0 <= crossed0;
+    s11_w0 <= width0;
+    s11_h <= row_height;
+    s11_w <= column_width;
+    s11_remaining0 <= remaining0;
+    s11_tag <= s10_tag;
   end
 
-  wire [1:0] s11_type     = s11_flags[10:9];
-  wire       s11_row_mode = s11_flags[8];
-  wire       s11_ltr      = s11_flags[7];
-
-  // QUOTIENT B: FIRST top edge less Y0, ROW right side, CELL top edge
-  wire signed [24:0] quotient_b_signed = s11_negative_b ? ~edge_quotient_wide : edge_quotient_wide;
-  wire signed [27:0] quotient_b_extended = {{3{quotient_b_signed[24]}}, quotient_b_signed};
-  wire signed [27:0] quotient_b = s11_zero_b ? 28'sd0 : quotient_b_extended;
-  wire signed [27:0] result_b = s11_base_b + quotient_b;
+  wire [1:0] s11_type      = carry_stage[11][1:0];
+  wire       s11_zero_a    = carry_stage[11][INDEX_WIDTH+2];
+  wire       s11_row_mode  = carry_stage[11][INDEX_WIDTH+8];
+  wire       s11_ltr       = carry_stage[11][INDEX_WIDTH+9];
+  wire       s11_negative_a = carry_stage[11][JOB_WIDTH];
 
   wire s11_first = s11_type == JOB_FIRST;
+  wire s11_row   = s11_type == JOB_ROW;
 
-  // corners of the retiring figure, valid from stage 11 on
-  wire signed [23:0] retire_x0 = retiring_figure[71:48];
-  wire signed [23:0] retire_x1 = retiring_figure[95:72];
-  wire signed [23:0] retire_y0 = retiring_figure[119:96];
-  wire signed [23:0] retire_y1 = retiring_figure[143:120];
-  wire signed [23:0] retire_y2 = retiring_figure[167:144];
-  wire signed [23:0] retire_y3 = retiring_figure[191:168];
-  wire [7:0]         retire_dose = retiring_figure[199:192];
-  wire               retire_drop = retiring_figure[200];
-  wire               retire_field_end = retiring_figure[201];
+  // QUOTIENT A
+  wire signed [24:0] edge_quotient_wide = {1'b0, edge_quotient};
+  wire signed [24:0] quotient_a_signed = s11_negative_a ? ~edge_quotient_wide : edge_quotient_wide;
+  wire signed [27:0] quotient_a_extended = {{3{quotient_a_signed[24]}}, quotient_a_signed};
+  wire signed [27:0] quotient_a = s11_zero_a ? 28'sd0 : quotient_a_extended;
+  wire signed [27:0] result_a = s11_base_a + quotient_a;
 
-  // first cell: extent of the first row from the near vertex, then its width
-  wire signed [27:0] retire_x0_wide = {{4{retire_x0[23]}}, retire_x0};
-  wire signed [27:0] retire_x1_wide = {{4{retire_x1[23]}}, retire_x1};
+  // FIRST: the far side moves the extent out when the scan runs left to
+  // right and in when it runs right to left
+  wire signed [27:0] extent0 = s11_ltr ? result_a : s11_base_a - quotient_a;
   wire signed [27:0] w0_wide = {12'd0, s11_w0};
-  wire signed [27:0] extent0 = s11_ltr ? s11_result_a - retire_x0_wide : retire_x1_wide - s11_result_a;
   wire last_in_row0 = s11_row_mode | (extent0 <= w0_wide);
   wire signed [27:0] width0_cell = last_in_row0 ? extent0 : w0_wide;
-  wire signed [27:0] next_position0 = s11_ltr ? retire_x0_wide + w0_wide : retire_x1_wide - w0_wide;
-  wire signed [27:0] first_x = s11_ltr ? retire_x0_wide : (last_in_row0 ? s11_result_a : next_position0);
+  wire signed [27:0] near_x_wide = {{4{s11_near_x[23]}}, s11_near_x};
+  wire signed [27:0] next_position0 = s11_ltr ? near_x_wide + w0_wide : near_x_wide - w0_wide;
   wire signed [27:0] rest0 = extent0 - w0_wide;
-  wire signed [27:0] row0_height_wide = {12'd0, s11_row0_height};
-  wire signed [27:0] first_height = (s11_crossed0 & (result_b < row0_height_wide)) ? result_b : row0_height_wide;
 
-  // rows: width R - L; cells: height min(yb, T) - ylo
-  wire signed [27:0] row_extent = result_b - s11_result_a;
-  wire signed [27:0] row_top_wide = {{4{retire_row_top[23]}}, retire_row_top};
-  wire signed [27:0] cell_top_room = row_top_wide - s11_result_a;
-  wire signed [27:0] cell_edge_room = result_b - s11_result_a;
-  wire signed [27:0] cell_height = (cell_edge_room < cell_top_room) ? cell_edge_room : cell_top_room;
+  // ROW: the right base less L; CELL: the room to T and to the row top above ylo
+  wire signed [27:0] width_base = s11_base_b - result_a;
+  wire signed [27:0] row_bottom_now = {{4{retire_row_bottom[23]}}, retire_row_bottom};
+  wire signed [27:0] row_top_now = {{4{retire_row_top[23]}}, retire_row_top};
+  wire signed [27:0] cell_bottom = (result_a > row_bottom_now) ? result_a : row_bottom_now;
+  wire signed [27:0] cell_top_room = s11_base_b - cell_bottom;
+  wire signed [27:0] cell_row_room = row_top_now - cell_bottom;
 
   // STAGE 12
-  wire                   s12_clk;
-  reg  [FLAG_WIDTH-1:0]  s12_flags;
-  reg  signed [27:0]     s12_width;
-  reg  signed [27:0]     s12_height;
-  reg  signed [27:0]     s12_x;
-  reg  signed [27:0]     s12_next_position;
-  reg  signed [27:0]     s12_rest;
-  reg                    s12_last_in_row;
-  reg                    s12_last_row0;
-  reg  [15:0]            s12_w0;
-  reg  [15:0]            s12_h;
-  reg  [15:0]            s12_w;
-  reg  [15:0]            s12_row0_height;
-  reg  signed [24:0]     s12_remaining0;
-  reg                    s12_crossed0;
+  // part_a: FIRST cell width, ROW L, CELL ylo; part_b: FIRST next position,
+  // ROW right base less L, CELL room to T; part_c: FIRST rest of the row,
+  // ROW right base, CELL room to the row top
+  wire               s12_clk;
+  reg  signed [27:0] s12_part_a;
+  reg  signed [27:0] s12_part_b;
+  reg  signed [27:0] s12_part_c;
+  reg  signed [23:0] s12_near_x;
+  reg  signed [23:0] s12_near_y;
+  reg  signed [24:0] s12_top_above;
+  reg  [15:0]        s12_row0_height;
+  reg                s12_last_row0;
+  reg                s12_crossed0;
+  reg                s12_last_in_row;
+  reg  [15:0]        s12_w0;
+  reg  [15:0]        s12_h;
+  reg  [15:0]        s12_w;
+  reg  signed [24:0] s12_remaining0;
+  reg  [9:0]         s12_tag;
 
   ovc_clock_gate u_gate_s12 (
     .clk(clk),
-    .enable(advance & s11_valid),
+    .enable(advance & valid[11]),
     .test_enable(scan_en),
     .gated_clk(s12_clk)
   );
 
-  // s12_x holds ylo for a cell, whose x comes from the cell cursor
   always @(posedge s12_clk) begin
-    s12_flags <= s11_flags;
-    s12_width <= s11_first ? width0_cell : row_extent;
-    s12_height <= s11_first ? first_height : cell_height;
-    s12_x <= s11_first ? first_x : s11_result_a;
-    s12_next_position <= s11_first ? next_position0 : result_b;
-    s12_rest <= rest0;
-    s12_last_in_row <= last_in_row0;
+    s12_part_a <= s11_first ? width0_cell : (s11_row ? result_a : cell_bottom);
+    s12_part_b <= s11_first ? next_position0 : (s11_row ? width_base : cell_top_room);
+    s12_part_c <= s11_first ? rest0 : (s11_row ? s11_base_b : cell_row_room);
+    s12_near_x <= s11_near_x;
+    s12_near_y <= s11_near_y;
+    s12_top_above <= s11_top_above;
+    s12_row0_height <= s11_row0_height;
     s12_last_row0 <= s11_last_row0;
+    s12_crossed0 <= s11_crossed0;
+    s12_last_in_row <= last_in_row0;
     s12_w0 <= s11_w0;
     s12_h <= s11_h;
     s12_w <= s11_w;
-    s12_row0_height <= s11_row0_height;
     s12_remaining0 <= s11_remaining0;
-    s12_crossed0 <= s11_crossed0;
+    s12_tag <= s11_tag;
   end
 
   wire [1:0] s12_type;
+  wire       s12_zero_b;
+  wire [1:0] s12_slope_left;
+  wire [1:0] s12_slope_right;
   wire       s12_row_mode;
   wire       s12_ltr;
   wire       s12_snap_bottom;
   wire       s12_snap_top;
   wire       s12_folded;
-  wire [1:0] s12_slope_left;
-  wire [1:0] s12_slope_right;
+  wire       s12_negative_b;
 
-  assign {s12_type, s12_row_mode, s12_ltr, s12_snap_bottom, s12_snap_top, s12_folded, s12_slope_left, s12_slope_right} = s12_flags;
+  assign s12_type        = carry_stage[12][1:0];
+  assign s12_zero_b      = carry_stage[12][INDEX_WIDTH+3];
+  assign s12_slope_left  = carry_stage[12][INDEX_WIDTH+5:INDEX_WIDTH+4];
+  assign s12_slope_right = carry_stage[12][INDEX_WIDTH+7:INDEX_WIDTH+6];
+  assign s12_row_mode    = carry_stage[12][INDEX_WIDTH+8];
+  assign s12_ltr         = carry_stage[12][INDEX_WIDTH+9];
+  assign s12_snap_bottom = carry_stage[12][INDEX_WIDTH+10];
+  assign s12_snap_top    = carry_stage[12][INDEX_WIDTH+11];
+  assign s12_folded      = carry_stage[12][INDEX_WIDTH+12];
+  assign s12_negative_b  = carry_stage[12][JOB_WIDTH+1];
+
+  wire [7:0] retire_dose      = s12_tag[7:0];
+  wire       retire_drop      = s12_tag[8];
+  wire       retire_field_end = s12_tag[9];
 
   // RETIRE
-  wire retire = advance & s12_valid;
+  wire retire = advance & valid[12];
   wire s12_first = s12_type == JOB_FIRST;
   wire s12_row = s12_type == JOB_ROW;
   wire s12_cell = s12_type == JOB_CELL;
 
-  // height of a row-mode shot before the apex cut
-  wire [15:0] row_shot_height = s12_first ? s12_height[15:0] : retire_row_step;
+  // QUOTIENT B: FIRST top edge at the near vertex, ROW right side, CELL top edge
+  wire signed [24:0] quotient_b_signed = s12_negative_b ? ~edge_quotient_wide : edge_quotient_wide;
+  wire signed [27:0] quotient_b_extended = {{3{quotient_b_signed[24]}}, quotient_b_signed};
+  wire signed [27:0] quotient_b = s12_zero_b ? 28'sd0 : quotient_b_extended;
+
+  // FIRST height, ROW width R-L, CELL height min(yb, T) - ylo
+  wire signed [27:0] top_above_wide = {{3{s12_top_above[24]}}, s12_top_above};
+  wire signed [27:0] first_top_room = top_above_wide + quotient_b;
+  wire signed [27:0] row0_height_wide = {12'd0, s12_row0_height};
+  wire signed [27:0] first_height = (s12_crossed0 & (first_top_room < row0_height_wide)) ? first_top_room : row0_height_wide;
+  wire signed [27:0] row_extent = s12_part_b + quotient_b;
+  wire signed [27:0] cell_edge_room = s12_part_b + quotient_b;
+  wire signed [27:0] cell_height = (cell_edge_room < s12_part_c) ? cell_edge_room : s12_part_c;
+
+  // width and height of a row-mode shot before the apex cut
+  wire signed [27:0] row_shot_width = s12_first ? s12_part_a : row_extent;
+  wire [15:0] row_shot_height = s12_first ? s12_row0_height : retire_row_step;
   wire signed [27:0] row_shot_height_wide = {12'd0, row_shot_height};
   wire signed [27:0] row_shot_height_twice = {11'd0, row_shot_height, 1'b0};
 
@@ -874,8 +774,8 @@ module ovc_refracture #(
   wire right_vertical = s12_slope_right == 2'b00;
   wire slopes_close_by_one = (left_leans_right & right_vertical) | (left_vertical & right_leans_left);
   wire slopes_close_by_two = left_leans_right & right_leans_left;
-  wire apex_cut = (slopes_close_by_one & (s12_width < row_shot_height_wide)) | (slopes_close_by_two & (s12_width < row_shot_height_twice));
-  wire signed [27:0] apex_height = slopes_close_by_two ? {s12_width[27], s12_width[27:1]} : s12_width;
+  wire apex_cut = (slopes_close_by_one & (row_shot_width < row_shot_height_wide)) | (slopes_close_by_two & (row_shot_width < row_shot_height_twice));
+  wire signed [27:0] apex_height = slopes_close_by_two ? {row_shot_width[27], row_shot_width[27:1]} : row_shot_width;
   wire [15:0] row_height_cut = apex_cut ? apex_height[15:0] : row_shot_height;
   wire apex_empty = apex_cut & (apex_height == 28'sd0);
 
@@ -884,38 +784,35 @@ module ovc_refracture #(
   wire right_leans_right = s12_slope_right == 2'b01;
   wire left_leans_left = s12_slope_left == 2'b10;
   wire widening = (right_leans_right & ~left_leans_right) | (left_leans_left & ~right_leans_left);
-  wire row_shot_empty = (s12_width < 28'sd0) | ((s12_width == 28'sd0) & ~widening) | apex_empty;
+  wire row_shot_empty = (row_shot_width < 28'sd0) | ((row_shot_width == 28'sd0) & ~widening) | apex_empty;
 
   // first cell
   wire first_dropped = retire_drop;
   wire first_folded = s12_folded & ~retire_drop;
-  wire grid_first_empty = (s12_width <= 28'sd0) | (s12_height <= 28'sd0);
+  wire grid_first_empty = (s12_part_a <= 28'sd0) | (first_height <= 28'sd0);
   wire first_empty = s12_row_mode ? row_shot_empty : grid_first_empty;
   wire first_final = s12_last_row0 & s12_last_in_row;
-  wire signed [23:0] first_y = s12_ltr ? retire_y0 : retire_y1;
   wire first_continues = ~first_dropped & ~first_folded & ~first_final;
 
   // row of row mode
   wire row_final = retire_row_next_last;
 
   // row of grid mode: the cells follow unless it is empty
-  wire grid_row_empty = s12_width <= 28'sd0;
+  wire grid_row_empty = row_extent <= 28'sd0;
   wire signed [23:0] next_row_top = retire_row_top + {8'd0, retire_row_step};
-  wire next_row_crossed = (~s12_snap_bottom & (retire_row_top < context_bottom_max)) | (~s12_snap_top & (next_row_top > context_top_min));
+  wire next_row_crossed = (~s12_snap_bottom & (retire_row_top < s12_near_x)) | (~s12_snap_top & (next_row_top > s12_near_y));
   wire [15:0] next_row_width = next_row_crossed ? context_w : STEP_MAX;
   wire signed [27:0] context_w_wide = {12'd0, context_w};
-  wire row_fits_crossed = s12_width <= context_w_wide;
-  wire row_fits_open = s12_width <= 28'sd65535;
-  wire [15:0] first_cell_width_crossed = row_fits_crossed ? s12_width[15:0] : context_w;
-  wire [15:0] first_cell_width_open = row_fits_open ? s12_width[15:0] : STEP_MAX;
+  wire row_fits_crossed = row_extent <= context_w_wide;
+  wire row_fits_open = row_extent <= 28'sd65535;
+  wire [15:0] first_cell_width_crossed = row_fits_crossed ? row_extent[15:0] : context_w;
+  wire [15:0] first_cell_width_open = row_fits_open ? row_extent[15:0] : STEP_MAX;
   wire [15:0] grid_first_cell_width = next_row_crossed ? first_cell_width_crossed : first_cell_width_open;
   wire grid_first_cell_last = next_row_crossed ? row_fits_crossed : row_fits_open;
 
   // cell of grid mode
-  wire cell_empty = s12_height <= 28'sd0;
+  wire cell_empty = cell_height <= 28'sd0;
   wire cell_final = retire_row_last & retire_cell_last;
-  wire signed [27:0] cell_width_wide = {12'd0, retire_cell_width};
-  wire signed [27:0] cell_x = s12_ltr ? retire_cell_position : retire_cell_position - cell_width_wide;
 
   wire row_mode_row = s12_row & s12_row_mode;
   wire grid_row = s12_row & ~s12_row_mode;
@@ -946,10 +843,17 @@ module ovc_refracture #(
   assign kill = retire & s12_first & first_continues;
 
   // SHOT WORD
-  wire signed [27:0] shot_x = s12_cell ? cell_x : s12_x;
-  wire [23:0] shot_y = s12_first ? first_y : (s12_cell ? s12_x[23:0] : retire_row_top);
-  wire [15:0] shot_width = s12_cell ? retire_cell_width : s12_width[15:0];
-  wire [15:0] shot_height = s12_cell ? s12_height[15:0] : row_height_cut;
+  // A cell scanned right to left is placed from its right end.
+  wire signed [27:0] cell_width_wide = {12'd0, retire_cell_width};
+  wire signed [27:0] shot_width_wide = s12_first ? s12_part_a : cell_width_wide;
+  wire signed [27:0] near_x_retire = {{4{s12_near_x[23]}}, s12_near_x};
+  wire signed [27:0] shot_anchor = s12_first ? near_x_retire : retire_cell_position;
+  wire signed [27:0] cell_x = s12_ltr ? shot_anchor : shot_anchor - shot_width_wide;
+  wire signed [27:0] shot_x = row_mode_row ? s12_part_a : cell_x;
+  wire [23:0] shot_y = s12_first ? s12_near_y : (s12_cell ? s12_part_a[23:0] : retire_row_top);
+  wire [15:0] shot_width = s12_first ? s12_part_a[15:0] : (s12_cell ? retire_cell_width : row_extent[15:0]);
+  wire [15:0] grid_height = s12_first ? first_height[15:0] : cell_height[15:0];
+  wire [15:0] shot_height = (s12_row_mode & ~s12_cell) ? row_height_cut : grid_height;
   wire [95:0] cell_shot = {2'b00, job_final, s12_first, retire_dose, s12_slope_right, s12_slope_left, shot_height, shot_width, shot_y, shot_x[23:0]};
   wire [95:0] end_marker = {2'b00, 1'b1, 1'b0, 8'd0, 4'hf, 80'd0};
   wire [95:0] next_shot = job_empty ? end_marker : cell_shot;
@@ -984,7 +888,9 @@ module ovc_refracture #(
   end
 
   // EVENTS
-  wire pop_now = issue_first & (issue_index == popped_index);
+  // A figure issued in the cycle of a kill is issued again later, so it is
+  // taken from the input buffer only then.
+  wire pop_now = issue_first & (issue_index == popped_index) & ~kill;
   wire last_shot_taken = take & shot_word_q[93];
 
   reg fifo_pop_q;
@@ -1008,29 +914,10 @@ module ovc_refracture #(
 
   // VALID PIPELINE
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
-      carry_valid <= 5'd0;
-      s10_valid <= 1'b0;
-      s11_valid <= 1'b0;
-      s12_valid <= 1'b0;
-    end else if (advance) begin
-      s1_valid <= issue_job & ~kill;
-      s2_valid <= s1_valid & ~kill;
-      s3_valid <= s2_valid & ~kill;
-      s4_valid <= s3_valid & ~kill;
-      carry_valid[5] <= s4_valid & ~kill;
-      carry_valid[6] <= carry_valid[5] & ~kill;
-      carry_valid[7] <= carry_valid[6] & ~kill;
-      carry_valid[8] <= carry_valid[7] & ~kill;
-      carry_valid[9] <= carry_valid[8] & ~kill;
-      s10_valid <= carry_valid[9] & ~kill;
-      s11_valid <= s10_valid & ~kill;
-      s12_valid <= s11_valid & ~kill;
-    end
+    if (!rst_n)
+      valid <= 12'd0;
+    else if (advance)
+      valid <= {valid[11:1], issue_job} & {12{~kill}};
   end
 
   // POINTERS
@@ -1064,8 +951,6 @@ module ovc_refracture #(
   end
 
   // SLICING CONTEXT
-  wire signed [23:0] bottom_max = (retire_y1 > retire_y0) ? retire_y1 : retire_y0;
-  wire signed [23:0] top_min = (retire_y3 < retire_y2) ? retire_y3 : retire_y2;
   wire context_clk;
 
   ovc_clock_gate u_gate_context (
@@ -1080,8 +965,6 @@ module ovc_refracture #(
     context_w <= s12_w;
     context_row_mode <= s12_row_mode;
     context_ltr <= s12_ltr;
-    context_bottom_max <= bottom_max;
-    context_top_min <= top_min;
   end
 
   // ROW CURSORS
@@ -1089,7 +972,7 @@ module ovc_refracture #(
   // the height of the next row and whether that row is the last.
   wire [15:0] first_step = (s12_remaining0 < {9'd0, s12_h}) ? s12_remaining0[15:0] : s12_h;
   wire first_next_last = s12_remaining0 <= {9'd0, s12_h};
-  wire signed [23:0] first_top = first_y + {8'd0, s12_row0_height};
+  wire signed [23:0] first_top = s12_near_y + {8'd0, s12_row0_height};
 
   wire signed [24:0] issue_remaining_next = issue_row_remaining - {9'd0, issue_row_step};
   wire [15:0] issue_step_next = (issue_remaining_next < {9'd0, context_h}) ? issue_remaining_next[15:0] : context_h;
@@ -1136,7 +1019,7 @@ module ovc_refracture #(
 
   always @(posedge retire_row_clk) begin
     if (kill) begin
-      retire_row_bottom <= first_y;
+      retire_row_bottom <= s12_near_y;
       retire_row_top <= first_top;
       retire_row_remaining <= s12_remaining0;
       retire_row_step <= first_step;
@@ -1158,10 +1041,11 @@ module ovc_refracture #(
   wire issue_cell_taken = issue_slice & ~issue_row_job;
   wire retire_cell_taken = retire & s12_cell;
   wire grid_row_starts = retire & grid_row & ~grid_row_empty;
-  wire signed [27:0] grid_row_position = s12_ltr ? s12_x : s12_next_position;
+  wire signed [27:0] row_right = s12_part_c + quotient_b;
+  wire signed [27:0] grid_row_position = s12_ltr ? s12_part_a : row_right;
 
-  wire [15:0] first_cell_width = (s12_rest < {12'd0, s12_w0}) ? s12_rest[15:0] : s12_w0;
-  wire first_cell_last = s12_rest <= {12'd0, s12_w0};
+  wire [15:0] first_cell_width = (s12_part_c < {12'd0, s12_w0}) ? s12_part_c[15:0] : s12_w0;
+  wire first_cell_last = s12_part_c <= {12'd0, s12_w0};
 
   wire signed [27:0] retire_cell_remaining_next = retire_cell_remaining - row_width_wide;
   wire [15:0] retire_cell_width_next = (retire_cell_remaining_next < row_width_wide) ? retire_cell_remaining_next[15:0] : row_width;
@@ -1193,11 +1077,11 @@ module ovc_refracture #(
 
   always @(posedge issue_cell_clk) begin
     if (kill) begin
-      issue_cell_position <= s12_next_position;
-      issue_cell_remaining <= s12_rest;
+      issue_cell_position <= s12_part_b;
+      issue_cell_remaining <= s12_part_c;
     end else if (grid_row_starts) begin
       issue_cell_position <= grid_row_position;
-      issue_cell_remaining <= s12_width;
+      issue_cell_remaining <= row_extent;
     end else begin
       issue_cell_position <= context_ltr ? issue_cell_position + row_width_wide : issue_cell_position - row_width_wide;
       issue_cell_remaining <= issue_cell_remaining - row_width_wide;
@@ -1213,13 +1097,13 @@ module ovc_refracture #(
 
   always @(posedge retire_cell_clk) begin
     if (kill) begin
-      retire_cell_position <= s12_next_position;
-      retire_cell_remaining <= s12_rest;
+      retire_cell_position <= s12_part_b;
+      retire_cell_remaining <= s12_part_c;
       retire_cell_width <= first_cell_width;
       retire_cell_last <= first_cell_last;
     end else if (grid_row_starts) begin
       retire_cell_position <= grid_row_position;
-      retire_cell_remaining <= s12_width;
+      retire_cell_remaining <= row_extent;
       retire_cell_width <= grid_first_cell_width;
       retire_cell_last <= grid_first_cell_last;
     end else begin
