@@ -1352,9 +1352,9 @@ module ovc_tb;
     end
     interrupts_checked = 1'b1;
 
-    // back to back, with core resets behind range errors
+    // back to back, with a core reset behind each range error, one cycle later each time
     source_end = stream_count;
-    for (int pulse = 0; pulse < 3; pulse++) begin
+    for (int pulse = 0; pulse < 12; pulse++) begin
       int target;
       target = source_next;
       while (target < stream_count && outcome_of(target) != OUTCOME_RANGE)
@@ -1362,8 +1362,8 @@ module ovc_tb;
       if (target >= stream_count)
         break;
       wait_accepted(target + 1, 40 * figure_count + 2000, "before a reset behind a range error");
-      wait_cycles(8 + 4 * pulse);
-      pulse_core_reset(0.3 + 2.5 * pulse, 8, 1'b0);
+      wait_cycles(6 + pulse);
+      pulse_core_reset(0.3 + 0.6 * (pulse % 12), 8, 1'b0);
       enable();
     end
     wait_accepted(stream_count, 40 * stream_count + 10000, "back to back");
@@ -1975,6 +1975,27 @@ module ovc_tb;
     axi.finish_read(data, response, answered);
     if (!answered || response !== RESP_OKAY || data !== 32'd8)
       fail($sformatf("first access after the AXI reset: answered %0b, response %0d, TOLERANCE 0x%0h", answered, response, data));
+
+    // further AXI resets, each falling one AXI cycle later against a read
+    for (int shift = 0; shift < 5; shift++) begin
+      @(negedge clk_core);
+      if (clk_axi)
+        @(negedge clk_core);
+      axi.start_read(REG_CENTRE_Y);
+      repeat (shift) @(posedge clk_axi);
+      #(period_ns * 0.7);
+      rst_axi_n = 1'b0;
+      axi.abandon();
+      axi_resets++;
+      wait (axi_in_reset);
+      axi.checking = 1'b0;
+      repeat (4) @(posedge clk_axi);
+      #(period_ns * 0.4);
+      rst_axi_n = 1'b1;
+      wait (!axi_in_reset);
+      axi.checking = 1'b1;
+      axi.check(REG_CENTRE_Y, 32'h80000);
+    end
 
     // AXI registers at reset values, core configuration kept
     axi.check(REG_CENTRE_X, 32'h80000);
