@@ -58,6 +58,8 @@ if [ "$SIMULATOR" = verilator ]; then
     }
 else
     SIMULATE=$(sed -n 's/^SIMULATE *= *//p' tools/tools.mk)
+    # Two processors at most, whatever number of threads the simulator would start.
+    CPUS=${OVC_TB_CPUS:-0,1}
     if [ -z "$SIMULATE" ]; then
         echo "tools/tools.mk defines no SIMULATE command"
         exit 1
@@ -81,7 +83,7 @@ for run in $RUNS; do
         "$BUILD/verilator/ovc_tb" $plusargs +seed=$SEED +period_ns=7.8125 > "$log" 2>&1 || status=$?
     else
         status=0
-        $SIMULATE -f "$BUILD/sim.f" --top ovc_tb --seed "$SEED" $plusargs +seed=$SEED +period_ns=7.8125 > "$log" 2>&1 || status=$?
+        taskset -c "$CPUS" $SIMULATE -f "$BUILD/sim.f" --top ovc_tb --seed "$SEED" $plusargs +seed=$SEED +period_ns=7.8125 > "$log" 2>&1 || status=$?
     fi
     seconds=$(awk "BEGIN { print $(date +%s.%N) - $start }")
     last=$(grep -v '^- ' "$log" | tail -1)
