@@ -1,0 +1,52 @@
+# NETLIST CHECKS
+# Scan shift through every chain, four-state reset and equivalence with the RTL, each on the netlists of the flow.
+# The -final targets check the routed netlist that FINAL_TARGET writes.
+VERIFY = $(BUILD)/verify
+PLACED_DB = $(BUILD)/3_3_detail_place.odb
+FINAL_NETLIST = $(BUILD)/final.v
+FINAL_TARGET ?= gds
+VERIFY_ENV = FILE_LIST=$(FILE_LIST)
+
+.PHONY: scan-sim scan-sim-final reset-sim reset-sim-final equiv equiv-final
+.PHONY: scan-sim-fault reset-sim-fault equiv-fault verify-faults
+
+# SCAN SHIFT
+scan-sim: place
+	@$(VERIFY_ENV) tools/verify/scan_sim.sh $(PLACED_DB) $(VERIFY)/scan_placed
+
+scan-sim-final: $(FINAL_TARGET)
+	@$(VERIFY_ENV) tools/verify/scan_sim.sh $(FINAL_NETLIST) $(VERIFY)/scan_final
+
+# FOUR-STATE RESET
+reset-sim: place
+	@$(VERIFY_ENV) tools/verify/reset_sim.sh rtl $(VERIFY)/reset_rtl
+	@$(VERIFY_ENV) tools/verify/reset_sim.sh $(PLACED_DB) $(VERIFY)/reset_placed
+
+reset-sim-final: $(FINAL_TARGET)
+	@$(VERIFY_ENV) tools/verify/reset_sim.sh $(FINAL_NETLIST) $(VERIFY)/reset_final
+
+# EQUIVALENCE
+equiv: synth place
+	@$(VERIFY_ENV) tools/verify/equiv.sh $(SYNTH_NETLIST) $(VERIFY)/equiv_synth
+	@$(VERIFY_ENV) tools/verify/equiv.sh $(PLACED_DB) $(VERIFY)/equiv_placed
+
+equiv-final: $(FINAL_TARGET)
+	@$(VERIFY_ENV) tools/verify/equiv.sh $(FINAL_NETLIST) $(VERIFY)/equiv_final
+
+# FAULTS
+# Each check must fail on a faulty copy of the placed or synthesized netlist.
+scan-sim-fault: place
+	@$(VERIFY_ENV) tools/verify/expect_failure.sh 'SCAN FAIL' \
+		tools/verify/scan_sim.sh $(PLACED_DB) $(VERIFY)/fault_scan_enable enable
+	@$(VERIFY_ENV) tools/verify/expect_failure.sh 'chains do not trace' \
+		tools/verify/scan_sim.sh $(PLACED_DB) $(VERIFY)/fault_scan_break break
+
+reset-sim-fault: place
+	@$(VERIFY_ENV) tools/verify/expect_failure.sh 'RESET FAIL' \
+		tools/verify/reset_sim.sh $(PLACED_DB) $(VERIFY)/fault_reset open
+
+equiv-fault: synth
+	@$(VERIFY_ENV) tools/verify/expect_failure.sh 'Verdict: NOT-EQUIVALENT' \
+		tools/verify/equiv.sh $(SYNTH_NETLIST) $(VERIFY)/fault_equiv swap
+
+verify-faults: scan-sim-fault reset-sim-fault equiv-fault
