@@ -64,6 +64,7 @@
    "+test=burst",
    "+test=backpressure",
    "+test=refracture",
+   "+test=refracture +case=refracture_tol1",
    "+test=axi",
    "+test=mbist",
    "+test=reset_core",

@@ -148,7 +148,9 @@ Registers
 
 Registers are in the AXI domain unless the table says core. Bits not listed
 read as zero and ignore writes. Byte strobes apply to every writable
-register.
+register. A write to a read-only register answers OKAY and is ignored, and
+``BIST_CONTROL`` reads as zero. A ``CONTROL`` write without the strobe of byte
+0, or a ``BIST_CONTROL`` write of 0, does nothing and answers OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +229,8 @@ register.
      - RW1C
      - 0
      - [0] field done (the re-fracture unit finished a figure with the field
-       end marker), [1] memory test done, [2] a format or range error
+       end marker, dropped and zero-area figures included), [1] memory test
+       done, [2] a format or range error
    * - 0x034
      - ``BIST_CONTROL``
      - WO, core
@@ -311,13 +314,15 @@ Where requests meet
   it can see old and new words together.
 * Figures are read at most once every two cycles from each memory, so an
   AXI access waits at most one cycle.
-* An AXI access to a memory window or ``CONTROL`` or ``BIST_CONTROL`` during
-  a memory test is answered SLVERR and has no effect.
-* While the core is in reset, an access to a memory window, ``CONTROL`` or
-  ``BIST_CONTROL`` is answered SLVERR and has no effect. If the core reset
+* An access to a memory window, or a write to ``CONTROL`` or
+  ``BIST_CONTROL``, during a memory test is answered SLVERR and has no effect,
+  except that a refused start sets ``BIST_REFUSED``.
+* While the core is in reset, an access to a memory window or a write to
+  ``CONTROL`` or ``BIST_CONTROL`` is answered SLVERR and has no effect. If the core reset
   takes effect while such an access waits for the core, it is answered
   SLVERR; a write that the core had already carried out stays done.
-* Register reads answer OKAY during a core reset, with core fields at their
-  reset values and ``STATUS.CORE_RESET`` set.
+* Register reads, ``CONTROL`` included, answer OKAY during a core reset and
+  during a memory test, with core fields at their reset values in a reset and
+  ``STATUS.CORE_RESET`` set.
 * After an AXI reset, a memory write that had reached the core completes;
   its response is lost with the reset.
