@@ -1,0 +1,131 @@
+Verification plan
+=================
+
+The block is verified at three levels: the reference model against hand-worked
+figures, the RTL against the model through a self-checking top-level
+testbench, and the netlists of the flow against the RTL. The sign-off command
+then repeats the bench on the synthesized and final netlists and judges
+coverage and mutants.
+
+Reference model
+---------------
+
+``model/`` holds the C model of the figure checks, the lane arithmetic, the
+cut and the shot word, and ``ovc_cases``, the generator of the test vectors.
+``make -C model check`` runs the self-test (hand-worked figures, each seen to
+fail once with a changed expected value) and regenerates every case to
+compare it with ``tests/cases/``. ``make -C model tolerance`` cuts 4,000
+random figures and holds every shot to the tolerance rules of the
+specification with a check that does not share the cut's code.
+
+Test vectors
+------------
+
+Each case folder under ``tests/cases/`` holds the files below, written by
+the generator; the first line of each says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``config.hex``
+     - tolerance, centre x and y, number of figures and shot words, expected
+       format and range errors, seed
+   * - ``subfield.hex``, ``coef.hex``
+     - the subfield table and coefficient store in AXI word order
+   * - ``figures.hex``
+     - figure words in order of acceptance
+   * - ``shots.hex``
+     - expected shot words in order
+   * - ``figinfo.hex``
+     - per figure, the corrected vertices and the outcome
+   * - ``figstatus.hex``
+     - per figure, the outcome [31:28], the number of shot words [27:12] and
+       the mode [11:8]
+   * - ``groups.hex``, ``misses.hex``
+     - burst group sizes; figures that the model's tolerance check lists as
+       misses
+
+Testbench runs
+--------------
+
+Every run drives both clocks from ``+period_ns``, programs the tables and the
+configuration through AXI4-Lite, streams the case's figures, compares every
+shot word with ``shots.hex`` in order, and checks every shot against the
+corrected polygon independently of the cut (edge lines, corners, overlap,
+probes beside every shot edge, sampled interior points, area, markers and
+dose). Each run has a watchdog and ends with ``BENCH PASS`` only when every
+check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - adds
+   * - ``sustained``
+     - fig_valid and shot_ready always high; figure interval
+   * - ``virus``
+     - the power workload: interval 2.0 and the window for power and IR drop
+   * - ``burst``
+     - groups of 8 to 16 figures into an idle block, all of equal latency
+   * - ``backpressure``
+     - random shot_ready and fig_valid, hold and gap rules
+   * - ``refracture``
+     - the cut cases of the reviews; ``+case=refracture_tol1`` at one step
+   * - ``axi``
+     - register reset values, access types, strobes, DECERR, write before
+       read, window read-back, every row of the Enable table, disable while
+       figures keep arriving, memory writes during traffic
+   * - ``mbist``
+     - refused starts, SLVERR during the test, zeros, RELOAD, reload and resume
+   * - ``reset_core``
+     - core resets at three offsets within the cycle, in traffic and across
+       coefficient writes, and an access in the first cycle after
+   * - ``reset_axi``
+     - AXI resets with the queue full and with a read in flight, and an
+       access in the first cycle after
+   * - ``errors``
+     - format and range errors figure by figure, field-edge figures kept,
+       core resets behind range errors
+
+Latency rule
+------------
+
+A figure is stalled if ``shot_ready`` was low at any edge from its acceptance
+to its first shot, or if at its acceptance an earlier figure was still in the
+block and was itself stalled or had extra cells (more than one shot word, or
+no first shot). Every unstalled figure with a first shot must have the same
+latency, no stalled figure may be faster, and the largest is printed as
+``FIGURE latency_cycles`` and held to 36.
+
+Netlist checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - does
+   * - scan shift
+     - ``make scan-sim``
+     - traces the 16 chains in the netlist and shifts a pseudo-random stream
+       through all of them in shift mode, comparing each ``scan_out`` at
+       exactly its chain's length
+   * - four-state reset
+     - ``make reset-sim``
+     - runs the RTL and the placed netlist from unknown state through reset,
+       idle and AXI accesses, and fails on any unknown control output or
+       response code
+   * - equivalence
+     - ``make equiv``
+     - proves the synthesized and placed netlists equal to the RTL with scan
+       held off
+   * - faults
+     - ``make verify-faults``
+     - sees each of the three checks fail on a faulty netlist
+
+Sign-off's coverage and mutant checks run the same bench; what a surviving
+mutant escapes is answered with a better test, and the survivors that no test
+at the ports can reach are listed in ``tb/pending``.
