@@ -478,7 +478,7 @@ static void write_case(struct case_data *c)
         close_case_file(out, "misses.hex");
     }
 
-    printf("%-16s t %4u, %5zu figures, %6zu shots, %3zu format errors, %3zu range errors, "
+    printf("%-18s t %4u, %5zu figures, %6zu shots, %3zu format errors, %3zu range errors, "
            "%4zu sliced, %3zu in grid mode, %3zu end markers, %3zu markers without shots, "
            "%2zu tolerance misses\n",
            c->name, c->config.tolerance, c->figures, shots.count, format_errors, range_errors,
@@ -757,23 +757,32 @@ static void build_burst(struct case_data *c)
     }
 }
 
-/* Trapezoid whose right side leans off vertical or 45 degrees, searched for
-   the given number of shots. Returns zero if none is found. */
+/* Trapezoid whose right side, or left side, leans off vertical or 45
+   degrees, searched for the given number of shots. The other side stays
+   vertical or at 45 degrees. Returns zero if none is found. */
 static int sliced_figure(struct case_data *c, struct ovc_figure *f, uint32_t subfield,
-                         int64_t width, int64_t height, int base_slope, size_t rows)
+                         int64_t width, int64_t height, int base_slope, size_t rows, int left)
 {
     struct rng *r = &c->rng;
     int64_t x = rng_range(r, height, 0xFFFF - width - 2 * height);
     int64_t y = rng_range(r, 0, 0xFFFF - height);
-    int64_t left_run = base_slope < 0 ? -height : 0;
     uint32_t dose = (uint32_t)rng_range(r, 1, 255);
     int64_t deviation;
 
     for (deviation = 1; deviation <= height / 2; deviation++) {
-        int64_t run = base_slope * height - (base_slope ? base_slope : 1) * deviation;
+        int64_t left_run;
+        int64_t right_run;
         struct ovc_result result;
 
-        if (!make_trapezoid(f, subfield, x, y, width, height, left_run, run, dose))
+        /* deviations that narrow the figure towards the top */
+        if (left) {
+            left_run = base_slope * height - (base_slope ? base_slope : -1) * deviation;
+            right_run = base_slope > 0 ? height : 0;
+        } else {
+            left_run = base_slope < 0 ? -height : 0;
+            right_run = base_slope * height - (base_slope ? base_slope : 1) * deviation;
+        }
+        if (!make_trapezoid(f, subfield, x, y, width, height, left_run, right_run, dose))
             return 0;
         if (run_figure(c, f, &result, &c->scratch) != OVC_SHOTS)
             continue;
@@ -799,9 +808,10 @@ static void build_backpressure(struct case_data *c)
             subfield = (uint32_t)rng_range(r, 0, 15);
         if (rng_range(r, 0, 9) < 3) {
             size_t rows = (size_t)rng_range(r, 2, 10);
+            int left = (int)rng_range(r, 0, 1);
 
             while (!sliced_figure(c, &f, subfield, rng_size(r, 200, 6000), rng_size(r, 1000, 7000),
-                                  (int)rng_range(r, -1, 1), rows))
+                                  (int)rng_range(r, -1, 1), rows, left))
                 ;
         } else {
             do {
@@ -830,7 +840,7 @@ static void build_control(struct case_data *c, int count)
             size_t rows = (size_t)rng_range(r, 2, 4);
 
             while (!sliced_figure(c, &f, subfield, rng_size(r, 200, 4000), rng_size(r, 500, 6000),
-                                  (int)rng_range(r, -1, 1), rows))
+                                  (int)rng_range(r, -1, 1), rows, 0))
                 ;
         } else {
             do {
@@ -960,7 +970,7 @@ static void add_rows(struct case_data *c, uint32_t subfield, int base_slope, siz
     int64_t height;
 
     for (height = 8000; height > 20; height -= height > 4000 ? 37 : 1) {
-        if (sliced_figure(c, &f, subfield, 2000, height, base_slope, rows)) {
+        if (sliced_figure(c, &f, subfield, 2000, height, base_slope, rows, 0)) {
             add_figure(c, &f);
             return;
         }
@@ -1182,6 +1192,97 @@ static void build_refracture_tolerance_1(struct case_data *c)
     add_feature(c, tilted, ROTATIONS, FEATURE_EMPTY_INSIDE, 300, 2);
 }
 
+/* Quotient of a restoring division in 16 steps whose partial remainder keeps
+   24 bits, without saturation. Beyond 16 bits the remainder stops fitting,
+   and the bits still come out all ones for nearly every operand. */
+static uint32_t restoring_quotient(uint64_t numerator, uint64_t divisor)
+{
+    uint64_t remainder = (numerator >> 16) & 0xFFFFFF;
+    uint32_t bits = (uint32_t)numerator & 0xFFFF;
+    int step;
+
+    for (step = 0; step < 16; step++) {
+        uint64_t trial = remainder << 1 | (bits >> 15 & 1);
+        int fits = trial >= divisor;
+
+        bits = (bits << 1 & 0xFFFF) | (uint32_t)fits;
+        remainder = (fits ? trial - divisor : trial) & 0xFFFFFF;
+    }
+    return bits;
+}
+
+/* Tall figures whose sides deviate by a few steps, so that t*H/|dev| is
+   2^16 or more and the row height saturates at 65535. A divider that runs
+   on past 16 bits gives all ones for nearly every such quotient even
+   without saturation, so heights and runs are searched upward from 8200 nm
+   for operands where it does not. The subfield must have no correction. */
+static void add_saturated_rows(struct case_data *c, uint32_t subfield, int left, int right, int wanted)
+{
+    uint64_t t = c->config.tolerance;
+    int64_t height;
+    int64_t run;
+    int found = 0;
+
+    for (height = 8200; height <= 0xFFFF - 2000 && found < wanted; height++) {
+        for (run = 1; t * (uint64_t)height >= 65536 * (uint64_t)run; run++) {
+            uint64_t numerator = t * 8 * (uint64_t)height;
+            struct ovc_figure f;
+            struct ovc_result result;
+
+            if (restoring_quotient(numerator, 8 * (uint64_t)run) == 0xFFFF)
+                continue;
+            if (!make_trapezoid(&f, subfield, 2000, 1000, 4000, height, left ? -run : 0, right ? run : 0,
+                                (uint32_t)rng_range(&c->rng, 1, 255)))
+                fail("a saturated row figure leaves the subfield", c->name);
+            if (run_figure(c, &f, &result, &c->scratch) != OVC_SHOTS || result.y[2] - result.y[0] != 8 * height
+                || result.x[2] - result.x[0] != (left ? -8 * run : 0)
+                || result.x[3] - result.x[1] != (right ? 8 * run : 0))
+                fail("a saturated row figure is corrected", c->name);
+            add_figure(c, &f);
+            found++;
+            height += 3000;
+            break;
+        }
+    }
+    if (found < wanted)
+        fail("too few saturated row figures", c->name);
+}
+
+static void build_refracture_tolerance_1023(struct case_data *c)
+{
+    struct refracture_tables t;
+    int i;
+
+    refracture_tables(c, &t);
+
+    /* Row heights from saturated quotients on the left, the right and both
+       sides, then t*H/|dev| of exactly 65535 and just above it at the
+       largest height */
+    add_saturated_rows(c, t.centre, 1, 0, 3);
+    add_saturated_rows(c, t.centre, 0, 1, 3);
+    add_saturated_rows(c, t.centre, 1, 1, 2);
+    add_trapezoid(c, t.centre, 2000, 0, 4000, 0xFFFF, -1023, 0);
+    add_trapezoid(c, t.centre, 2000, 0, 4000, 0xFFFF, 0, 1022);
+
+    /* Sides that deviate beyond the tolerance still cut rows */
+    add_rows(c, t.centre, 0, 3);
+    add_rows(c, t.centre, 1, 5);
+    add_rows(c, t.centre, -1, 2);
+
+    /* Turned squares and flat rectangles, which stay single shots up to
+       10 mrad, and the corner cubic */
+    for (i = 0; i < ROTATIONS; i++) {
+        add_rectangle(c, t.rotation[i], 10000, 10000, 5000, 5000);
+        add_rectangle(c, t.rotation[i], 30000, 40000, 5000, 1000);
+    }
+    for (i = 0; i < 5; i++)
+        add_rectangle(c, t.cubic_place[i], 10000, 10000, 5000, 5000);
+
+    add_trapezoid(c, t.centre, 10000, 10000, 2000, 1000, 1000, -1000);
+    add_trapezoid(c, t.centre, 20000, 10000, 0, 1000, -1000, 1000);
+    add_trapezoid(c, t.rotation[4], 20000, 20000, 1000, 3000, 3000, 3000);
+}
+
 /* ERRORS */
 static void build_errors(struct case_data *c)
 {
@@ -1380,6 +1481,11 @@ int main(int argc, char **argv)
 
     case_start(c, "refracture_tol1", 0x2EF201, 1, CENTRE, CENTRE, 0);
     build_refracture_tolerance_1(c);
+    write_case(c);
+    case_free(c);
+
+    case_start(c, "refracture_tol1023", 0x2EF3FF, 1023, CENTRE, CENTRE, 0);
+    build_refracture_tolerance_1023(c);
     write_case(c);
     case_free(c);
 
