@@ -1267,13 +1267,15 @@ module ovc_tb;
   endtask
 
   // RUN: BACKPRESSURE
-  // The case is streamed three times, each time under other random patterns.
+  // The case is streamed three times, each time under other random patterns, then once more
+  // with shot_ready high a quarter of the time. The shot buffer then stays full, and the
+  // re-fracture unit stalls at nearly every shot taken.
   task automatic run_backpressure();
-    stream_count = 3 * figure_count;
+    stream_count = 4 * figure_count;
     load_tables();
     configure();
     source_end = stream_count;
-    while (source_next < stream_count) begin
+    while (source_next < 3 * figure_count) begin
       case ($urandom_range(0, 5))
         0: ready_percent = 100;
         1: ready_percent = 75;
@@ -1290,6 +1292,12 @@ module ovc_tb;
       endcase
       wait_cycles((ready_percent == 0) ? $urandom_range(100, 1500) : $urandom_range(50, 400));
     end
+
+    // shot buffer held full
+    valid_percent = 100;
+    ready_percent = 25;
+    wait_accepted(stream_count, 40 * stream_count + 10000, "with the shot buffer full");
+    wait_drained("with the shot buffer full");
     ready_percent = 100;
     end_run();
   endtask
@@ -1686,9 +1694,27 @@ module ovc_tb;
   endtask
 
   // RUN: MBIST
-  task automatic run_mbist();
+  task automatic wait_memory_test();
     logic [31:0] data;
     longint start;
+    start = cycle;
+    forever begin
+      axi.read(REG_STATUS, data);
+      if (data[ST_BIST_DONE])
+        break;
+      if (!data[ST_BIST_BUSY])
+        fail("BIST_BUSY clear before BIST_DONE");
+      if (cycle - start > 1500000) begin
+        fail("memory test not done in 1,500,000 cycles");
+        finish_run();
+      end
+      wait_cycles(500);
+    end
+    note($sformatf("memory test done within %0d cycles", cycle - start));
+  endtask
+
+  task automatic run_mbist();
+    logic [31:0] data;
     int first_entry;
     int first_set;
     load_tables();
@@ -1735,20 +1761,7 @@ module ovc_tb;
     expect_status(32'h48, 32'h79, "start while the test runs");
     axi.check(REG_ID, ID_VALUE);
     axi.check(REG_CONTROL, 32'd0);
-    start = cycle;
-    forever begin
-      axi.read(REG_STATUS, data);
-      if (data[ST_BIST_DONE])
-        break;
-      if (!data[ST_BIST_BUSY])
-        fail("BIST_BUSY clear before BIST_DONE");
-      if (cycle - start > 1500000) begin
-        fail("memory test not done in 1,500,000 cycles");
-        finish_run();
-      end
-      wait_cycles(500);
-    end
-    note($sformatf("memory test done within %0d cycles", cycle - start));
+    wait_memory_test();
     expect_status(32'hD2, 32'hFF, "test done");
     axi.check(REG_BIST_RESULT, 32'd0);
     axi.check(REG_IRQ_STATUS, 32'h2, 32'h2);
@@ -1763,6 +1776,17 @@ module ovc_tb;
     axi.check(SUBFIELD_BASE + 16'(8 * first_entry + 4), 32'd0);
     for (int part = 0; part < 16; part++)
       axi.check(COEF_BASE + 16'(64 * first_set + 4 * part), 32'd0);
+
+    // With test_mode high the macros never see an enable, so each of them must fail.
+    axi.write(REG_IRQ_STATUS, 32'h2);
+    test_mode = 1'b1;
+    axi.write(REG_BIST_CONTROL, 32'd1);
+    expect_status(32'h08, 32'h79, "test with the macros held off");
+    wait_memory_test();
+    test_mode = 1'b0;
+    expect_status(32'hB2, 32'hFF, "test with the macros held off done");
+    axi.check(REG_BIST_RESULT, 32'h1FFFF);
+    axi.check(REG_IRQ_STATUS, 32'h2, 32'h2);
 
     // reload and go on
     axi.write(REG_STATUS, 32'h80);
@@ -1996,6 +2020,31 @@ module ovc_tb;
       axi.checking = 1'b1;
       axi.check(REG_CENTRE_Y, 32'h80000);
     end
+
+    // A master on the same reset may offer a read from the first edge that sees the pin high.
+    // The port is then in reset for one more edge and must not take the address there.
+    @(negedge clk_core);
+    if (clk_axi)
+      @(negedge clk_core);
+    rst_axi_n = 1'b0;
+    axi_resets++;
+    wait (axi_in_reset);
+    axi.checking = 1'b0;
+    repeat (4) @(posedge clk_axi);
+    #(period_ns * 0.4);
+    rst_axi_n = 1'b1;
+    @(posedge clk_axi);
+    @(negedge clk_core);
+    axi.start_read(REG_CENTRE_X);
+    fork
+      axi.finish_read(data, response, answered);
+      begin
+        wait (!axi_in_reset);
+        axi.checking = 1'b1;
+      end
+    join
+    if (!answered || response !== RESP_OKAY || data !== 32'h80000)
+      fail($sformatf("read offered as the AXI reset pin rose: answered %0b, response %0d, CENTRE_X 0x%0h", answered, response, data));
 
     // AXI registers at reset values, core configuration kept
     axi.check(REG_CENTRE_X, 32'h80000);

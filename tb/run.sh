@@ -24,7 +24,7 @@ shift $((OPTIND - 1))
 
 RUNS="$*"
 if [ -z "$RUNS" ]; then
-    RUNS="sustained virus burst backpressure refracture refracture:refracture_tol1 axi mbist reset_core reset_axi errors"
+    RUNS="sustained virus burst backpressure refracture refracture:refracture_tol1 refracture:refracture_tol1023 axi mbist reset_core reset_axi errors"
 fi
 
 : "${PDK_ROOT:?PDK_ROOT must point at the process kit}"
