@@ -70,21 +70,28 @@ check passed.
    * - ``burst``
      - groups of 8 to 16 figures into an idle block, all of equal latency
    * - ``backpressure``
-     - random shot_ready and fig_valid, hold and gap rules
+     - random shot_ready and fig_valid, hold and gap rules, then a pass with
+       shot_ready high a quarter of the time, which keeps the shot buffer
+       full and stalls the re-fracture unit at nearly every shot
    * - ``refracture``
-     - the cut cases of the reviews; ``+case=refracture_tol1`` at one step
+     - the cut cases of the reviews; ``+case=refracture_tol1`` at one step;
+       ``+case=refracture_tol1023`` at the largest tolerance, with row heights
+       from quotients t*H/|dev| of 2\ :sup:`16` and more
    * - ``axi``
      - register reset values, access types, strobes, DECERR, write before
        read, window read-back, every row of the Enable table, disable while
        figures keep arriving, memory writes during traffic
    * - ``mbist``
-     - refused starts, SLVERR during the test, zeros, RELOAD, reload and resume
+     - refused starts, SLVERR during the test, zeros, a second test with
+       test_mode high, which holds every macro's enables low, so that all 17
+       bits of BIST_RESULT must be set, RELOAD, reload and resume
    * - ``reset_core``
      - core resets at three offsets within the cycle, in traffic and across
        coefficient writes, and an access in the first cycle after
    * - ``reset_axi``
-     - AXI resets with the queue full and with a read in flight, and an
-       access in the first cycle after
+     - AXI resets with the queue full and with a read in flight, an access in
+       the first cycle after, and a read offered from the first edge that
+       sees the pin high, while the port is still in reset
    * - ``errors``
      - format and range errors figure by figure, field-edge figures kept,
        core resets behind range errors
@@ -126,6 +133,22 @@ Netlist checks
      - ``make verify-faults``
      - sees each of the three checks fail on a faulty netlist
 
-Sign-off's coverage and mutant checks run the same bench; what a surviving
-mutant escapes is answered with a better test, and the survivors that no test
-at the ports can reach are listed in ``tb/pending``.
+Mutants
+-------
+
+Sign-off's coverage and mutant checks run the same bench, and a surviving
+mutant is answered with a better test. Two survivors of the current draw
+change nothing that a sequence within the specification can show at the
+ports:
+
+* ``range_pending`` of the vertex assembly without its reset. The counter
+  holds a second range error event that met another in the same cycle. Its
+  inputs come from flops that the core reset clears, so it counts down to
+  zero within two cycles of reset, and a reset lasts at least four. Only a
+  shorter pulse, which the specification does not allow, would leave an
+  event for after the reset.
+* The drain count of the memory BIST loaded with 1 instead of 3 on leaving
+  the last element. The test then reports done two cycles earlier, but the
+  last comparison still reaches the fail flags a cycle before ``BIST_FAIL``
+  is taken from them, and the specification does not fix the length of the
+  test.
