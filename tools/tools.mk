@@ -3,3 +3,4 @@ SYNTH = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
 SIMULATE = poppy sim
 EQUIVALENCE = eqcheck --config
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
