@@ -19,7 +19,7 @@ export SYNTH_NETLIST
 
 STAGE = scripts/run_stage.sh
 
-.PHONY: synth floorplan place early check-floorplan check-def clean ci model-check function
+.PHONY: synth floorplan place cts route gds final signoff early check-floorplan check-clocks check-routed check-def clean ci model-check function
 
 # SYNTHESIS
 synth:
@@ -54,6 +54,37 @@ place: floorplan
 		QT_QPA_PLATFORM=offscreen $(STAGE) $(STAMPS)/picture $(LOGS)/picture.log $(STAMPS)/detail_place flow/picture.tcl -- \
 		openroad -exit flow/picture.tcl
 
+# CLOCK TREES
+cts: place
+	@$(STAGE) $(STAMPS)/cts $(LOGS)/4_1_cts.log $(STAMPS)/detail_place $(LAYOUT_COMMON) $(CONSTRAINTS) $(LAYOUT_HOOKS) flow/cts.tcl -- \
+		$(LAYOUT) flow/cts.tcl
+
+# ROUTING
+route: cts
+	@$(STAGE) $(STAMPS)/global_route $(LOGS)/5_1_global_route.log $(STAMPS)/cts $(LAYOUT_COMMON) $(CONSTRAINTS) flow/global_route.tcl -- \
+		$(LAYOUT) flow/global_route.tcl
+	@$(STAGE) $(STAMPS)/route $(LOGS)/5_2_route.log $(STAMPS)/global_route $(LAYOUT_COMMON) $(CONSTRAINTS) flow/route.tcl -- \
+		$(LAYOUT) flow/route.tcl
+	@$(STAGE) $(STAMPS)/eco $(LOGS)/5_3_eco.log $(STAMPS)/route $(LAYOUT_COMMON) $(CONSTRAINTS) flow/eco.tcl -- \
+		$(LAYOUT) flow/eco.tcl
+
+# FINAL DEF, NETLIST AND GDS
+gds: route
+	@$(STAGE) $(STAMPS)/final $(LOGS)/6_1_final.log $(STAMPS)/eco $(LAYOUT_COMMON) flow/final.tcl -- \
+		$(LAYOUT) flow/final.tcl
+	@$(STAGE) $(STAMPS)/gds $(LOGS)/6_2_gds.log $(STAMPS)/final flow/gds.py -- \
+		klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.gds
+	@PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png PICTURE_WIDTH=1200 \
+		QT_QPA_PLATFORM=offscreen $(STAGE) $(STAMPS)/final_picture $(LOGS)/final_picture.log $(STAMPS)/final flow/picture.tcl -- \
+		openroad -exit flow/picture.tcl
+
+final: gds
+	@for mode in func mbist shift; do \
+		REPORT_DB=6_1_final REPORT_ROUTED=1 MODE=$$mode $(STAGE) $(STAMPS)/final_timing_$$mode $(LOGS)/final_timing_$$mode.log \
+			$(STAMPS)/final $(LAYOUT_COMMON) $(CONSTRAINTS) flow/report_timing.tcl -- \
+			$(LAYOUT) flow/report_timing.tcl || exit 1; \
+	done
+
 # CHECKS
 model-check:
 	$(MAKE) -C model check
@@ -61,7 +92,22 @@ model-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_function
 
-ci: model-check function place early check-floorplan
+ci: model-check function place early check-floorplan gds check-clocks check-routed
+
+# The routed design is held to the layout checks of sign-off; a miss that signoff/pending lists does not fail it.
+check-routed: gds
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,sdc,constrained,slack --out $(BUILD)/signoff_routed
+
+check-clocks: gds
+	CHECK_DEF=$(BUILD)/final.def CHECK_CORNER=slow $(LAYOUT) scripts/check_clocks.tcl
+	CHECK_DEF=$(BUILD)/final.def CHECK_CORNER=fast $(LAYOUT) scripts/check_clocks.tcl
+
+# SIGN-OFF
+# Rebuilds the design from synthesis and runs every check of sign-off and of the project.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) final check-floorplan check-clocks model-check
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS)
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_detail_place.def

@@ -3,11 +3,12 @@ set core_utilization 0.62
 set core_aspect 1.6                     ;# width over height
 set core_margin_x 9.6                   ;# 20 sites
 set core_margin_y 11.34                 ;# 3 rows
+set placed_utilization 0.75             ;# ceiling once the tree, repairs and hold buffers are in
 
 # MACROS
 set halo_pin_edge 40.0
 set halo_other_edge 20.0
-set queue_channel 80.0                  ;# between the pin edges of a facing pair
+set queue_channel 140.0                 ;# between the pin edges of a facing pair
 set least_band 90.0                     ;# between the pin edges of a coefficient pair
 set logic_column 60.0                   ;# least width between the coefficient store and the shot buffer
 
@@ -20,7 +21,7 @@ set port_edges {
 }
 set supply_taps {0.16667 0.5 0.83333}   ;# shares of the core width, on the south and north edges
 
-# ROUTING
+# LAYERS
 set signal_layers Metal2-TopMetal1
 set power_only_layer TopMetal2
 
@@ -28,3 +29,30 @@ set power_only_layer TopMetal2
 set core_chains 15                      ;# chains 0 to 14, clk_core
 set axi_chain 15                        ;# chain 15, clk_axi
 set chain_balance 0.10
+
+# CLOCK TREE
+set macro_clock_lead 0.7                ;# ns, macros' clock pins ahead of the registers
+set clock_skew_limit 0.1                ;# ns, between the registers of one clock
+set macro_clock_buffer sg13g2_buf_8     ;# drives the clock pins of one macro
+array set macro_branch_delay {low 0.15 high 0.45}  ;# ns, taken by that buffer and its wire from the tree
+set clock_align_buffer sg13g2_buf_4     ;# added at the clk_axi root
+set clock_align_tolerance 0.05          ;# ns, between the mean arrivals of the two clocks
+
+# TIMING REPAIR
+set setup_margin 0.1                    ;# ns
+set hold_margin 0.1                     ;# ns, for the SRAM inputs' hold at the slow corner
+set slew_margin 20                      ;# percent of each slew limit
+set cap_margin 20                       ;# percent of each capacitance limit
+
+# ROUTING
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10                   ;# percent below the antenna ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_start_slack -0.7              ;# ns, least setup slack on global routes (slow corner, scaled) for detailed routing to start
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+array set capacitance_scale {slow 1.12 fast 0.88}
+
+# ECO
+set eco_rounds 2
+set eco_setup_margin 0.05               ;# ns
+set eco_hold_margin 0.05                ;# ns

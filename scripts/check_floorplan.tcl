@@ -66,8 +66,10 @@ if {$floorplan_only} {
     } else {
         pass [format "utilization %.1f%% at the floorplan" [expr {100 * $utilization}]]
     }
+} elseif {$utilization > $placed_utilization} {
+    miss [format "utilization %.1f%% with %d placed cells, ceiling %.0f%%" [expr {100 * $utilization}] $placed_cells [expr {100 * $placed_utilization}]]
 } else {
-    puts [format "INFO  utilization %.1f%% with %d placed cells" [expr {100 * $utilization}] $placed_cells]
+    pass [format "utilization %.1f%% with %d placed cells" [expr {100 * $utilization}] $placed_cells]
 }
 
 # MACROS
