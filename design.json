@@ -65,6 +65,7 @@
    "+test=backpressure",
    "+test=refracture",
    "+test=refracture +case=refracture_tol1",
+   "+test=refracture +case=refracture_tol1023",
    "+test=axi",
    "+test=mbist",
    "+test=reset_core",

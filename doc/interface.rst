@@ -139,6 +139,9 @@ ignored. Responses:
    * - 3 DECERR
      - no register or memory at that address, with no effect
 
+The AXI domain stays in reset until the second ``clk_axi`` edge after
+``rst_axi_n`` rises, so a request offered at the first edge is taken one
+edge later.
 While ``rst_axi_n`` holds the AXI domain in reset, ``axi_awready``,
 ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low.
 The first access after the reset ends is handled normally.
@@ -280,6 +283,8 @@ the data path is empty and no test runs. It then answers OKAY, clears
 end ``BIST_BUSY`` clears, ``BIST_DONE`` sets, ``BIST_FAIL`` is the OR of
 ``BIST_RESULT``, the queue and shot buffer are empty, every macro holds
 zeros, and ``RELOAD`` and ``IRQ_STATUS[1]`` are set.
+A test run with ``test_mode`` high, which holds every macro's enables low,
+fails every macro: ``BIST_RESULT`` reads 0x1FFFF and ``BIST_FAIL`` is set.
 
 Memory windows
 --------------
