@@ -90,7 +90,7 @@ model-check:
 	$(MAKE) -C model check
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 ci: model-check function place early check-floorplan gds check-clocks check-routed
 
