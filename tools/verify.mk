@@ -26,12 +26,14 @@ reset-sim-final: $(FINAL_TARGET)
 	@$(VERIFY_ENV) tools/verify/reset_sim.sh $(FINAL_NETLIST) $(VERIFY)/reset_final
 
 # EQUIVALENCE
+# The synthesized netlist is proved equal to the RTL, and each netlist of the layout equal to the synthesized one.
 equiv: synth place
-	@$(VERIFY_ENV) tools/verify/equiv.sh $(SYNTH_NETLIST) $(VERIFY)/equiv_synth
-	@$(VERIFY_ENV) tools/verify/equiv.sh $(PLACED_DB) $(VERIFY)/equiv_placed
+	@$(VERIFY_ENV) tools/verify/equiv.sh rtl $(SYNTH_NETLIST) $(VERIFY)/equiv_synth
+	@$(VERIFY_ENV) tools/verify/equiv.sh $(SYNTH_NETLIST) $(PLACED_DB) $(VERIFY)/equiv_placed
 
-equiv-final: $(FINAL_TARGET)
-	@$(VERIFY_ENV) tools/verify/equiv.sh $(FINAL_NETLIST) $(VERIFY)/equiv_final
+equiv-final: synth $(FINAL_TARGET)
+	@$(VERIFY_ENV) tools/verify/equiv.sh rtl $(SYNTH_NETLIST) $(VERIFY)/equiv_synth
+	@$(VERIFY_ENV) tools/verify/equiv.sh $(SYNTH_NETLIST) $(FINAL_NETLIST) $(VERIFY)/equiv_final
 
 # FAULTS
 # Each check must fail on a faulty copy of the placed or synthesized netlist.
@@ -45,8 +47,10 @@ reset-sim-fault: place
 	@$(VERIFY_ENV) tools/verify/expect_failure.sh 'RESET FAIL' \
 		tools/verify/reset_sim.sh $(PLACED_DB) $(VERIFY)/fault_reset open
 
-equiv-fault: synth
+equiv-fault: synth place
 	@$(VERIFY_ENV) tools/verify/expect_failure.sh 'Verdict: NOT-EQUIVALENT' \
-		tools/verify/equiv.sh $(SYNTH_NETLIST) $(VERIFY)/fault_equiv swap
+		tools/verify/equiv.sh rtl $(SYNTH_NETLIST) $(VERIFY)/fault_equiv_synth swap
+	@$(VERIFY_ENV) tools/verify/expect_failure.sh 'Verdict: NOT-EQUIVALENT' \
+		tools/verify/equiv.sh $(SYNTH_NETLIST) $(PLACED_DB) $(VERIFY)/fault_equiv_placed swap
 
 verify-faults: scan-sim-fault reset-sim-fault equiv-fault

@@ -1,12 +1,14 @@
 #!/bin/sh
-# Usage: tools/verify/equiv.sh DB|NETLIST OUTDIR [swap]
-# Proves a netlist of the flow equal to the RTL with eqcheck. A database is written out as a netlist first. The
-# optional fault turns one NAND gate of a copy of the netlist into a NOR; the check must then fail.
+# Usage: tools/verify/equiv.sh rtl|GOLDEN_NETLIST DB|NETLIST OUTDIR [swap]
+# Proves a netlist of the flow equal to the RTL, or to an earlier netlist of the flow, with eqcheck. A database is
+# written out as a netlist first. The optional fault turns one NAND gate of a copy of the netlist into a NOR; the check
+# must then fail.
 set -eu
 
-input=$1
-out=$2
-fault=${3:-}
+golden=$1
+input=$2
+out=$3
+fault=${4:-}
 : "${PDK_ROOT:?PDK_ROOT must point at the process kit}"
 : "${THREADS:=2}"
 : "${BUILD_DIR:=build/ovc}"
@@ -42,7 +44,8 @@ case $input in
         ;;
 esac
 
-# The stitched chains drive scan_out, which the RTL ties low, so the port comes off both designs.
+# The stitched chains drive scan_out, which the RTL and the synthesized netlist tie low, so the port comes off both
+# designs.
 python3 tools/verify/drop_port.py "$netlist" "$work/in/net.v" --port scan_out
 
 case $fault in
@@ -61,16 +64,38 @@ library_options=""
 for library in $libraries; do
     library_options="$library_options --lib $library"
 done
+if [ "$golden" = rtl ]; then
+    sources=$(grep -v '^\s*\(#\|//\|$\)' "$FILE_LIST")
+else
+    sources=$golden
+fi
 gatesyn ref --top ovc $library_options --remove-port scan_out --findings "$work/in/findings.txt" \
-    -o "$work/in/ref.v" --threads "$THREADS" $(grep -v '^\s*\(#\|//\|$\)' "$FILE_LIST") > "$work/ref.log" 2>&1 || {
+    -o "$work/in/ref.v" --threads "$THREADS" $sources > "$work/ref.log" 2>&1 || {
     tail -5 "$work/ref.log"
     echo "equiv: no reference written"
     exit 1
 }
 
+# UNKNOWN VALUES
+# Where the RTL gives x (an undriven net, a read past the end of an array, a case without default), the netlist may
+# hold any value, so such an x must count as don't care. Otherwise every x of the reference must be matched whatever
+# it holds.
+golden_x=free
+if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" > "$work/unknowns.txt"; then
+    golden_x=dont_care
+    echo "equiv: the reference holds unknown values, so golden_x is dont_care:"
+    sed 's/^/    /' "$work/unknowns.txt"
+    grep '^warning' "$work/in/findings.txt" | grep -v 'scan_out is left out' | sed 's/^/    /' || true
+fi
+
 # HINTS
-# The stages of the synthesis run guide the search. Hard links save the copy where the build lies on the same disk.
-cp -al "$BUILD_DIR/stages" "$work/in/stages" 2>/dev/null || cp -r "$BUILD_DIR/stages" "$work/in/stages"
+# The stages of the synthesis run guide the search from the RTL. Hard links save the copy where the build lies on
+# the same disk.
+hints=""
+if [ "$golden" = rtl ]; then
+    cp -al "$BUILD_DIR/stages" "$work/in/stages" 2>/dev/null || cp -r "$BUILD_DIR/stages" "$work/in/stages"
+    hints="hints: ['in/stages']"
+fi
 
 # JOB
 # Both clocks are listed and the scan controls held off. With two clocks the pulse rule is off, so glitches and
@@ -83,12 +108,12 @@ cp -al "$BUILD_DIR/stages" "$work/in/stages" 2>/dev/null || cp -r "$BUILD_DIR/st
     echo "verilog_design2_top: 'ovc'"
     echo "liberty_files: [$(echo $libraries | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     echo "clock: ['clk_core', 'clk_axi']"
     echo "control_rule: off"
     echo "constants: {scan_en: 0, test_mode: 0}"
-    echo "hints: ['in/stages']"
+    [ -z "$hints" ] || echo "$hints"
     echo "threads: $THREADS"
     echo "budget_wall_s: $EQUIV_BUDGET"
     echo "report_json: 'report.json'"
