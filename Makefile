@@ -92,7 +92,7 @@ model-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-ci: model-check function place early check-floorplan gds check-clocks check-routed
+ci: model-check function place early check-floorplan scan-sim reset-sim equiv verify-faults gds check-clocks check-routed scan-sim-final reset-sim-final equiv-final
 
 # The routed design is held to the layout checks of sign-off; a miss that signoff/pending lists does not fail it.
 check-routed: gds
@@ -106,7 +106,7 @@ check-clocks: gds
 # Rebuilds the design from synthesis and runs every check of sign-off and of the project.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final check-floorplan check-clocks model-check
+	$(MAKE) final check-floorplan check-clocks model-check scan-sim-final reset-sim-final equiv-final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS)
 
 early: place
@@ -121,3 +121,6 @@ check-def:
 
 clean:
 	rm -rf $(BUILD)
+
+# NETLIST CHECKS
+include tools/verify.mk
