@@ -36,8 +36,9 @@ re-fracture unit, and the cells of each netlist were counted by type.
 virus workload and the throughput goal ask for. Each lane is about 38,600
 cells (0.438 mm2), and the re-fracture unit 0.603 mm2.
 
-The first count, on the first re-fracture unit (41,324 cells), gave 126,042
-with two lanes and 87,368 with one, so one lane would then have come nearer
+The first count, on the first re-fracture unit (41,324 cells) and by a
+plain synthesis without the script's register settings, gave 126,042 with
+two lanes and 87,368 with one, so one lane would then have come nearer
 (17,632 against 21,042). The unit was made smaller, mainly by reading its
 figure store through one port and dividing the edges in eight stages, before
 the value was fixed.
