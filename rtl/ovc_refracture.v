@@ -39,9 +39,9 @@ module ovc_refracture #(
   endfunction
 
   // A figure stays stored until its last job retires. Besides the queued
-  // figures, at most six that have left the input buffer are in flight: the
-  // pipeline holds a job every other stage, and a job issued as a figure is
-  // sliced does not count as taken.
+  // figures, at most six that have left the input buffer are in flight, as
+  // the pipeline holds a job at most every other stage and no figure is
+  // issued in the cycle of a kill.
   localparam ENTRIES     = FIFO_DEPTH + 6;
   localparam INDEX_WIDTH = index_width(ENTRIES);
   localparam ENTRY_WIDTH = 202;
@@ -55,11 +55,15 @@ module ovc_refracture #(
   localparam [1:0] ISSUE_CELLS = 2'd0;
   localparam [1:0] ISSUE_ROW   = 2'd1;
   localparam [1:0] ISSUE_WAIT  = 2'd2;
+  localparam [1:0] ISSUE_SETUP = 2'd3;
 
   localparam [15:0] STEP_MAX = 16'hffff;
 
-  // job word: type, figure index, classification
-  localparam JOB_WIDTH = INDEX_WIDTH + 13;
+  // Job word: type, figure index, classification, the signs of the two edge
+  // numerators, and for a row or cell its slice (bottom or edge x, height or
+  // width, whether the row and the cell are the last).
+  localparam SLICE_LOW = INDEX_WIDTH + 18;
+  localparam JOB_WIDTH = SLICE_LOW + 42;
 
   // STATE DECLARED AHEAD OF USE
   reg                    shot_valid_q;
@@ -72,39 +76,37 @@ module ovc_refracture #(
   reg  [INDEX_WIDTH-1:0] popped_index;
   reg  [12:1]            valid;
 
-  // context of the figure being sliced
+  // context of the figure being sliced, loaded by every first job in stage 10
   reg  [15:0]            context_h;
   reg  [15:0]            context_w;
   reg                    context_row_mode;
   reg                    context_ltr;
+  reg  signed [23:0]     context_bottom_max;   // max(y0, y1)
+  reg  signed [23:0]     context_top_min;      // min(y2, y3)
+  reg                    context_one_cell_row; // the first row is one cell wide
   reg  [15:0]            row_width;            // column width of the current grid row
   reg                    row_crossed;          // a tilted edge crosses the current grid row
+  reg  signed [27:0]     s12_part_p;           // stage 12, also read by the shared adder in stage 11
 
-  // rows as issued
-  reg  signed [23:0]     issue_row_top;
-  reg  signed [24:0]     issue_row_remaining;
+  // row cursor: bottom and height of the current row, the height from its
+  // bottom to the top of the figure, and whether it is the last
+  reg  signed [23:0]     issue_row_bottom;
   reg  [15:0]            issue_row_step;
-  reg                    issue_row_next_last;
-  reg                    issue_row_last;
+  reg  signed [24:0]     issue_row_remaining;
+  reg                    issue_row_is_last;
+  reg                    issue_row_last;       // the last row issued is the last row
 
-  // rows as retired
-  reg  signed [23:0]     retire_row_bottom;
-  reg  signed [23:0]     retire_row_top;
-  reg  signed [24:0]     retire_row_remaining;
-  reg  [15:0]            retire_row_step;
-  reg                    retire_row_next_last;
-  reg                    retire_row_last;
-
-  // cells as issued and as retired
+  // cell cursor: edge x of the next cell and the extent of the row from there
   reg  signed [27:0]     issue_cell_position;
   reg  signed [27:0]     issue_cell_remaining;
-  reg  signed [27:0]     retire_cell_position;
-  reg  signed [27:0]     retire_cell_remaining;
-  reg  [15:0]            retire_cell_width;
-  reg                    retire_cell_last;
+
+  // bottom and top of the grid row whose cells retire
+  reg  signed [23:0]     cell_row_bottom;
+  reg  signed [23:0]     cell_row_top;
 
   wire advance = ~(shot_valid_q & ~shot_ready);
   wire kill;
+  wire kill_pending;                           // a kill as soon as the pipeline advances
 
   // FIGURE STORE
   wire [ENTRY_WIDTH-1:0] incoming = {field_end, drop, dose, y3[23:0], y2[23:0], y1[23:0], y0[23:0], x3[23:0], x2[23:0], x1[23:0], x0[23:0]};
@@ -133,29 +135,68 @@ module ovc_refracture #(
     end
   endgenerate
 
+  // JOB WORD CARRY
+  // Jobs enter the pipeline at least two cycles apart, so a stage register
+  // keeps its job through the next stage as well. The job word is therefore
+  // registered only in stages 3, 5, 7, 9 and 11, and each of those loads from
+  // the one two stages before.
+  wire [JOB_WIDTH-1:0] job_word_s9;
+  wire [JOB_WIDTH-1:0] job_word_s11;
+
   // The one read port serves the issue and, for the job in stage 9, the
   // retiring side. A figure issued from the store waits while stage 9 holds
   // a job, which on the two-cycle job spacing costs it at most one cycle.
-  wire [JOB_WIDTH+1:0]   carry_stage [2:12];
-  wire [INDEX_WIDTH-1:0] s9_index = carry_stage[9][INDEX_WIDTH+1:2];
+  wire [INDEX_WIDTH-1:0] s9_index = job_word_s9[INDEX_WIDTH+1:2];
   wire [INDEX_WIDTH-1:0] read_index = valid[9] ? s9_index : (slice_issue ? commit_index : issue_index);
   wire [ENTRY_WIDTH-1:0] stored_figure = store_entry[read_index];
 
   // ISSUE
   wire queue_has_figure = issue_index != write_index;
   wire slot_free = advance & ~issued_q;
-  wire issue_first = slot_free & ~slice_issue & (queue_has_figure ? ~valid[9] : fig_valid);
-  wire slice_job_ready = issue_state != ISSUE_WAIT;
+  wire issue_first = slot_free & ~slice_issue & ~kill_pending & (queue_has_figure ? ~valid[9] : fig_valid);
+  wire slice_job_ready = ~issue_state[1];
   wire issue_slice = slot_free & slice_issue & slice_job_ready;
   wire issue_job = issue_first | issue_slice;
   wire issue_row_job = issue_state == ISSUE_ROW;
-  wire [1:0] issue_type = issue_first ? JOB_FIRST : (issue_row_job ? JOB_ROW : JOB_CELL);
+  wire [1:0] issue_type = ~slice_issue ? JOB_FIRST : (issue_row_job ? JOB_ROW : JOB_CELL);
   wire take_bypass = ~slice_issue & ~queue_has_figure;
   wire [ENTRY_WIDTH-1:0] job_figure = take_bypass ? incoming : stored_figure;
   wire [INDEX_WIDTH-1:0] job_index = slice_issue ? commit_index : issue_index;
 
-  wire signed [27:0] issue_row_coordinate = {{4{issue_row_top[23]}}, issue_row_top};
+  // CURSOR STEPS
+  // The row and the cell cursor step in different cycles, so they share
+  // two adders. The row takes bottom + step and remaining - step, the cell
+  // its edge x moved by one column and remaining less a column. A kill steps
+  // the row cursor and the setup cycle after it the cell cursor.
+  wire setup = issue_state == ISSUE_SETUP;
+  wire first_retiring = valid[12] & (job_word_s11[1:0] == JOB_FIRST);
+  wire issue_row_taken = issue_slice & issue_row_job;
+  wire issue_cell_taken = issue_slice & ~issue_row_job;
+  wire row_steps = first_retiring | issue_row_taken;
+  wire cell_steps = setup | issue_cell_taken;
+  wire signed [27:0] row_width_wide = {12'd0, row_width};
+  wire signed [27:0] row_step_wide = {12'd0, issue_row_step};
+  wire signed [27:0] position_left = row_steps ? {{4{issue_row_bottom[23]}}, issue_row_bottom} : issue_cell_position;
+  wire signed [27:0] position_right = row_steps ? row_step_wide : (context_ltr ? row_width_wide : ~row_width_wide);
+  wire signed [27:0] position_sum = position_left + position_right + {27'd0, ~row_steps & ~context_ltr};
+  wire signed [27:0] remaining_left = row_steps ? {{3{issue_row_remaining[24]}}, issue_row_remaining} : issue_cell_remaining;
+  wire signed [27:0] remaining_right = row_steps ? ~row_step_wide : ~row_width_wide;
+  wire signed [27:0] remaining_sum = remaining_left + remaining_right + 28'sd1;
+
+  wire signed [23:0] issue_row_top = position_sum[23:0];
+  wire signed [24:0] issue_remaining_next = remaining_sum[24:0];
+  wire signed [24:0] context_h_wide = {9'd0, context_h};
+  wire [15:0] issue_step_next = (issue_remaining_next < context_h_wide) ? issue_remaining_next[15:0] : context_h;
+  wire issue_is_last_next = issue_remaining_next <= context_h_wide;
+  wire issue_cell_last = issue_cell_remaining <= row_width_wide;
+  wire [15:0] issue_cell_width = issue_cell_last ? issue_cell_remaining[15:0] : row_width;
+
+  // slice of a row or cell
+  wire signed [27:0] issue_row_coordinate = {{4{issue_row_bottom[23]}}, issue_row_bottom};
   wire signed [27:0] issue_coordinate = issue_row_job ? issue_row_coordinate : issue_cell_position;
+  wire [15:0] slice_size = issue_row_job ? issue_row_step : issue_cell_width;
+  wire slice_last_row = issue_row_job ? issue_row_is_last : issue_row_last;
+  wire [41:0] slice_word = {issue_cell_last, slice_last_row, slice_size, issue_coordinate[23:0]};
 
   // DIFFERENCES
   wire signed [24:0] job_x0 = {job_figure[23], job_figure[23:0]};
@@ -177,26 +218,30 @@ module ovc_refracture #(
   wire signed [24:0] rise_top     = job_y3 - job_y2;
 
   // factors of the two edge numerators: FIRST y0-y1 and x1-x2, ROW ya-y0 and
-  // ya-y1, CELL xe-x0 and xe-x2
-  wire signed [27:0] job_x0_wide = {{3{job_x0[24]}}, job_x0};
-  wire signed [27:0] job_x1_wide = {{3{job_x1[24]}}, job_x1};
-  wire signed [27:0] job_x2_wide = {{3{job_x2[24]}}, job_x2};
-  wire signed [27:0] job_y0_wide = {{3{job_y0[24]}}, job_y0};
-  wire signed [27:0] job_y1_wide = {{3{job_y1[24]}}, job_y1};
+  // ya-y1, CELL xe-x0 and xe-x2. A cell edge lies within 2^24 of its side, so
+  // every factor fits 26 bits.
+  wire signed [25:0] job_x0_wide = {job_x0[24], job_x0};
+  wire signed [25:0] job_x1_wide = {job_x1[24], job_x1};
+  wire signed [25:0] job_x2_wide = {job_x2[24], job_x2};
+  wire signed [25:0] job_y0_wide = {job_y0[24], job_y0};
+  wire signed [25:0] job_y1_wide = {job_y1[24], job_y1};
   wire first_job = issue_type == JOB_FIRST;
   wire row_job = issue_type == JOB_ROW;
-  wire signed [27:0] factor_a_plus  = first_job ? job_y0_wide : issue_coordinate;
-  wire signed [27:0] factor_a_minus = first_job ? job_y1_wide : (row_job ? job_y0_wide : job_x0_wide);
-  wire signed [27:0] factor_b_plus  = first_job ? job_x1_wide : issue_coordinate;
-  wire signed [27:0] factor_b_minus = row_job ? job_y1_wide : job_x2_wide;
-  wire signed [27:0] factor_a = factor_a_plus - factor_a_minus;
-  wire signed [27:0] factor_b = factor_b_plus - factor_b_minus;
+  wire signed [25:0] coordinate_short = issue_coordinate[25:0];
+  wire signed [25:0] factor_a_plus  = first_job ? job_y0_wide : coordinate_short;
+  wire signed [25:0] factor_a_minus = first_job ? job_y1_wide : (row_job ? job_y0_wide : job_x0_wide);
+  wire signed [25:0] factor_b_plus  = first_job ? job_x1_wide : coordinate_short;
+  wire signed [25:0] factor_b_minus = row_job ? job_y1_wide : job_x2_wide;
+  wire signed [25:0] factor_a = factor_a_plus - factor_a_minus;
+  wire signed [25:0] factor_b = factor_b_plus - factor_b_minus;
 
   // STAGE 1
+  // The job stays here through stage 2, where its B operands are formed.
   wire                   s1_clk;
   reg  [1:0]             s1_type;
   reg  [INDEX_WIDTH-1:0] s1_index;
   reg                    s1_uncrossed;
+  reg  [41:0]            s1_slice;
   reg  signed [24:0]     s1_hl;
   reg  signed [24:0]     s1_hr;
   reg  signed [24:0]     s1_wb;
@@ -205,8 +250,8 @@ module ovc_refracture #(
   reg  signed [24:0]     s1_dxr;
   reg  signed [24:0]     s1_dyb;
   reg  signed [24:0]     s1_dyt;
-  reg  signed [27:0]     s1_fa;
-  reg  signed [27:0]     s1_fb;
+  reg  signed [25:0]     s1_fa;
+  reg  signed [25:0]     s1_fb;
 
   ovc_clock_gate u_gate_s1 (
     .clk(clk),
@@ -219,6 +264,7 @@ module ovc_refracture #(
     s1_type <= issue_type;
     s1_index <= job_index;
     s1_uncrossed <= issue_slice & ~issue_row_job & ~row_crossed;
+    s1_slice <= slice_word;
     s1_hl <= height_left;
     s1_hr <= height_right;
     s1_wb <= width_bottom;
@@ -238,90 +284,70 @@ module ovc_refracture #(
   wire snap_bottom = ((s1_dyb <= tolerance_plus) & (s1_dyb >= tolerance_minus)) | (s1_wb == 25'sd0);
   wire snap_top    = ((s1_dyt <= tolerance_plus) & (s1_dyt >= tolerance_minus)) | (s1_wt == 25'sd0);
 
-  wire signed [26:0] wb_wide = {{2{s1_wb[24]}}, s1_wb};
-  wire signed [26:0] dxr_wide = {{2{s1_dxr[24]}}, s1_dxr};
-  wire signed [26:0] dxl_wide = {{2{s1_dxl[24]}}, s1_dxl};
-  wire signed [26:0] span_right = (s1_dxr > 25'sd0) ? dxr_wide : 27'sd0;
-  wire signed [26:0] span_left = (s1_dxl < 25'sd0) ? dxl_wide : 27'sd0;
-  wire signed [26:0] span = wb_wide + span_right - span_left;
-  wire row_mode = snap_bottom & snap_top & (span <= 27'sd63487);
+  // Xmax - Xmin = WB + max(dxr, 0) - min(dxl, 0). Every term of an unfolded
+  // figure is positive, so a term of 2^16 or more already exceeds the limit.
+  wire [15:0] span_right = (s1_dxr > 25'sd0) ? s1_dxr[15:0] : 16'd0;
+  wire [16:0] left_negated = 17'd0 - s1_dxl[16:0];
+  wire [15:0] span_left = s1_dxl[24] ? left_negated[15:0] : 16'd0;
+  wire span_large = (s1_wb[24:16] != 9'd0) | (s1_dxr[24:16] != 9'd0 & ~s1_dxr[24]) | (s1_dxl[24] & ((s1_dxl[23:16] != 8'hff) | (s1_dxl[15:0] == 16'd0)));
+  wire [17:0] span_sum = {2'b00, s1_wb[15:0]} + {2'b00, span_right} + {2'b00, span_left};
+  wire row_mode = snap_bottom & snap_top & ~span_large & (span_sum <= 18'd63487);
 
   wire folded = (s1_hl <= 25'sd0) | (s1_hr <= 25'sd0) | (s1_wb < 25'sd0) | (s1_wt < 25'sd0);
   wire ltr = snap_bottom | (s1_dyb >= 25'sd0);
 
-  // side slopes: +1 where 2dx > H, -1 where 2dx < -H, 0 on a tie
-  wire signed [25:0] dxl_twice = {s1_dxl, 1'b0};
-  wire signed [25:0] dxr_twice = {s1_dxr, 1'b0};
-  wire signed [25:0] hl_wide = {s1_hl[24], s1_hl};
-  wire signed [25:0] hr_wide = {s1_hr[24], s1_hr};
-  wire left_up    = row_mode & (dxl_twice - hl_wide > 26'sd0);
-  wire left_down  = row_mode & (dxl_twice + hl_wide < 26'sd0);
-  wire right_up   = row_mode & (dxr_twice - hr_wide > 26'sd0);
-  wire right_down = row_mode & (dxr_twice + hr_wide < 26'sd0);
+  // side slopes
+  // A side leans +1 where 2dx > H and -1 where 2dx < -H. In row mode
+  // |dx| < 2^16, so a side of 2^17 or more is vertical and the rest fits 19 bits.
+  wire hl_small = s1_hl[24:17] == 8'd0;
+  wire hr_small = s1_hr[24:17] == 8'd0;
+  wire signed [18:0] dxl_twice = {s1_dxl[17:0], 1'b0};
+  wire signed [18:0] dxr_twice = {s1_dxr[17:0], 1'b0};
+  wire signed [18:0] hl_short = {1'b0, s1_hl[17:0]};
+  wire signed [18:0] hr_short = {1'b0, s1_hr[17:0]};
+  wire left_up    = row_mode & hl_small & (dxl_twice - hl_short > 19'sd0);
+  wire left_down  = row_mode & hl_small & (dxl_twice + hl_short < 19'sd0);
+  wire right_up   = row_mode & hr_small & (dxr_twice - hr_short > 19'sd0);
+  wire right_down = row_mode & hr_small & (dxr_twice + hr_short < 19'sd0);
 
-  wire signed [24:0] dev_left  = left_up ? s1_dxl - s1_hl : (left_down ? s1_dxl + s1_hl : s1_dxl);
-  wire signed [24:0] dev_right = right_up ? s1_dxr - s1_hr : (right_down ? s1_dxr + s1_hr : s1_dxr);
+  wire signed [18:0] dxl_short = s1_dxl[18:0];
+  wire signed [18:0] dxr_short = s1_dxr[18:0];
+  wire signed [18:0] dev_left_sloped  = left_up ? dxl_short - hl_short : dxl_short + hl_short;
+  wire signed [18:0] dev_right_sloped = right_up ? dxr_short - hr_short : dxr_short + hr_short;
+  wire signed [24:0] dev_left  = (left_up | left_down) ? {{6{dev_left_sloped[18]}}, dev_left_sloped} : s1_dxl;
+  wire signed [24:0] dev_right = (right_up | right_down) ? {{6{dev_right_sloped[18]}}, dev_right_sloped} : s1_dxr;
 
   wire s1_first = s1_type == JOB_FIRST;
   wire s1_row = s1_type == JOB_ROW;
   wire s1_cell = s1_type == JOB_CELL;
 
-  // operands of the edge divisions: A is FIRST the far side at the near
-  // vertex, ROW the left side, CELL the bottom edge; B is FIRST and CELL the
-  // top edge, ROW the right side
-  wire signed [27:0] dyb_wide = {{3{s1_dyb[24]}}, s1_dyb};
-  wire signed [27:0] wb_factor = {{3{s1_wb[24]}}, s1_wb};
-  wire signed [24:0] mul_a_A = s1_first ? (ltr ? dev_right : dev_left) : (s1_row ? dev_left : s1_dyb);
-  wire signed [27:0] mul_b_A = (s1_first & ~ltr) ? dyb_wide : s1_fa;
+  // Edge division A takes the far side at the near vertex for FIRST, the
+  // left side for ROW and the bottom edge for CELL. Division B takes the top
+  // edge for FIRST and CELL and the right side for ROW.
+  // The left side is divided with its whole run dxl. Its rows lie within HL
+  // above y0, where the slope term sl*(ya-y0) is exactly the part of the
+  // quotient that the deviation leaves out, so no quotient saturates.
+  wire signed [25:0] dyb_wide = {s1_dyb[24], s1_dyb};
+  wire signed [25:0] dxl_negated = 26'sd0 - {s1_dxl[24], s1_dxl};
+  wire signed [24:0] mul_a_A = (s1_first & ltr) ? dev_right : (s1_cell ? s1_dyb : s1_dxl);
+  wire signed [25:0] mul_b_A = (s1_first & ~ltr) ? dyb_wide : s1_fa;
   wire [23:0]        div_A = (s1_first & ltr) ? s1_hr[23:0] : (s1_cell ? s1_wb[23:0] : s1_hl[23:0]);
   wire signed [24:0] mul_a_B = s1_row ? dev_right : s1_dyt;
-  wire signed [27:0] mul_b_B = (s1_first & ltr) ? s1_fb - wb_factor : s1_fb;
+  wire signed [25:0] mul_b_B = (s1_first & ltr) ? dxl_negated : s1_fb;
   wire [23:0]        div_B = s1_row ? s1_hr[23:0] : s1_wt[23:0];
-
-  wire [23:0] abs_dyb = s1_dyb[24] ? 24'd0 - s1_dyb[23:0] : s1_dyb[23:0];
-  wire [23:0] abs_dyt = s1_dyt[24] ? 24'd0 - s1_dyt[23:0] : s1_dyt[23:0];
-  wire [23:0] abs_dev_left  = dev_left[24] ? 24'd0 - dev_left[23:0] : dev_left[23:0];
-  wire [23:0] abs_dev_right = dev_right[24] ? 24'd0 - dev_right[23:0] : dev_right[23:0];
 
   wire zero_a = s1_cell & (snap_bottom | s1_uncrossed);
   wire zero_b = (~s1_row & snap_top) | s1_uncrossed;
-
-  // STAGE 2
-  // The job word travels to retirement. The B operands wait here for a cycle.
-  wire               s2_clk;
-  reg  [JOB_WIDTH-1:0] s2_job;
-  reg  signed [24:0] s2_mul_a_B;
-  reg  signed [27:0] s2_mul_b_B;
-  reg  [23:0]        s2_div_B;
-  reg  [23:0]        s2_hr;
-  reg  [23:0]        s2_wt;
-  reg  [23:0]        s2_abs_dev_right;
-  reg  [23:0]        s2_abs_dyt;
-
-  ovc_clock_gate u_gate_s2 (
-    .clk(clk),
-    .enable(advance & valid[1]),
-    .test_enable(scan_en),
-    .gated_clk(s2_clk)
-  );
-
-  always @(posedge s2_clk) begin
-    s2_job <= {folded, snap_top, snap_bottom, ltr, row_mode, right_down, right_up, left_down, left_up, zero_b, zero_a, s1_index, s1_type};
-    s2_mul_a_B <= mul_a_B;
-    s2_mul_b_B <= mul_b_B;
-    s2_div_B <= div_B;
-    s2_hr <= s1_hr[23:0];
-    s2_wt <= s1_wt[23:0];
-    s2_abs_dev_right <= abs_dev_right;
-    s2_abs_dyt <= abs_dyt;
-  end
+  wire top_rises = ~snap_top & (s1_dyt > 25'sd0);
+  wire top_falls = s1_dyt[24];
+  wire bottom_rises = s1_dyb > 25'sd0;
 
   // EDGE NUMERATORS
-  // One multiplier serves both divisions of a job: operation A in the cycle
-  // after classification, operation B a cycle later.
+  // One multiplier serves both divisions of a job: operation A in stage 1,
+  // operation B in stage 2.
   wire               edge_operand_clk;
   reg  signed [24:0] edge_mul_a;
-  reg  signed [27:0] edge_mul_b;
+  reg  signed [25:0] edge_mul_b;
   reg  [23:0]        edge_divisor_in;
 
   ovc_clock_gate u_gate_edge_operand (
@@ -332,17 +358,17 @@ module ovc_refracture #(
   );
 
   always @(posedge edge_operand_clk) begin
-    edge_mul_a <= valid[1] ? mul_a_A : s2_mul_a_B;
-    edge_mul_b <= valid[1] ? mul_b_A : s2_mul_b_B;
-    edge_divisor_in <= valid[1] ? div_A : s2_div_B;
+    edge_mul_a <= valid[1] ? mul_a_A : mul_a_B;
+    edge_mul_b <= valid[1] ? mul_b_A : mul_b_B;
+    edge_divisor_in <= valid[1] ? div_A : div_B;
   end
 
-  wire signed [52:0] edge_product = edge_mul_a * edge_mul_b;
+  wire signed [50:0] edge_product = edge_mul_a * edge_mul_b;
 
   // floor division of a negative numerator a: fdiv(a, d) = ~(~a / d)
-  wire edge_negative = edge_product[52];
-  wire [52:0] edge_magnitude = edge_negative ? ~edge_product : edge_product;
-  wire edge_too_large = |edge_magnitude[52:48];
+  wire edge_negative = edge_product[50];
+  wire [50:0] edge_magnitude = edge_negative ? ~edge_product : edge_product;
+  wire edge_too_large = |edge_magnitude[50:48];
   wire [47:0] edge_numerator = edge_magnitude[47:0] | {48{edge_too_large}};
 
   wire        edge_in_clk;
@@ -363,17 +389,17 @@ module ovc_refracture #(
 
   // STEP NUMERATORS
   // One multiplier pair serves both step divisions of a job: t*HL and t*WB
-  // from stage 1, t*HR and t*WT from stage 2 a cycle later.
-  wire [23:0] step_height_factor = valid[1] ? s1_hl[23:0] : s2_hr;
-  wire [23:0] step_width_factor  = valid[1] ? s1_wb[23:0] : s2_wt;
+  // in stage 1, t*HR and t*WT in stage 2.
+  wire [23:0] step_height_factor = valid[1] ? s1_hl[23:0] : s1_hr[23:0];
+  wire [23:0] step_width_factor  = valid[1] ? s1_wb[23:0] : s1_wt[23:0];
   wire [33:0] step_height_product = tolerance * step_height_factor;
   wire [33:0] step_width_product  = tolerance * step_width_factor;
 
   wire        step_in_clk;
   reg  [33:0] step_height_numerator_q;
   reg  [33:0] step_width_numerator_q;
-  reg  [23:0] step_height_divisor_q;
-  reg  [23:0] step_width_divisor_q;
+  reg  [24:0] step_height_divisor_q;
+  reg  [24:0] step_width_divisor_q;
 
   ovc_clock_gate u_gate_step_in (
     .clk(clk),
@@ -385,13 +411,14 @@ module ovc_refracture #(
   always @(posedge step_in_clk) begin
     step_height_numerator_q <= step_height_product;
     step_width_numerator_q <= step_width_product;
-    step_height_divisor_q <= valid[1] ? abs_dev_left : s2_abs_dev_right;
-    step_width_divisor_q <= valid[1] ? abs_dyb : s2_abs_dyt;
+    step_height_divisor_q <= valid[1] ? dev_left : dev_right;
+    step_width_divisor_q <= valid[1] ? s1_dyb : s1_dyt;
   end
 
   // DIVIDERS
   // The edge divider takes operation A of a job in stage 3 and operation B
-  // in stage 4, the step dividers take theirs in stages 2 and 3.
+  // in stage 4, the step dividers take theirs in stages 2 and 3. The step
+  // divisors are signed deviations and rises, divided by their magnitude.
   wire [23:0] edge_quotient;
   wire [15:0] step_height_quotient;
   wire [15:0] step_width_quotient;
@@ -407,14 +434,15 @@ module ovc_refracture #(
     .advance(advance),
     .in_valid(valid[3] | valid[4]),
     .numerator(edge_numerator_q),
-    .divisor(edge_divisor_q),
+    .divisor({1'b0, edge_divisor_q}),
     .quotient(edge_quotient)
   );
 
   ovc_divider #(
     .DIVISOR_WIDTH(24),
     .QUOTIENT_WIDTH(16),
-    .STAGES(7)
+    .STAGES(7),
+    .SIGNED_DIVISOR(1)
   ) u_height_divider (
     .clk(clk),
     .rst_n(rst_n),
@@ -429,7 +457,8 @@ module ovc_refracture #(
   ovc_divider #(
     .DIVISOR_WIDTH(24),
     .QUOTIENT_WIDTH(16),
-    .STAGES(7)
+    .STAGES(7),
+    .SIGNED_DIVISOR(1)
   ) u_width_divider (
     .clk(clk),
     .rst_n(rst_n),
@@ -441,40 +470,56 @@ module ovc_refracture #(
     .quotient(step_width_quotient)
   );
 
-  // STAGES 3 TO 12
-  // The job word, with the signs of the two edge numerators added in stages
-  // 3 and 4.
-  assign carry_stage[2] = {2'b00, s2_job};
+  // JOB WORD REGISTERS
+  // Stage 3 takes the sign of numerator A, which the multiplier forms in
+  // stage 2, and stage 5 the sign of numerator B, held from stage 3.
+  wire [JOB_WIDTH-1:0] job_word_s1 = {s1_slice, 1'b0, 1'b0, bottom_rises, top_falls, top_rises, folded, snap_top, snap_bottom, ltr, row_mode, right_down, right_up, left_down, left_up, zero_b, zero_a, s1_index, s1_type};
+  wire                 negative_b_clk;
+  reg                  negative_b_q;
+
+  ovc_clock_gate u_gate_negative_b (
+    .clk(clk),
+    .enable(advance & valid[3]),
+    .test_enable(scan_en),
+    .gated_clk(negative_b_clk)
+  );
+
+  always @(posedge negative_b_clk) begin
+    negative_b_q <= edge_negative;
+  end
+
+  wire [JOB_WIDTH-1:0] job_word_in [0:4];
+  wire [JOB_WIDTH-1:0] job_word_q  [0:4];
+
+  assign job_word_in[0] = {job_word_s1[JOB_WIDTH-1:INDEX_WIDTH+18], 1'b0, edge_negative, job_word_s1[INDEX_WIDTH+15:0]};
+  assign job_word_in[1] = {job_word_q[0][JOB_WIDTH-1:INDEX_WIDTH+18], negative_b_q, job_word_q[0][INDEX_WIDTH+16:0]};
+  assign job_word_in[2] = job_word_q[1];
+  assign job_word_in[3] = job_word_q[2];
+  assign job_word_in[4] = job_word_q[3];
 
   genvar carry_index;
   generate
-    for (carry_index = 3; carry_index <= 12; carry_index = carry_index + 1) begin : gen_carry
-      wire carry_clk;
-      reg  [JOB_WIDTH+1:0] carry_q;
-      wire [JOB_WIDTH+1:0] carry_d;
-
-      if (carry_index == 3) begin : gen_sign_a
-        assign carry_d = {1'b0, edge_negative, carry_stage[2][JOB_WIDTH-1:0]};
-      end else if (carry_index == 4) begin : gen_sign_b
-        assign carry_d = {edge_negative, carry_stage[3][JOB_WIDTH:0]};
-      end else begin : gen_plain
-        assign carry_d = carry_stage[carry_index-1];
-      end
+    for (carry_index = 0; carry_index < 5; carry_index = carry_index + 1) begin : gen_job_word
+      wire job_word_clk;
+      reg  [JOB_WIDTH-1:0] word_q;
 
       ovc_clock_gate u_gate (
         .clk(clk),
-        .enable(advance & valid[carry_index-1]),
+        .enable(advance & valid[2*carry_index+2]),
         .test_enable(scan_en),
-        .gated_clk(carry_clk)
+        .gated_clk(job_word_clk)
       );
 
-      always @(posedge carry_clk) begin
-        carry_q <= carry_d;
+      always @(posedge job_word_clk) begin
+        word_q <= job_word_in[carry_index];
       end
 
-      assign carry_stage[carry_index] = carry_q;
+      assign job_word_q[carry_index] = word_q;
     end
   endgenerate
+
+  assign job_word_s9  = job_word_q[3];
+  assign job_word_s11 = job_word_q[4];
 
   // STEP QUOTIENTS
   // The step dividers deliver HL and WB in stage 9 and HR and WT in stage 10.
@@ -495,7 +540,8 @@ module ovc_refracture #(
   end
 
   // STAGE 10
-  // The figure of the job in stage 9 comes from the store.
+  // The figure of the job in stage 9 comes from the store. Stage 11 reads
+  // it here as well.
   wire               s10_clk;
   reg  signed [23:0] s10_x0;
   reg  signed [23:0] s10_x1;
@@ -522,20 +568,16 @@ module ovc_refracture #(
     s10_tag <= stored_figure[201:192];
   end
 
-  wire [1:0] s10_type        = carry_stage[10][1:0];
-  wire       s10_zero_a      = carry_stage[10][INDEX_WIDTH+2];
-  wire       s10_zero_b      = carry_stage[10][INDEX_WIDTH+3];
-  wire       s10_left_up     = carry_stage[10][INDEX_WIDTH+4];
-  wire       s10_left_down   = carry_stage[10][INDEX_WIDTH+5];
-  wire       s10_right_up    = carry_stage[10][INDEX_WIDTH+6];
-  wire       s10_right_down  = carry_stage[10][INDEX_WIDTH+7];
-  wire       s10_row_mode    = carry_stage[10][INDEX_WIDTH+8];
-  wire       s10_ltr         = carry_stage[10][INDEX_WIDTH+9];
-  wire       s10_snap_bottom = carry_stage[10][INDEX_WIDTH+10];
-  wire       s10_snap_top    = carry_stage[10][INDEX_WIDTH+11];
+  wire [1:0] s10_type         = job_word_s9[1:0];
+  wire       s10_row_mode     = job_word_s9[INDEX_WIDTH+8];
+  wire       s10_ltr          = job_word_s9[INDEX_WIDTH+9];
+  wire       s10_snap_bottom  = job_word_s9[INDEX_WIDTH+10];
+  wire       s10_snap_top     = job_word_s9[INDEX_WIDTH+11];
+  wire       s10_top_rises    = job_word_s9[INDEX_WIDTH+13];
+  wire       s10_top_falls    = job_word_s9[INDEX_WIDTH+14];
+  wire       s10_bottom_rises = job_word_s9[INDEX_WIDTH+15];
 
   wire s10_first = s10_type == JOB_FIRST;
-  wire s10_row   = s10_type == JOB_ROW;
 
   // step sizes
   wire [15:0] hl_limited = (hl_quotient_q == 16'd0) ? 16'd1 : hl_quotient_q;
@@ -547,147 +589,107 @@ module ovc_refracture #(
   wire [15:0] wt_limited = s10_snap_top ? STEP_MAX : wt_quotient;
   wire [15:0] column_width = (wb_limited < wt_limited) ? wb_limited : wt_limited;
 
-  // first row: Y0 is the y of the near bottom vertex, Y1 the top of the figure
-  wire signed [24:0] x0_wide = {s10_x0[23], s10_x0};
-  wire signed [24:0] x1_wide = {s10_x1[23], s10_x1};
-  wire signed [24:0] y0_wide = {s10_y0[23], s10_y0};
-  wire signed [24:0] y1_wide = {s10_y1[23], s10_y1};
+  // first row
+  // Y0 is the y of the near bottom vertex. Stage 11 takes y2-Y0 from here
+  // too, with the scan direction of its own job.
+  wire near_ltr = valid[11] ? job_word_s11[INDEX_WIDTH+9] : s10_ltr;
   wire signed [24:0] y2_wide = {s10_y2[23], s10_y2};
   wire signed [24:0] y3_wide = {s10_y3[23], s10_y3};
-  wire signed [23:0] near_x = s10_ltr ? s10_x0 : s10_x1;
-  wire signed [23:0] near_y = s10_ltr ? s10_y0 : s10_y1;
+  wire signed [23:0] near_x = near_ltr ? s10_x0 : s10_x1;
+  wire signed [23:0] near_y = near_ltr ? s10_y0 : s10_y1;
   wire signed [24:0] near_y_wide = {near_y[23], near_y};
-  wire top_rises = ~s10_snap_top & (s10_y3 > s10_y2);
-  wire signed [24:0] figure_top = top_rises ? y3_wide : y2_wide;
-  wire signed [23:0] top_min = (s10_y3 < s10_y2) ? s10_y3 : s10_y2;
-  wire signed [23:0] bottom_max = (s10_y1 > s10_y0) ? s10_y1 : s10_y0;
-  wire signed [24:0] top_min_wide = {top_min[23], top_min};
-  wire signed [24:0] height_total = figure_top - near_y_wide;
-  wire signed [24:0] cross_top = top_min_wide - near_y_wide;
-  wire signed [24:0] top_above_near = y2_wide - near_y_wide;
+  wire signed [24:0] top_left_above = y2_wide - near_y_wide;
+  wire signed [24:0] top_right_above = y3_wide - near_y_wide;
+  wire signed [24:0] height_total = s10_top_rises ? top_right_above : top_left_above;
+  wire signed [24:0] cross_top = s10_top_falls ? top_right_above : top_left_above;
 
   wire signed [24:0] h_wide = {9'd0, row_height};
-  wire [15:0] row0_height = (h_wide < height_total) ? row_height : height_total[15:0];
   wire last_row0 = h_wide >= height_total;
-  wire crosses_top = (h_wide > cross_top) & (height_total > cross_top);
-  wire crossed0 = ~s10_snap_bottom | (~s10_snap_top & crosses_top);
+  wire [15:0] row0_height = last_row0 ? height_total[15:0] : row_height;
+  wire crossed0 = ~s10_snap_bottom | (~s10_snap_top & (s10_top_rises | s10_top_falls) & (h_wide > cross_top));
   wire [15:0] width0 = (crossed0 & ~s10_row_mode) ? column_width : STEP_MAX;
-  wire signed [24:0] remaining0 = last_row0 ? 25'sd0 : height_total - h_wide;
 
-  // extent of the first row less the far-side quotient: WB, plus the slope
-  // of the right side over y0-y1 when the scan runs left to right
-  wire signed [25:0] width_bottom_wide = {x1_wide[24], x1_wide} - {x0_wide[24], x0_wide};
-  wire signed [25:0] bottom_drop = {y0_wide[24], y0_wide} - {y1_wide[24], y1_wide};
-  wire signed [25:0] far_slope_term = (s10_ltr & s10_right_up) ? bottom_drop : ((s10_ltr & s10_right_down) ? -bottom_drop : 26'sd0);
-  wire signed [27:0] extent_base = {{2{width_bottom_wide[25]}}, width_bottom_wide} + {{2{far_slope_term[25]}}, far_slope_term};
+  // The first job loads the slicing context and the cursors with its first
+  // row and cell. The pipeline holds no job of a sliced figure behind it,
+  // and a kill in this cycle comes from a job ahead.
+  wire first_loads = advance & valid[10] & s10_first & ~kill;
+  wire context_clk;
 
-  // ROW: the row's bottom ya, one row ahead where the row before retires now
-  wire row_retires_now = valid[12] & (carry_stage[12][1:0] == JOB_ROW);
-  wire signed [23:0] row_ahead_top = retire_row_top + {8'd0, retire_row_step};
-  wire signed [23:0] row_bottom_ahead = row_retires_now ? row_ahead_top : retire_row_top;
-  wire signed [24:0] row_bottom_wide = {row_bottom_ahead[23], row_bottom_ahead};
-  wire signed [25:0] left_rise = {row_bottom_wide[24], row_bottom_wide} - {y0_wide[24], y0_wide};
-  wire signed [25:0] right_rise = {row_bottom_wide[24], row_bottom_wide} - {y1_wide[24], y1_wide};
-  wire signed [25:0] left_slope_term = s10_left_up ? left_rise : (s10_left_down ? -left_rise : 26'sd0);
-  wire signed [25:0] right_slope_term = s10_right_up ? right_rise : (s10_right_down ? -right_rise : 26'sd0);
-  wire signed [27:0] row_left_base = {{3{x0_wide[24]}}, x0_wide} + {{2{left_slope_term[25]}}, left_slope_term};
-  wire signed [27:0] row_right_base = {{3{x1_wide[24]}}, x1_wide} + {{2{right_slope_term[25]}}, right_slope_term};
-
-  // STAGE 11
-  // base_a: FIRST extent base, ROW left base, CELL y0; base_b: ROW right
-  // base, CELL y2; FIRST also keeps its near vertex, first row and step sizes
-  wire               s11_clk;
-  reg  signed [27:0] s11_base_a;
-  reg  signed [27:0] s11_base_b;
-  reg  signed [23:0] s11_near_x;       // ROW: max(y0, y1)
-  reg  signed [23:0] s11_near_y;       // ROW: min(y2, y3)
-  reg  signed [24:0] s11_top_above;
-  reg  [15:0]        s11_row0_height;
-  reg                s11_last_row0;
-  reg                s11_crossed0;
-  reg  [15:0]        s11_w0;
-  reg  [15:0]        s11_h;
-  reg  [15:0]        s11_w;
-  reg  signed [24:0] s11_remaining0;
-  reg  [9:0]         s11_tag;
-
-  ovc_clock_gate u_gate_s11 (
+  ovc_clock_gate u_gate_context (
     .clk(clk),
-    .enable(advance & valid[10]),
+    .enable(first_loads),
     .test_enable(scan_en),
-    .gated_clk(s11_clk)
+    .gated_clk(context_clk)
   );
 
-  always @(posedge s11_clk) begin
-    s11_base_a <= s10_first ? extent_base : (s10_row ? row_left_base : {{3{y0_wide[24]}}, y0_wide});
-    s11_base_b <= s10_row ? row_right_base : {{3{y2_wide[24]}}, y2_wide};
-    s11_near_x <= s10_row ? bottom_max : near_x;
-    s11_near_y <= s10_row ? top_min : near_y;
-    s11_top_above <= top_above_near;
-    s11_row0_height <= row0_height;
-    s11_last_row0 <= last_row0;
-    s11_crossed0 <= crossed0;
-    s11_w0 <= width0;
-    s11_h <= row_height;
-    s11_w <= column_width;
-    s11_remaining0 <= remaining0;
-    s11_tag <= s10_tag;
+  always @(posedge context_clk) begin
+    context_h <= row_height;
+    context_w <= column_width;
+    context_row_mode <= s10_row_mode;
+    context_ltr <= s10_ltr;
+    context_bottom_max <= s10_bottom_rises ? s10_y1 : s10_y0;
+    context_top_min <= s10_top_falls ? s10_y3 : s10_y2;
   end
 
-  wire [1:0] s11_type      = carry_stage[11][1:0];
-  wire       s11_zero_a    = carry_stage[11][INDEX_WIDTH+2];
-  wire       s11_row_mode  = carry_stage[11][INDEX_WIDTH+8];
-  wire       s11_ltr       = carry_stage[11][INDEX_WIDTH+9];
-  wire       s11_negative_a = carry_stage[11][JOB_WIDTH];
+  // STAGE 11
+  wire [1:0]         s11_type       = job_word_s11[1:0];
+  wire               s11_zero_a     = job_word_s11[INDEX_WIDTH+2];
+  wire               s11_right_up   = job_word_s11[INDEX_WIDTH+6];
+  wire               s11_right_down = job_word_s11[INDEX_WIDTH+7];
+  wire               s11_ltr        = job_word_s11[INDEX_WIDTH+9];
+  wire               s11_negative_a = job_word_s11[INDEX_WIDTH+16];
+  wire signed [23:0] s11_row_bottom = job_word_s11[SLICE_LOW+23:SLICE_LOW];
 
   wire s11_first = s11_type == JOB_FIRST;
   wire s11_row   = s11_type == JOB_ROW;
 
+  // right side before its quotient
+  // A first job takes it at y0 less x0, which with the far-side quotient
+  // gives the extent of the first row. A row takes it at ya.
+  wire signed [27:0] x0_ext = {{4{s10_x0[23]}}, s10_x0};
+  wire signed [27:0] x1_ext = {{4{s10_x1[23]}}, s10_x1};
+  wire signed [27:0] y0_ext = {{4{s10_y0[23]}}, s10_y0};
+  wire signed [27:0] y1_ext = {{4{s10_y1[23]}}, s10_y1};
+  wire signed [27:0] y2_ext = {{4{s10_y2[23]}}, s10_y2};
+  wire signed [27:0] row_bottom_ext = {{4{s11_row_bottom[23]}}, s11_row_bottom};
+  wire signed [27:0] slope_from = s11_first ? y0_ext : row_bottom_ext;
+  wire signed [27:0] slope_plus  = s11_right_up ? slope_from : (s11_right_down ? y1_ext : 28'sd0);
+  wire signed [27:0] slope_minus = s11_right_up ? y1_ext : (s11_right_down ? slope_from : 28'sd0);
+  wire signed [27:0] first_less_x0 = s11_first ? x0_ext : 28'sd0;
+  wire signed [27:0] right_base = x1_ext - first_less_x0 + slope_plus - slope_minus;
+
   // QUOTIENT A
+  // FIRST scanned right to left takes the far side from x1, so the quotient
+  // is subtracted.
   wire signed [24:0] edge_quotient_wide = {1'b0, edge_quotient};
   wire signed [24:0] quotient_a_signed = s11_negative_a ? ~edge_quotient_wide : edge_quotient_wide;
-  wire signed [27:0] quotient_a_extended = {{3{quotient_a_signed[24]}}, quotient_a_signed};
-  wire signed [27:0] quotient_a = s11_zero_a ? 28'sd0 : quotient_a_extended;
-  wire signed [27:0] result_a = s11_base_a + quotient_a;
+  wire signed [27:0] quotient_a = s11_zero_a ? 28'sd0 : {{3{quotient_a_signed[24]}}, quotient_a_signed};
+  wire subtract_a = s11_first & ~s11_ltr;
+  wire signed [27:0] quotient_a_term = subtract_a ? ~quotient_a : quotient_a;
+  wire signed [27:0] base_a = s11_first ? right_base : (s11_row ? x0_ext : y0_ext);
 
-  // FIRST: the far side moves the extent out when the scan runs left to
-  // right and in when it runs right to left
-  wire signed [27:0] extent0 = s11_ltr ? result_a : s11_base_a - quotient_a;
-  wire signed [27:0] w0_wide = {12'd0, s11_w0};
-  wire last_in_row0 = s11_row_mode | (extent0 <= w0_wide);
-  wire signed [27:0] width0_cell = last_in_row0 ? extent0 : w0_wide;
-  wire signed [27:0] near_x_wide = {{4{s11_near_x[23]}}, s11_near_x};
-  wire signed [27:0] next_position0 = s11_ltr ? near_x_wide + w0_wide : near_x_wide - w0_wide;
-  wire signed [27:0] rest0 = extent0 - w0_wide;
+  // One adder forms the A result in stage 11 and the span in stage 12, as
+  // the two stages never hold a job at once.
+  wire signed [27:0] span_top;
+  wire signed [27:0] late_sum_left  = valid[12] ? span_top : base_a;
+  wire signed [27:0] late_sum_right = valid[12] ? ~s12_part_p : quotient_a_term;
+  wire               late_sum_carry = valid[12] | subtract_a;
+  wire signed [27:0] late_sum = late_sum_left + late_sum_right + {27'd0, late_sum_carry};
+  wire signed [27:0] result_a = late_sum;
 
-  // ROW: the right base less L; CELL: the room to T and to the row top above ylo
-  wire signed [27:0] width_base = s11_base_b - result_a;
-  wire signed [27:0] row_bottom_now = {{4{retire_row_bottom[23]}}, retire_row_bottom};
-  wire signed [27:0] row_top_now = {{4{retire_row_top[23]}}, retire_row_top};
+  // cell bottom
+  wire signed [27:0] row_bottom_now = {{4{cell_row_bottom[23]}}, cell_row_bottom};
   wire signed [27:0] cell_bottom = (result_a > row_bottom_now) ? result_a : row_bottom_now;
-  wire signed [27:0] cell_top_room = s11_base_b - cell_bottom;
-  wire signed [27:0] cell_row_room = row_top_now - cell_bottom;
+
+  // The first job leaves the extent of its first row in the cell cursor.
+  wire first_extent_loads = advance & valid[11] & s11_first;
 
   // STAGE 12
-  // part_a: FIRST cell width, ROW L, CELL ylo; part_b: FIRST next position,
-  // ROW right base less L, CELL room to T; part_c: FIRST rest of the row,
-  // ROW right base, CELL room to the row top
+  // Part p holds L of a row and ylo of a cell. Part q holds y2-Y0, R or y2
+  // before the B quotient.
   wire               s12_clk;
-  reg  signed [27:0] s12_part_a;
-  reg  signed [27:0] s12_part_b;
-  reg  signed [27:0] s12_part_c;
-  reg  signed [23:0] s12_near_x;
-  reg  signed [23:0] s12_near_y;
-  reg  signed [24:0] s12_top_above;
-  reg  [15:0]        s12_row0_height;
-  reg                s12_last_row0;
-  reg                s12_crossed0;
-  reg                s12_last_in_row;
-  reg  [15:0]        s12_w0;
-  reg  [15:0]        s12_h;
-  reg  [15:0]        s12_w;
-  reg  signed [24:0] s12_remaining0;
-  reg  [9:0]         s12_tag;
+  reg  signed [27:0] s12_part_q;
+  reg  [9:0]         s12_tag;      // field end, drop, dose
 
   ovc_clock_gate u_gate_s12 (
     .clk(clk),
@@ -697,72 +699,65 @@ module ovc_refracture #(
   );
 
   always @(posedge s12_clk) begin
-    s12_part_a <= s11_first ? width0_cell : (s11_row ? result_a : cell_bottom);
-    s12_part_b <= s11_first ? next_position0 : (s11_row ? width_base : cell_top_room);
-    s12_part_c <= s11_first ? rest0 : (s11_row ? s11_base_b : cell_row_room);
-    s12_near_x <= s11_near_x;
-    s12_near_y <= s11_near_y;
-    s12_top_above <= s11_top_above;
-    s12_row0_height <= s11_row0_height;
-    s12_last_row0 <= s11_last_row0;
-    s12_crossed0 <= s11_crossed0;
-    s12_last_in_row <= last_in_row0;
-    s12_w0 <= s11_w0;
-    s12_h <= s11_h;
-    s12_w <= s11_w;
-    s12_remaining0 <= s11_remaining0;
-    s12_tag <= s11_tag;
+    s12_part_p <= s11_type[1] ? cell_bottom : (s11_row ? result_a : 28'sd0);
+    s12_part_q <= s11_first ? {{3{top_left_above[24]}}, top_left_above} : (s11_row ? right_base : y2_ext);
+    s12_tag <= s10_tag;
   end
 
-  wire [1:0] s12_type;
-  wire       s12_zero_b;
-  wire [1:0] s12_slope_left;
-  wire [1:0] s12_slope_right;
-  wire       s12_row_mode;
-  wire       s12_ltr;
-  wire       s12_snap_bottom;
-  wire       s12_snap_top;
-  wire       s12_folded;
-  wire       s12_negative_b;
-
-  assign s12_type        = carry_stage[12][1:0];
-  assign s12_zero_b      = carry_stage[12][INDEX_WIDTH+3];
-  assign s12_slope_left  = carry_stage[12][INDEX_WIDTH+5:INDEX_WIDTH+4];
-  assign s12_slope_right = carry_stage[12][INDEX_WIDTH+7:INDEX_WIDTH+6];
-  assign s12_row_mode    = carry_stage[12][INDEX_WIDTH+8];
-  assign s12_ltr         = carry_stage[12][INDEX_WIDTH+9];
-  assign s12_snap_bottom = carry_stage[12][INDEX_WIDTH+10];
-  assign s12_snap_top    = carry_stage[12][INDEX_WIDTH+11];
-  assign s12_folded      = carry_stage[12][INDEX_WIDTH+12];
-  assign s12_negative_b  = carry_stage[12][JOB_WIDTH+1];
+  wire [1:0]         s12_type        = job_word_s11[1:0];
+  wire               s12_zero_b      = job_word_s11[INDEX_WIDTH+3];
+  wire [1:0]         s12_slope_left  = job_word_s11[INDEX_WIDTH+5:INDEX_WIDTH+4];
+  wire [1:0]         s12_slope_right = job_word_s11[INDEX_WIDTH+7:INDEX_WIDTH+6];
+  wire               s12_row_mode    = job_word_s11[INDEX_WIDTH+8];
+  wire               s12_ltr         = job_word_s11[INDEX_WIDTH+9];
+  wire               s12_snap_bottom = job_word_s11[INDEX_WIDTH+10];
+  wire               s12_snap_top    = job_word_s11[INDEX_WIDTH+11];
+  wire               s12_folded      = job_word_s11[INDEX_WIDTH+12];
+  wire               s12_negative_b  = job_word_s11[INDEX_WIDTH+17];
+  wire signed [23:0] s12_slice_at    = job_word_s11[SLICE_LOW+23:SLICE_LOW];
+  wire [15:0]        s12_slice_size  = job_word_s11[SLICE_LOW+39:SLICE_LOW+24];
+  wire               s12_last_row    = job_word_s11[SLICE_LOW+40];
+  wire               s12_last_cell   = job_word_s11[SLICE_LOW+41];
 
   wire [7:0] retire_dose      = s12_tag[7:0];
   wire       retire_drop      = s12_tag[8];
   wire       retire_field_end = s12_tag[9];
 
   // RETIRE
+  // A first job finds its first row and cell in the cursors.
   wire retire = advance & valid[12];
   wire s12_first = s12_type == JOB_FIRST;
   wire s12_row = s12_type == JOB_ROW;
   wire s12_cell = s12_type == JOB_CELL;
 
-  // QUOTIENT B: FIRST top edge at the near vertex, ROW right side, CELL top edge
+  // QUOTIENT B
   wire signed [24:0] quotient_b_signed = s12_negative_b ? ~edge_quotient_wide : edge_quotient_wide;
-  wire signed [27:0] quotient_b_extended = {{3{quotient_b_signed[24]}}, quotient_b_signed};
-  wire signed [27:0] quotient_b = s12_zero_b ? 28'sd0 : quotient_b_extended;
+  wire signed [27:0] quotient_b = s12_zero_b ? 28'sd0 : {{3{quotient_b_signed[24]}}, quotient_b_signed};
+  wire signed [27:0] edge_sum = s12_part_q + quotient_b;
 
-  // FIRST height, ROW width R-L, CELL height min(yb, T) - ylo
-  wire signed [27:0] top_above_wide = {{3{s12_top_above[24]}}, s12_top_above};
-  wire signed [27:0] first_top_room = top_above_wide + quotient_b;
-  wire signed [27:0] row0_height_wide = {12'd0, s12_row0_height};
-  wire signed [27:0] first_height = (s12_crossed0 & (first_top_room < row0_height_wide)) ? first_top_room : row0_height_wide;
-  wire signed [27:0] row_extent = s12_part_b + quotient_b;
-  wire signed [27:0] cell_edge_room = s12_part_b + quotient_b;
-  wire signed [27:0] cell_height = (cell_edge_room < s12_part_c) ? cell_edge_room : s12_part_c;
+  // first row height, cell top and row extent
+  wire signed [27:0] row0_height_wide = {12'd0, issue_row_step};
+  wire signed [27:0] row_top_now = {{4{cell_row_top[23]}}, cell_row_top};
+  wire signed [27:0] top_limit = s12_first ? row0_height_wide : row_top_now;
+  wire edge_lower = edge_sum < top_limit;
+  wire signed [27:0] first_height = (edge_lower & row_crossed) ? edge_sum : row0_height_wide;
+  wire signed [27:0] cell_top = edge_lower ? edge_sum : row_top_now;
+  assign span_top = s12_row ? edge_sum : cell_top;
+  wire signed [27:0] span = late_sum;
+
+  // EMPTY CELLS
+  // Emptiness decides the emit, so it comes from its own adder. The sign of
+  // part_q + B - part_p - 1 marks a span of zero or less, and all ones or
+  // zero mark a span of exactly zero or one.
+  wire signed [27:0] span_less_one = s12_part_q + quotient_b + ~s12_part_p;
+  wire span_not_positive = span_less_one[27];
+  wire span_zero = &span_less_one;
+  wire span_one = span_less_one == 28'sd0;
+  wire row_top_low = row_top_now <= s12_part_p;
 
   // width and height of a row-mode shot before the apex cut
-  wire signed [27:0] row_shot_width = s12_first ? s12_part_a : row_extent;
-  wire [15:0] row_shot_height = s12_first ? s12_row0_height : retire_row_step;
+  wire signed [27:0] row_shot_width = s12_first ? issue_cell_remaining : span;
+  wire [15:0] row_shot_height = s12_first ? issue_row_step : s12_slice_size;
   wire signed [27:0] row_shot_height_wide = {12'd0, row_shot_height};
   wire signed [27:0] row_shot_height_twice = {11'd0, row_shot_height, 1'b0};
 
@@ -777,42 +772,35 @@ module ovc_refracture #(
   wire apex_cut = (slopes_close_by_one & (row_shot_width < row_shot_height_wide)) | (slopes_close_by_two & (row_shot_width < row_shot_height_twice));
   wire signed [27:0] apex_height = slopes_close_by_two ? {row_shot_width[27], row_shot_width[27:1]} : row_shot_width;
   wire [15:0] row_height_cut = apex_cut ? apex_height[15:0] : row_shot_height;
-  wire apex_empty = apex_cut & (apex_height == 28'sd0);
 
   // A row-mode shot with a bottom width of zero stands on its apex and is
   // kept where the top width grows.
   wire right_leans_right = s12_slope_right == 2'b01;
   wire left_leans_left = s12_slope_left == 2'b10;
   wire widening = (right_leans_right & ~left_leans_right) | (left_leans_left & ~right_leans_left);
-  wire row_shot_empty = (row_shot_width < 28'sd0) | ((row_shot_width == 28'sd0) & ~widening) | apex_empty;
 
-  // first cell
+  // A row-mode shot is empty where its bottom width is negative, zero
+  // without widening, or one while both sides lean in.
+  wire signed [27:0] first_row_width = issue_cell_remaining;
+  wire row_width_negative = s12_first ? first_row_width[27] : span_not_positive & ~span_zero;
+  wire row_width_zero = s12_first ? (first_row_width == 28'sd0) : span_zero;
+  wire row_width_one = s12_first ? (first_row_width == 28'sd1) : span_one;
+  wire row_emit_empty = row_width_negative | (row_width_zero & ~widening) | (row_width_one & slopes_close_by_two);
+
+  // first cell: the whole first row or one column of it
   wire first_dropped = retire_drop;
   wire first_folded = s12_folded & ~retire_drop;
-  wire grid_first_empty = (s12_part_a <= 28'sd0) | (first_height <= 28'sd0);
-  wire first_empty = s12_row_mode ? row_shot_empty : grid_first_empty;
-  wire first_final = s12_last_row0 & s12_last_in_row;
+  wire grid_first_empty = (issue_cell_last & (issue_cell_remaining <= 28'sd0)) | (row_crossed & span_not_positive);
+  wire first_empty = s12_row_mode ? row_emit_empty : grid_first_empty;
+  wire first_one_cell_row = s12_row_mode | issue_cell_last;
+  wire first_final = issue_row_is_last & first_one_cell_row;
   wire first_continues = ~first_dropped & ~first_folded & ~first_final;
 
-  // row of row mode
-  wire row_final = retire_row_next_last;
-
-  // row of grid mode: the cells follow unless it is empty
-  wire grid_row_empty = row_extent <= 28'sd0;
-  wire signed [23:0] next_row_top = retire_row_top + {8'd0, retire_row_step};
-  wire next_row_crossed = (~s12_snap_bottom & (retire_row_top < s12_near_x)) | (~s12_snap_top & (next_row_top > s12_near_y));
-  wire [15:0] next_row_width = next_row_crossed ? context_w : STEP_MAX;
-  wire signed [27:0] context_w_wide = {12'd0, context_w};
-  wire row_fits_crossed = row_extent <= context_w_wide;
-  wire row_fits_open = row_extent <= 28'sd65535;
-  wire [15:0] first_cell_width_crossed = row_fits_crossed ? row_extent[15:0] : context_w;
-  wire [15:0] first_cell_width_open = row_fits_open ? row_extent[15:0] : STEP_MAX;
-  wire [15:0] grid_first_cell_width = next_row_crossed ? first_cell_width_crossed : first_cell_width_open;
-  wire grid_first_cell_last = next_row_crossed ? row_fits_crossed : row_fits_open;
-
-  // cell of grid mode
-  wire cell_empty = cell_height <= 28'sd0;
-  wire cell_final = retire_row_last & retire_cell_last;
+  // grid row
+  // The cells follow unless the row is empty. The row cursor waits on it
+  // with its bottom at the row's top.
+  wire span_empty = span_not_positive;
+  wire grid_row_crossed = (~s12_snap_bottom & (s12_slice_at < context_bottom_max)) | (~s12_snap_top & (issue_row_bottom > context_top_min));
 
   wire row_mode_row = s12_row & s12_row_mode;
   wire grid_row = s12_row & ~s12_row_mode;
@@ -825,14 +813,14 @@ module ovc_refracture #(
       job_final = first_final | first_dropped | first_folded;
       job_empty = first_empty;
     end else if (row_mode_row) begin
-      job_final = row_final;
-      job_empty = row_shot_empty;
+      job_final = s12_last_row;
+      job_empty = row_emit_empty;
     end else if (grid_row) begin
-      job_final = grid_row_empty & row_final;
+      job_final = span_empty & s12_last_row;
       job_empty = 1'b1;
     end else begin
-      job_final = cell_final;
-      job_empty = cell_empty;
+      job_final = s12_last_row & s12_last_cell;
+      job_empty = span_not_positive | row_top_low;
     end
   end
 
@@ -840,28 +828,29 @@ module ovc_refracture #(
   wire emit = retire & ~job_no_shot & (~job_empty | job_final);
   wire commit = retire & job_final;
   wire done_at_retire = retire & job_no_shot;
-  assign kill = retire & s12_first & first_continues;
+  assign kill_pending = valid[12] & s12_first & first_continues;
+  assign kill = advance & kill_pending;
 
   // SHOT WORD
-  // A cell scanned right to left is placed from its right end.
-  wire signed [27:0] cell_width_wide = {12'd0, retire_cell_width};
-  wire signed [27:0] shot_width_wide = s12_first ? s12_part_a : cell_width_wide;
-  wire signed [27:0] near_x_retire = {{4{s12_near_x[23]}}, s12_near_x};
-  wire signed [27:0] shot_anchor = s12_first ? near_x_retire : retire_cell_position;
-  wire signed [27:0] cell_x = s12_ltr ? shot_anchor : shot_anchor - shot_width_wide;
-  wire signed [27:0] shot_x = row_mode_row ? s12_part_a : cell_x;
-  wire [23:0] shot_y = s12_first ? s12_near_y : (s12_cell ? s12_part_a[23:0] : retire_row_top);
-  wire [15:0] shot_width = s12_first ? s12_part_a[15:0] : (s12_cell ? retire_cell_width : row_extent[15:0]);
-  wire [15:0] grid_height = s12_first ? first_height[15:0] : cell_height[15:0];
+  // A cell scanned right to left is placed from its right end. A row-mode
+  // first shot is as wide as its row.
+  wire [15:0] first_width = s12_row_mode ? issue_cell_remaining[15:0] : issue_cell_width;
+  wire signed [23:0] cell_anchor = s12_first ? issue_cell_position[23:0] : s12_slice_at;
+  wire [15:0] cell_width = s12_first ? first_width : s12_slice_size;
+  wire signed [23:0] cell_x = s12_ltr ? cell_anchor : cell_anchor - {8'd0, cell_width};
+  wire [23:0] shot_x = row_mode_row ? s12_part_p[23:0] : cell_x;
+  wire [23:0] shot_y = s12_first ? issue_row_bottom : (s12_cell ? s12_part_p[23:0] : s12_slice_at);
+  wire [15:0] shot_width = s12_row ? span[15:0] : cell_width;
+  wire [15:0] grid_height = s12_first ? first_height[15:0] : span[15:0];
   wire [15:0] shot_height = (s12_row_mode & ~s12_cell) ? row_height_cut : grid_height;
-  wire [95:0] cell_shot = {2'b00, job_final, s12_first, retire_dose, s12_slope_right, s12_slope_left, shot_height, shot_width, shot_y, shot_x[23:0]};
-  wire [95:0] end_marker = {2'b00, 1'b1, 1'b0, 8'd0, 4'hf, 80'd0};
-  wire [95:0] next_shot = job_empty ? end_marker : cell_shot;
+  wire [93:0] cell_shot = {job_final, s12_first, retire_dose, s12_slope_right, s12_slope_left, shot_height, shot_width, shot_y, shot_x};
+  wire [93:0] end_marker = {1'b1, 1'b0, 8'd0, 4'hf, 80'd0};
+  wire [93:0] next_shot = job_empty ? end_marker : cell_shot;
 
   // OUTPUT REGISTER
   wire take = shot_valid_q & shot_ready;
   wire        shot_clk;
-  reg  [95:0] shot_word_q;
+  reg  [93:0] shot_word_q;
   reg         shot_field_end_q;
 
   ovc_clock_gate u_gate_shot (
@@ -888,9 +877,7 @@ module ovc_refracture #(
   end
 
   // EVENTS
-  // A figure issued in the cycle of a kill is issued again later, so it is
-  // taken from the input buffer only then.
-  wire pop_now = issue_first & (issue_index == popped_index) & ~kill;
+  wire pop_now = issue_first & (issue_index == popped_index);
   wire last_shot_taken = take & shot_word_q[93];
 
   reg fifo_pop_q;
@@ -950,181 +937,26 @@ module ovc_refracture #(
     end
   end
 
-  // SLICING CONTEXT
-  wire context_clk;
-
-  ovc_clock_gate u_gate_context (
-    .clk(clk),
-    .enable(kill),
-    .test_enable(scan_en),
-    .gated_clk(context_clk)
-  );
-
-  always @(posedge context_clk) begin
-    context_h <= s12_h;
-    context_w <= s12_w;
-    context_row_mode <= s12_row_mode;
-    context_ltr <= s12_ltr;
-  end
-
-  // ROW CURSORS
-  // Each cursor holds the top of its last row, the height left above it,
-  // the height of the next row and whether that row is the last.
-  wire [15:0] first_step = (s12_remaining0 < {9'd0, s12_h}) ? s12_remaining0[15:0] : s12_h;
-  wire first_next_last = s12_remaining0 <= {9'd0, s12_h};
-  wire signed [23:0] first_top = s12_near_y + {8'd0, s12_row0_height};
-
-  wire signed [24:0] issue_remaining_next = issue_row_remaining - {9'd0, issue_row_step};
-  wire [15:0] issue_step_next = (issue_remaining_next < {9'd0, context_h}) ? issue_remaining_next[15:0] : context_h;
-  wire issue_next_last_next = issue_remaining_next <= {9'd0, context_h};
-
-  wire signed [24:0] retire_remaining_next = retire_row_remaining - {9'd0, retire_row_step};
-  wire [15:0] retire_step_next = (retire_remaining_next < {9'd0, context_h}) ? retire_remaining_next[15:0] : context_h;
-  wire retire_next_last_next = retire_remaining_next <= {9'd0, context_h};
-
-  wire issue_row_taken = issue_slice & issue_row_job;
-  wire retire_row_taken = retire & s12_row;
-  wire issue_row_clk;
-  wire retire_row_clk;
-
-  ovc_clock_gate u_gate_issue_row (
-    .clk(clk),
-    .enable(kill | issue_row_taken),
-    .test_enable(scan_en),
-    .gated_clk(issue_row_clk)
-  );
-
-  always @(posedge issue_row_clk) begin
-    if (kill) begin
-      issue_row_top <= first_top;
-      issue_row_remaining <= s12_remaining0;
-      issue_row_step <= first_step;
-      issue_row_next_last <= first_next_last;
-      issue_row_last <= s12_last_row0;
-    end else begin
-      issue_row_top <= issue_row_top + {8'd0, issue_row_step};
-      issue_row_remaining <= issue_remaining_next;
-      issue_row_step <= issue_step_next;
-      issue_row_next_last <= issue_next_last_next;
-      issue_row_last <= issue_row_next_last;
-    end
-  end
-
-  ovc_clock_gate u_gate_retire_row (
-    .clk(clk),
-    .enable(kill | retire_row_taken),
-    .test_enable(scan_en),
-    .gated_clk(retire_row_clk)
-  );
-
-  always @(posedge retire_row_clk) begin
-    if (kill) begin
-      retire_row_bottom <= s12_near_y;
-      retire_row_top <= first_top;
-      retire_row_remaining <= s12_remaining0;
-      retire_row_step <= first_step;
-      retire_row_next_last <= first_next_last;
-      retire_row_last <= s12_last_row0;
-    end else begin
-      retire_row_bottom <= retire_row_top;
-      retire_row_top <= next_row_top;
-      retire_row_remaining <= retire_remaining_next;
-      retire_row_step <= retire_step_next;
-      retire_row_next_last <= retire_next_last_next;
-      retire_row_last <= retire_row_next_last;
-    end
-  end
-
-  // CELL CURSORS
-  wire signed [27:0] row_width_wide = {12'd0, row_width};
-  wire issue_cell_last = issue_cell_remaining <= row_width_wide;
-  wire issue_cell_taken = issue_slice & ~issue_row_job;
-  wire retire_cell_taken = retire & s12_cell;
-  wire grid_row_starts = retire & grid_row & ~grid_row_empty;
-  wire signed [27:0] row_right = s12_part_c + quotient_b;
-  wire signed [27:0] grid_row_position = s12_ltr ? s12_part_a : row_right;
-
-  wire [15:0] first_cell_width = (s12_part_c < {12'd0, s12_w0}) ? s12_part_c[15:0] : s12_w0;
-  wire first_cell_last = s12_part_c <= {12'd0, s12_w0};
-
-  wire signed [27:0] retire_cell_remaining_next = retire_cell_remaining - row_width_wide;
-  wire [15:0] retire_cell_width_next = (retire_cell_remaining_next < row_width_wide) ? retire_cell_remaining_next[15:0] : row_width;
-  wire retire_cell_last_next = retire_cell_remaining_next <= row_width_wide;
-
-  wire row_start = kill | grid_row_starts;
-  wire row_clk;
-  wire issue_cell_clk;
-  wire retire_cell_clk;
-
-  ovc_clock_gate u_gate_row (
-    .clk(clk),
-    .enable(row_start),
-    .test_enable(scan_en),
-    .gated_clk(row_clk)
-  );
-
-  always @(posedge row_clk) begin
-    row_width <= kill ? s12_w0 : next_row_width;
-    row_crossed <= kill ? s12_crossed0 : next_row_crossed;
-  end
-
-  ovc_clock_gate u_gate_issue_cell (
-    .clk(clk),
-    .enable(row_start | issue_cell_taken),
-    .test_enable(scan_en),
-    .gated_clk(issue_cell_clk)
-  );
-
-  always @(posedge issue_cell_clk) begin
-    if (kill) begin
-      issue_cell_position <= s12_part_b;
-      issue_cell_remaining <= s12_part_c;
-    end else if (grid_row_starts) begin
-      issue_cell_position <= grid_row_position;
-      issue_cell_remaining <= row_extent;
-    end else begin
-      issue_cell_position <= context_ltr ? issue_cell_position + row_width_wide : issue_cell_position - row_width_wide;
-      issue_cell_remaining <= issue_cell_remaining - row_width_wide;
-    end
-  end
-
-  ovc_clock_gate u_gate_retire_cell (
-    .clk(clk),
-    .enable(row_start | retire_cell_taken),
-    .test_enable(scan_en),
-    .gated_clk(retire_cell_clk)
-  );
-
-  always @(posedge retire_cell_clk) begin
-    if (kill) begin
-      retire_cell_position <= s12_part_b;
-      retire_cell_remaining <= s12_part_c;
-      retire_cell_width <= first_cell_width;
-      retire_cell_last <= first_cell_last;
-    end else if (grid_row_starts) begin
-      retire_cell_position <= grid_row_position;
-      retire_cell_remaining <= row_extent;
-      retire_cell_width <= grid_first_cell_width;
-      retire_cell_last <= grid_first_cell_last;
-    end else begin
-      retire_cell_position <= s12_ltr ? retire_cell_position + row_width_wide : retire_cell_position - row_width_wide;
-      retire_cell_remaining <= retire_cell_remaining_next;
-      retire_cell_width <= retire_cell_width_next;
-      retire_cell_last <= retire_cell_last_next;
-    end
-  end
-
   // SLICE ISSUE
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      context_one_cell_row <= 1'b0;
+    else if (kill)
+      context_one_cell_row <= first_one_cell_row;
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_issue <= 1'b0;
       issue_state <= ISSUE_ROW;
     end else if (kill) begin
       slice_issue <= 1'b1;
-      issue_state <= (s12_row_mode | s12_last_in_row) ? ISSUE_ROW : ISSUE_CELLS;
+      issue_state <= ISSUE_SETUP;
+    end else if (setup) begin
+      issue_state <= (context_row_mode | context_one_cell_row) ? ISSUE_ROW : ISSUE_CELLS;
     end else if (issue_slice) begin
       if (issue_row_job) begin
-        if (context_row_mode & issue_row_next_last)
+        if (context_row_mode & issue_row_is_last)
           slice_issue <= 1'b0;
         if (~context_row_mode)
           issue_state <= ISSUE_WAIT;
@@ -1135,19 +967,113 @@ module ovc_refracture #(
           issue_state <= ISSUE_ROW;
       end
     end else if (retire & grid_row) begin
-      if (~grid_row_empty)
+      if (~span_empty)
         issue_state <= ISSUE_CELLS;
-      else if (row_final)
+      else if (s12_last_row)
         slice_issue <= 1'b0;
       else
         issue_state <= ISSUE_ROW;
     end
   end
 
+  // ROW CURSOR
+  // A row issue and a kill step the cursor to the next row.
+  wire row_cursor_clk;
+
+  ovc_clock_gate u_gate_row_cursor (
+    .clk(clk),
+    .enable(first_loads | kill | issue_row_taken),
+    .test_enable(scan_en),
+    .gated_clk(row_cursor_clk)
+  );
+
+  always @(posedge row_cursor_clk) begin
+    if (first_loads) begin
+      issue_row_bottom <= near_y;
+      issue_row_step <= row0_height;
+      issue_row_remaining <= height_total;
+      issue_row_is_last <= last_row0;
+    end else begin
+      issue_row_bottom <= issue_row_top;
+      issue_row_step <= issue_step_next;
+      issue_row_remaining <= issue_remaining_next;
+      issue_row_is_last <= issue_is_last_next;
+      issue_row_last <= issue_row_is_last;
+    end
+  end
+
+  // CELL CURSOR AND ROW BOUNDS
+  // A grid row retiring loads the cell cursor, its width and bounds even
+  // when it is empty, since the next row reloads them before any cell.
+  wire grid_row_starts = retire & grid_row;
+  wire signed [27:0] grid_row_position = s12_ltr ? s12_part_p : edge_sum;
+  wire signed [27:0] near_x_ext = {{4{near_x[23]}}, near_x};
+
+  wire cell_position_clk;
+  wire cell_remaining_clk;
+  wire row_clk;
+  wire cell_row_clk;
+
+  ovc_clock_gate u_gate_cell_position (
+    .clk(clk),
+    .enable(first_loads | grid_row_starts | cell_steps),
+    .test_enable(scan_en),
+    .gated_clk(cell_position_clk)
+  );
+
+  always @(posedge cell_position_clk) begin
+    if (first_loads)
+      issue_cell_position <= near_x_ext;
+    else if (grid_row_starts)
+      issue_cell_position <= grid_row_position;
+    else
+      issue_cell_position <= position_sum;
+  end
+
+  ovc_clock_gate u_gate_cell_remaining (
+    .clk(clk),
+    .enable(first_extent_loads | grid_row_starts | cell_steps),
+    .test_enable(scan_en),
+    .gated_clk(cell_remaining_clk)
+  );
+
+  always @(posedge cell_remaining_clk) begin
+    if (first_extent_loads)
+      issue_cell_remaining <= result_a;
+    else if (grid_row_starts)
+      issue_cell_remaining <= span;
+    else
+      issue_cell_remaining <= remaining_sum;
+  end
+
+  ovc_clock_gate u_gate_row (
+    .clk(clk),
+    .enable(first_loads | grid_row_starts),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always @(posedge row_clk) begin
+    row_width <= first_loads ? width0 : (grid_row_crossed ? context_w : STEP_MAX);
+    row_crossed <= first_loads ? crossed0 : grid_row_crossed;
+  end
+
+  ovc_clock_gate u_gate_cell_row (
+    .clk(clk),
+    .enable(kill | grid_row_starts),
+    .test_enable(scan_en),
+    .gated_clk(cell_row_clk)
+  );
+
+  always @(posedge cell_row_clk) begin
+    cell_row_bottom <= s12_first ? issue_row_bottom : s12_slice_at;
+    cell_row_top <= s12_first ? issue_row_top : issue_row_bottom;
+  end
+
   // OUTPUTS
   assign fifo_pop = fifo_pop_q;
   assign shot_valid = shot_valid_q;
-  assign shot_word = shot_word_q;
+  assign shot_word = {2'b00, shot_word_q};
   assign fold_error = fold_error_q;
   assign figure_done = figure_done_q;
   assign figure_done_field_end = figure_done_field_end_q;
