@@ -199,8 +199,8 @@ Edge lines
 * Top edge: ``T(x) = y2 + fdiv(dyt*(x - x2), WT)`` if it does not snap,
   else ``y2``.
 
-The quotient of every ``fdiv`` is saturated to -2^24 ... 2^24-1, which only
-a folded or out-of-range figure reaches.
+The quotient of every ``fdiv`` is saturated to -2^24 ... 2^24-1. Only a
+folded figure, or an edge of almost no width that is tilted, reaches it.
 
 Rows and cells
 ~~~~~~~~~~~~~~
