@@ -33,7 +33,7 @@ proc mean_arrival {clock} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[string match */u_macro/* [get_full_name $pin]]} continue
+        if {[string match *.u_macro/* [get_full_name $pin]]} continue
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
         incr count
     }
@@ -49,46 +49,40 @@ for {set added 0} {$added < 12} {incr added} {
 }
 
 # EARLY BRANCH
-# Each macro gets a buffer beside its clock pins, fed from the net of the clk_core tree nearest to it among those
-# that carry the clock in phase, ahead of any clock gate, and early enough for the planned lead.
+# Each macro gets a buffer beside its clock pins, fed over its own wire by a second buffer that stands beside the
+# driver of a clk_core tree net: the nearest net that carries the clock in phase, lies ahead of every clock gate and
+# arrives early enough for the planned lead. The tree net takes only one more input, so its own registers keep
+# their arrival.
 proc tree_nets {net inverted} {
     set found [list [list $net $inverted]]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![regexp {^sg13g2_(buf|inv)_} $master kind]} continue
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} continue
         set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
         if {[$output getNet] eq "NULL"} continue
         set found [concat $found [tree_nets [$output getNet] [expr {$inverted ^ [string match *inv* $master]}]]]
     }
     return $found
 }
-proc net_arrival {net} {
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-        }
+        if {[$iterm isOutputSignal]} { return $iterm }
     }
-    return 0.0
-}
-proc distance {net x y} {
-    set nearest inf
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found px py
-        if {$found} { set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}] }
-    }
-    return $nearest
+    return ""
 }
 
 set register_arrival [mean_arrival clk_core]
 set taps {}
 foreach entry [tree_nets [$block findNet clk_core] 0] {
     lassign $entry net inverted
-    if {!$inverted} { lappend taps [list $net [net_arrival $net]] }
+    set driver [net_driver $net]
+    if {$inverted || $driver eq ""} continue
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    lappend taps [list $net $arrival {*}[lrange [$driver getAvgXY] 1 2]]
 }
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-set branch_nets {}
 dict for {name pins} $macro_clocks {
     set inst [$block findInst $name]
     set x 0
@@ -104,31 +98,38 @@ dict for {name pins} $macro_clocks {
     set best ""
     set best_distance inf
     foreach tap $taps {
-        lassign $tap net arrival
+        lassign $tap net arrival tap_x tap_y
         set early [expr {$register_arrival - $arrival - $macro_clock_lead}]
         if {$early < $macro_branch_delay(low) || $early > $macro_branch_delay(high)} continue
-        set length [distance $net $x $y]
+        set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
         if {$length < $best_distance} {
-            set best $net
+            set best $tap
             set best_distance $length
         }
     }
     if {$best eq ""} {
         error "no net of the clk_core tree arrives early enough for $name"
     }
+    lassign $best tap_net arrival tap_x tap_y
 
+    set feed [odb::dbInst_create $block $buffer_master "${name}_clock_feed"]
+    $feed setLocation $tap_x $tap_y
+    $feed setPlacementStatus PLACED
     set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_buffer"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    set trunk [odb::dbNet_create $block "${name}_clock_trunk"]
     set branch [odb::dbNet_create $block "${name}_clock"]
+    $trunk setSigType CLOCK
     $branch setSigType CLOCK
+    [$feed findITerm A] connect $tap_net
+    [$feed findITerm X] connect $trunk
+    [$buffer findITerm A] connect $trunk
     [$buffer findITerm X] connect $branch
-    [$buffer findITerm A] connect $best
     foreach pin $pins {
         [$inst findITerm $pin] connect $branch
     }
-    dict set branch_nets $name $branch
-    puts [format "%s: clock from %s, %.0f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+    puts [format "%s: clock from %s, %.0f um away" $name [$tap_net getName] [expr {$best_distance / double($dbu)}]]
 }
 global_connect
 detailed_placement

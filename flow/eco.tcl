@@ -19,23 +19,42 @@ proc cell_states {} {
     return $states
 }
 
-# REPAIR ROUNDS
-# Each round times the routed design on extracted wires, repairs what misses by the ECO margins, and routes again
-# only the nets whose cells were added, resized or moved. Setup is repaired by sizing alone, because new buffers in
-# the dense lane rows are legalized far from their nets and come back slower once routed.
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    extract_wires 5_3_eco
-    set setup [sta::worst_slack -max]
-    set hold [sta::worst_slack -min]
+proc route_violations {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Setup slack, hold slack and pins over their limits on extracted wires.
+proc routed_figures {name} {
+    extract_wires $name
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    list [sta::worst_slack -max] [sta::worst_slack -min] $limits
+}
+
+# REPAIR ROUNDS
+# Each round repairs hold and the slew, load and fanout limits on extracted wires, legalizes, and routes again the
+# nets of every cell that was added, resized or moved. Setup is left as routed: sizing for it on extracted wires, and
+# the new routes of the moved cells' nets, lost more than they gained in the dense lane rows. Every round is kept on
+# disk, and the stage hands on the one with the best setup slack among those that meet hold.
+set rounds [dict create 0 [list $build/5_2_route.odb $build/5_2_route.def]]
+set figures [dict create]
+for {set round 0} {1} {incr round} {
+    if {[catch {routed_figures 5_3_eco} values]} {
+        puts "ECO round $round: no extraction, the routed wires have faults: $values"
+        dict unset rounds $round
+        break
+    }
+    lassign $values setup hold limits
+    dict set figures $round [list $setup $hold $limits]
     puts [format "ECO round %d: setup slack %.3f ns, hold slack %.3f ns, %d pins over their limits" $round $setup $hold $limits]
-    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $limits == 0} break
+    if {$round == $eco_rounds || ($hold >= $eco_hold_margin && $limits == 0)} break
 
     set before [cell_states]
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
 
@@ -49,22 +68,41 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
         }
     }
-    puts "ECO round $round: [dict size $touched] nets to route again"
+    puts "ECO round [expr {$round + 1}]: [dict size $touched] nets to route again"
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+
+    # A route that stops with violations is continued from its wires, twice at most.
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+        if {[route_violations $build/reports/5_3_eco_drc.rpt] == 0} break
+    }
     filler_placement $fill_cells
     global_connect
+    check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
+
+    set stem $build/5_3_eco_round[expr {$round + 1}]
+    write_db $stem.odb
+    write_def $stem.def
+    dict set rounds [expr {$round + 1}] [list $stem.odb $stem.def]
 }
-check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
 
-write_db $build/5_3_eco.odb
-write_def $build/5_3_eco.def
-
-extract_wires 5_3_eco
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# CHOICE
+set best ""
+dict for {round values} $figures {
+    if {![dict exists $rounds $round]} continue
+    lassign $values setup hold limits
+    set score [expr {$setup + 4 * min($hold, 0.0)}]
+    if {$best eq "" || $score > $best_score} {
+        set best $round
+        set best_score $score
+    }
+}
+lassign [dict get $figures $best] setup hold limits
+puts [format "ECO: round %d goes on, setup slack %.3f ns, hold slack %.3f ns, %d pins over their limits" $best $setup $hold $limits]
+lassign [dict get $rounds $best] odb def
+file copy -force $odb $build/5_3_eco.odb
+file copy -force $def $build/5_3_eco.def

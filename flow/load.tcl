@@ -21,6 +21,12 @@ read_lef [view lef sg13g2_stdcell sg13g2_stdcell.lef]
 foreach macro $sram_macros {
     read_lef [view lef sg13g2_sram $macro.lef]
 }
+set cut_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+        dict set cut_resistance [$layer getName] [$layer getResistance]
+    }
+}
 
 # Stages up to placement time the slow corner alone. The clock tree and the later stages set timing_corners to both
 # before they source this file, and repair setup at the slow and hold at both corners.
@@ -74,6 +80,11 @@ proc read_wire_values {} {
 # Extracted wires reach the timer through a SPEF file for each corner. As in sign-off, the slow corner takes the
 # extracted capacitance times capacitance_scale(slow) and the fast corner times capacitance_scale(fast).
 proc extract_wires {name} {
+    # The platform's wire values set the vias to a tenth of the technology LEF's resistance, which suits estimates but
+    # not extraction, so the LEF's values are restored first, as sign-off does.
+    dict for {layer ohms} $::cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $::build/$name.spef
     foreach corner $::timing_corners {

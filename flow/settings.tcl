@@ -33,8 +33,8 @@ set chain_balance 0.10
 # CLOCK TREE
 set macro_clock_lead 0.7                ;# ns, macros' clock pins ahead of the registers
 set clock_skew_limit 0.1                ;# ns, between the registers of one clock
-set macro_clock_buffer sg13g2_buf_8     ;# drives the clock pins of one macro
-array set macro_branch_delay {low 0.15 high 0.45}  ;# ns, taken by that buffer and its wire from the tree
+set macro_clock_buffer sg13g2_buf_8     ;# the two buffers of each macro's branch
+array set macro_branch_delay {low 0.25 high 0.55}  ;# ns, from a tree net through the two buffers of the branch
 set clock_align_buffer sg13g2_buf_4     ;# added at the clk_axi root
 set clock_align_tolerance 0.05          ;# ns, between the mean arrivals of the two clocks
 
@@ -54,5 +54,4 @@ array set capacitance_scale {slow 1.12 fast 0.88}
 
 # ECO
 set eco_rounds 2
-set eco_setup_margin 0.05               ;# ns
 set eco_hold_margin 0.05                ;# ns

@@ -57,7 +57,7 @@ proc arrivals {clock} {
     foreach pin [all_registers -clock $clock -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq ""} continue
-        if {[string match */u_macro/* [get_full_name $pin]]} {
+        if {[string match *.u_macro/* [get_full_name $pin]]} {
             lappend macros $arrival
         } else {
             lappend registers $arrival
