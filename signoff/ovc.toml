@@ -28,9 +28,20 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# The kit's views, as the layout reads them: the flow platform's copy limits every output to 6.4e-14 pF, which no load meets
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# SUPPLY TAPS
+# Each rail is fed at the centres of its six TopMetal2 taps, three on the south and three on the north edge, as the
+# power grid places them on the 3,064.80 x 1,916.46 um core
+[power]
+sources.VDD = [["TopMetal2", 500.41, 20.67], ["TopMetal2", 1522.0, 20.67], ["TopMetal2", 2543.59, 20.67],
+               ["TopMetal2", 500.41, 1910.97], ["TopMetal2", 1522.0, 1910.97], ["TopMetal2", 2543.59, 1910.97]]
+sources.VSS = [["TopMetal2", 540.41, 38.17], ["TopMetal2", 1562.0, 38.17], ["TopMetal2", 2583.59, 38.17],
+               ["TopMetal2", 540.41, 1893.47], ["TopMetal2", 1562.0, 1893.47], ["TopMetal2", 2583.59, 1893.47]]
 
 # CROSSINGS
 [[crossing]]
