@@ -19,7 +19,7 @@ export SYNTH_NETLIST
 
 STAGE = scripts/run_stage.sh
 
-.PHONY: synth floorplan place cts route gds final signoff early check-floorplan check-clocks check-routed check-def clean ci model-check function
+.PHONY: synth floorplan place cts route gds final signoff early check-floorplan check-clocks check-routed check-def clean ci ci-routed model-check function
 
 # SYNTHESIS
 synth:
