@@ -42,3 +42,7 @@ two lanes and 87,368 with one, so one lane would then have come nearer
 (17,632 against 21,042). The unit was made smaller, mainly by reading its
 figure store through one port and dividing the edges in eight stages, before
 the value was fixed.
+
+After the last reduction of the re-fracture unit (commit ``542b22f``, about
+33,500 cells alone) the two-lane netlist of the flow counts 119,301 cells, or
+114,233 with buffers, ties and macros aside, which keeps two lanes nearer.
