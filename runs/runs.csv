@@ -6,3 +6,13 @@ run,netlist,stage,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cell_area_um2,not
 02_repair_order,RTL without re-fracture unit,detail_place,0.59,0.00,-0.58,0,,1567255,legalize then electrical and setup repair; 0.75 ns limit; trial global route 25% usage
 01_outline,whole RTL,floorplan,,,,,,1824216,four rows of two: logic column -0.1 um at 3100 x 1939 um; stopped
 03_full_size,whole RTL,detail_place,0.62,0.00,-0.57,0,,2231997,column of four pairs; check and early sign-off pass; trial global route 25% usage
+04_clock_tree,whole RTL,cts,,,,,,,tree builder alone: clk_core registers 2.01-2.14 ns and macros 1.33-2.04 ns; clk_axi 0.48 ns early
+04_clock_tree,whole RTL,cts,,,,,,,tool's skew on purpose: macro lead 0.7 ns at a skew limit of 0.15 ns and none at 0.10 or 0.20
+04_clock_tree,whole RTL,cts,0.17,0.00,0.09,,,,early branch by script: macros lead by 0.52-0.75 ns; clk_axi within 0.02 ns
+05_routing,whole RTL,route,0.05,0.00,0.01,0,0,,first detailed route: 0 violations in 4 min; flow's own extraction at nominal capacitance
+05_routing,shrunk re-fracture,global_route,-0.63,,,0,,,placement density 0.65; lanes spread over 2.0 mm; routes clean
+05_routing,shrunk re-fracture,route,-0.33,,,0,84,,placement density 0.75 at global route; detailed route stopped at 84 violations
+05_routing,shrunk re-fracture,route,-0.21,,,0,502,,placement density 0.85 at global route; 502 violations left over coefficient macro 5
+06_timing_closure,whole RTL,signoff,-0.198,-1.04,-0.013,0,0,,sign-off of the first routed layout: 1043 slew and 91 capacitance pins over
+06_timing_closure,shrunk re-fracture,signoff,-0.168,-0.68,0.070,0,0,,140 um channels: no capacitance pin over; 290 slew pins on tie trees; clocks failed on a 1 ns branch delay
+06_timing_closure,shrunk re-fracture,eco,-0.462,-11.27,0.048,0,0,,flow extraction as sign-off's; ECO rounds 1 and 2 reach -0.693 and -1.244; round 0 kept
