@@ -8,7 +8,14 @@ read_wire_values
 set_routing_layers -signal $signal_layers
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+# A route that stops with violations goes on from its wires, twice at most.
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+    detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+    set channel [open $build/reports/5_2_route_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    if {$violations == 0} break
+}
 check_antennas -report_file $build/reports/5_2_route_antennas.rpt
 
 # The database and DEF are written before extraction, which drops the router's patches.

@@ -87,11 +87,13 @@ foreach clock {clk_core clk_axi} {
         pass [format "%s skew %.3f ns" $clock [expr {$high - $low}]]
     }
     if {[llength $macros]} {
-        set lead [expr {[mean $registers] - [mean $macros]}]
         puts [format "INFO  %s: %d macro clock pins, insertion %.3f to %.3f ns" $clock [llength $macros] [lindex $macros 0] [lindex $macros end]]
         set lowest_lead [expr {[mean $registers] - [lindex $macros end]}]
         set highest_lead [expr {[mean $registers] - [lindex $macros 0]}]
-        if {$lowest_lead < 0.5 * $macro_clock_lead || $highest_lead > 1.5 * $macro_clock_lead} {
+        # The lead is planned at the slow corner; at the others it shrinks with every delay of the tree.
+        if {$corner ne "slow"} {
+            puts [format "INFO  macros lead the %s registers by %.3f to %.3f ns" $clock $lowest_lead $highest_lead]
+        } elseif {$lowest_lead < 0.5 * $macro_clock_lead || $highest_lead > 1.5 * $macro_clock_lead} {
             miss [format "macros lead the %s registers by %.3f to %.3f ns, planned %.2f ns" $clock $lowest_lead $highest_lead $macro_clock_lead]
         } else {
             pass [format "macros lead the %s registers by %.3f to %.3f ns" $clock $lowest_lead $highest_lead]
