@@ -105,6 +105,10 @@ made the repair buffer long wires that then routed slower:
      - -1.19
 
 Setup slack is at the slow corner with the capacitance scaled by 1.12.
+Bounding every unbuffered wire to 500 um in the repairs, against the slews
+that sign-off finds on long nets and the repairs read too low, cost the same
+way: -0.82 ns on global routes against -0.30 ns without the bound, on the
+netlist of the shrunk re-fracture unit, so the bound was dropped again.
 Sizing alone moved the second layout from -1.19 to -1.196 ns, so the
 remaining setup miss is not one that an ECO of this kind closes. It lies in
 the last stage of lane 1's sum (``carry_x_4``, ``sum_x_4``) and in the
