@@ -16,3 +16,4 @@ run,netlist,stage,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cell_area_um2,not
 06_timing_closure,whole RTL,signoff,-0.198,-1.04,-0.013,0,0,,sign-off of the first routed layout: 1043 slew and 91 capacitance pins over
 06_timing_closure,shrunk re-fracture,signoff,-0.168,-0.68,0.070,0,0,,140 um channels: no capacitance pin over; 290 slew pins on tie trees; clocks failed on a 1 ns branch delay
 06_timing_closure,shrunk re-fracture,eco,-0.462,-11.27,0.048,0,0,,flow extraction as sign-off's; ECO rounds 1 and 2 reach -0.693 and -1.244; round 0 kept
+07_signoff,shrunk re-fracture,signoff,-0.928,-15.98,0.029,0,0,2243502,whole sign-off: drc lvs routing ir (0.51%) power (225 mW) clocks pass; slack electrical gatesim structure record fail
