@@ -55,9 +55,17 @@ read by no logic, and the run was not a recorded one. Each stands in
 ``signoff/pending`` with its figure.
 
 The project's own checks on the same layout: the floorplan check passed
-(71.2% utilization, 16 chains of 800 or 801 and 154 flops), and the clock
+(71.7% utilization, chains 0 to 14 of 767 or 768 flops and chain 15 of 154),
+and the clock
 check failed on the skew of ``clk_core`` (0.534 ns at the slow corner against
 its limit of 0.1 ns), with the macros 0.52 to 0.91 ns ahead of the registers
 and ``clk_axi`` 0.08 ns after ``clk_core``.
 
 .. image:: routed.png
+
+The routed checks of CI (``make check-routed``: placement, macros, grid,
+routing, sdc, constrained and slack) took 15 minutes on this layout and ended
+PARTIAL, with the two setup items open under their pending rows. The stages
+from the clock tree to the GDS took 23 minutes on 8 threads, 12 of them in
+the two ECO rounds that the stage then set aside.
+
