@@ -65,7 +65,9 @@ and ``clk_axi`` 0.08 ns after ``clk_core``.
 
 The routed checks of CI (``make check-routed``: placement, macros, grid,
 routing, sdc, constrained and slack) took 15 minutes on this layout and ended
-PARTIAL, with the two setup items open under their pending rows. The stages
-from the clock tree to the GDS took 23 minutes on 8 threads, 12 of them in
-the two ECO rounds that the stage then set aside.
+PARTIAL, with the two setup items open under their pending rows. On 8
+threads the flow took 16 minutes from the floorplan to the timing reports of
+the final design: 0.8 for the clock trees, 1.3 for the global route and its
+repair, 3.6 for detailed routing and 9.3 for the two ECO rounds that the
+stage then set aside. Synthesis takes under a minute more.
 
