@@ -33,12 +33,87 @@ proc routed_figures {name} {
     list [sta::worst_slack -max] [sta::worst_slack -min] $limits
 }
 
+# Routes again the nets of every cell that was added, resized or moved since the states before, and fills the rows.
+# A route that stops with violations is continued from its wires, twice at most.
+proc route_changes {before} {
+    global build fill_cells
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    puts "ECO: [dict size $touched] nets to route again"
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+        if {[route_violations $build/reports/5_3_eco_drc.rpt] == 0} break
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
+}
+
+# EDITS
+# Two faults that the repairs leave are mended by hand on the routed design. A clock net over the fanout limit (a
+# tree net that also feeds macro branches) hands its branch feeds, or its last loads, to a new buffer beside them. An
+# input port that reaches logic other than buffers gets a buffer of its own, so that no logic sits on a port.
+set before [cell_states]
+remove_fillers
+global_route -start_incremental
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set feeds {}
+    set others {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[string match *_clock_feed [[$iterm getInst] getName]]} {
+            lappend feeds $pin
+        } else {
+            lappend others $pin
+        }
+    }
+    set load_count [expr {[llength $feeds] + [llength $others]}]
+    if {$load_count <= $max_fanout} continue
+    set moved $feeds
+    while {[llength $moved] < $load_count - $max_fanout + 1} {
+        lappend moved [lindex $others end]
+        set others [lrange $others 0 end-1]
+    }
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $moved] -buffer_name clock_split -net_name clock_split
+    puts "ECO: [$net getName] drove $load_count pins; [llength $moved] of them now hang on a new buffer"
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [string match clk_* [$bterm getName]] || $net eq "NULL"} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} { incr logic }
+    }
+    if {$logic == 0} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer
+    puts "ECO: port [$bterm getName] reached $logic logic pins; it now drives a buffer"
+}
+detailed_placement
+route_changes $before
+write_db $build/5_3_eco_edits.odb
+write_def $build/5_3_eco_edits.def
+
 # REPAIR ROUNDS
-# Each round repairs hold and the slew, load and fanout limits on extracted wires, legalizes, and routes again the
-# nets of every cell that was added, resized or moved. Setup is left as routed: sizing for it on extracted wires, and
-# the new routes of the moved cells' nets, lost more than they gained in the dense lane rows. Every round is kept on
-# disk, and the stage hands on the one with the best setup slack among those that meet hold.
-set rounds [dict create 0 [list $build/5_2_route.odb $build/5_2_route.def]]
+# From the edited design, each round repairs hold and the slew, load and fanout limits on extracted wires, legalizes,
+# and routes again the nets of every cell that was added, resized or moved. Setup is left as routed: sizing for it on
+# extracted wires, and the new routes of the moved cells' nets, lost more than they gained in the dense lane rows.
+# Every round is kept on disk, and the stage hands on the one with the best setup slack among those that meet hold.
+set rounds [dict create 0 [list $build/5_3_eco_edits.odb $build/5_3_eco_edits.def]]
 set figures [dict create]
 for {set round 0} {1} {incr round} {
     if {[catch {routed_figures 5_3_eco} values]} {
@@ -58,31 +133,7 @@ for {set round 0} {1} {incr round} {
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
 
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-        }
-    }
-    puts "ECO round [expr {$round + 1}]: [dict size $touched] nets to route again"
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-
-    # A route that stops with violations is continued from its wires, twice at most.
-    for {set attempt 0} {$attempt < 3} {incr attempt} {
-        detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
-        if {[route_violations $build/reports/5_3_eco_drc.rpt] == 0} break
-    }
-    filler_placement $fill_cells
-    global_connect
-    check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
+    route_changes $before
 
     set stem $build/5_3_eco_round[expr {$round + 1}]
     write_db $stem.odb

@@ -54,4 +54,5 @@ array set capacitance_scale {slow 1.12 fast 0.88}
 
 # ECO
 set eco_rounds 2
+set max_fanout 8                        ;# pins, Liberty's limit, on clock nets too
 set eco_hold_margin 0.05                ;# ns
