@@ -50,6 +50,17 @@ from = ["rst_core_n", "rst_axi_n"]
 modes = ["func", "mbist"]
 reason = "each reset pin is sampled by a two-flop synchronizer of its own clock"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are whole 32-bit words, so the byte offset within a word is ignored, as the interface's register map states"
+
+[[allow]]
+what = "unread_input"
+names = ["fig_data[118]", "fig_data[119]", "fig_data[120]", "fig_data[121]", "fig_data[122]", "fig_data[123]", "fig_data[124]", "fig_data[125]", "fig_data[126]", "fig_data[127]"]
+reason = "bits 127:118 of the figure word are reserved and ignored, as the specification's figure word table states"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
