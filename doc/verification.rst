@@ -96,6 +96,42 @@ check passed.
      - format and range errors figure by figure, field-edge figures kept,
        core resets behind range errors
 
+Checks around reset
+-------------------
+
+On the netlists every flop starts in a random state or at one, and the
+outputs keep that state until the reset of their domain has acted. Both
+resets are synchronous, so a domain enters reset at the second rising edge
+of its own clock after its pin falls (see the specification, Clocks and
+resets). The bench judges no output of a domain before then:
+
+* The AXI checker follows ``rst_axi_n`` through its own model of the
+  synchronizer, started from all ones because that is the latest the first
+  reset can act. It judges the response channels from the first AXI edge
+  after that reset has acted.
+* The core and AXI monitors of the top level are armed eight core cycles
+  after both pins rise, when both domains are already out of reset.
+
+After that every check is as strict as before. At each later AXI reset the
+checker drops the requests still owed an answer and any held response, at
+the edge where the reset acts. A read that the reset cuts off may thus be
+answered up to that edge but not after it. In ``reset_axi`` three such reads
+are dropped, which would otherwise excuse three stray responses for the rest
+of the run.
+
+We ran ``tb/run.sh`` on three broken copies of the AXI port, kept outside
+the repository, to see the checker still fail. With ``bvalid`` set by the
+reset, every run fails at 35.2 ns, the first AXI edge after the reset acts.
+With one write response raised while the port is idle, 300 AXI cycles after
+reset, every run fails between 4.88 and 4.98 us. With a read response in the
+first cycle after reset, every run fails at 160.1 ns.
+
+With these rules the gate-level check of sign-off passes all twelve runs on
+the synthesized and the final netlist, each from three random starts and from
+all ones (96 simulations). Before them, every run failed from all ones and
+from one random start at the first AXI edge (3.9 ns), where ``bvalid`` still
+held its start state.
+
 Latency rule
 ------------
 

@@ -87,6 +87,7 @@ module ovc_tb;
   ovc_tb_axi axi (
     .clk_axi(clk_axi),
     .clk_core(clk_core),
+    .rst_n(rst_axi_n),
     .awvalid(axi_awvalid),
     .awready(axi_awready),
     .awaddr(axi_awaddr),
@@ -1984,12 +1985,10 @@ module ovc_tb;
     ready_percent = 100;
     axi_resets++;
     wait (axi_in_reset);
-    axi.checking = 1'b0;
     repeat (6) @(posedge clk_axi);
     #(period_ns * 1.2);
     rst_axi_n = 1'b1;
     wait (!axi_in_reset);
-    axi.checking = 1'b1;
 
     // first access after the reset: its address is seen at the first AXI edge
     @(negedge clk_core);
@@ -2012,12 +2011,10 @@ module ovc_tb;
       axi.abandon();
       axi_resets++;
       wait (axi_in_reset);
-      axi.checking = 1'b0;
       repeat (4) @(posedge clk_axi);
       #(period_ns * 0.4);
       rst_axi_n = 1'b1;
       wait (!axi_in_reset);
-      axi.checking = 1'b1;
       axi.check(REG_CENTRE_Y, 32'h80000);
     end
 
@@ -2029,20 +2026,13 @@ module ovc_tb;
     rst_axi_n = 1'b0;
     axi_resets++;
     wait (axi_in_reset);
-    axi.checking = 1'b0;
     repeat (4) @(posedge clk_axi);
     #(period_ns * 0.4);
     rst_axi_n = 1'b1;
     @(posedge clk_axi);
     @(negedge clk_core);
     axi.start_read(REG_CENTRE_X);
-    fork
-      axi.finish_read(data, response, answered);
-      begin
-        wait (!axi_in_reset);
-        axi.checking = 1'b1;
-      end
-    join
+    axi.finish_read(data, response, answered);
     if (!answered || response !== RESP_OKAY || data !== 32'h80000)
       fail($sformatf("read offered as the AXI reset pin rose: answered %0b, response %0d, CENTRE_X 0x%0h", answered, response, data));
 

@@ -4,6 +4,7 @@
 module ovc_tb_axi (
   input  logic        clk_axi,
   input  logic        clk_core,
+  input  logic        rst_n,
   output logic        awvalid,
   input  logic        awready,
   output logic [15:0] awaddr,
@@ -35,7 +36,6 @@ module ovc_tb_axi (
   int unsigned writes_answered = 0;
   int unsigned reads_answered = 0;
   bit ready_random = 1'b0;
-  bit checking = 1'b1;
 
   // REQUEST
   bit request_busy = 1'b0;
@@ -85,29 +85,46 @@ module ovc_tb_axi (
     $error("axi: %s", message);
   endtask
 
+  // PORT RESET
+  // The two-flop synchronizer of rst_n is modelled from a start state of ones, the latest
+  // that the first reset can act. Until then the port's outputs hold their start state.
+  logic [1:0] reset_stage = 2'b11;
+  bit reset_acted = 1'b0;
+  bit port_in_reset = 1'b0;
+
   // RESPONSE CHANNEL RULES
   always @(posedge clk_axi) begin
-    if (!checking) begin
+    if (reset_acted) begin
+      if (rvalid_stalled && (!rvalid || rdata !== held_rdata || rresp !== held_rresp))
+        report("read data changed or dropped before it was taken");
+      if (bvalid_stalled && (!bvalid || bresp !== held_bresp))
+        report("write response changed or dropped before it was taken");
+      rvalid_stalled = rvalid && !rready;
+      bvalid_stalled = bvalid && !bready;
+      held_rdata = rdata;
+      held_rresp = rresp;
+      held_bresp = bresp;
+      if (rvalid && rready)
+        reads_answered++;
+      if (bvalid && bready)
+        writes_answered++;
+      if (reads_answered > reads_issued)
+        report("read response without a read");
+      if (writes_answered > writes_issued)
+        report("write response without a write");
+    end
+
+    // A reset that acts here clears the port, so a response still owed or held is dropped.
+    // Requests offered later, while the port is still in reset, are owed their answers.
+    reset_stage = {reset_stage[0], rst_n};
+    if (reset_stage[1] == 1'b0 && !port_in_reset) begin
+      reset_acted = 1'b1;
       rvalid_stalled = 1'b0;
       bvalid_stalled = 1'b0;
+      reads_issued = reads_answered;
+      writes_issued = writes_answered;
     end
-    if (rvalid_stalled && (!rvalid || rdata !== held_rdata || rresp !== held_rresp))
-      report("read data changed or dropped before it was taken");
-    if (bvalid_stalled && (!bvalid || bresp !== held_bresp))
-      report("write response changed or dropped before it was taken");
-    rvalid_stalled = rvalid && !rready;
-    bvalid_stalled = bvalid && !bready;
-    held_rdata = rdata;
-    held_rresp = rresp;
-    held_bresp = bresp;
-    if (rvalid && rready)
-      reads_answered++;
-    if (bvalid && bready)
-      writes_answered++;
-    if (reads_answered > reads_issued)
-      report("read response without a read");
-    if (writes_answered > writes_issued)
-      report("write response without a write");
+    port_in_reset = (reset_stage[1] == 1'b0);
   end
 
   // Inputs change at the falling edge of clk_core, half a core cycle clear of every rising edge.
