@@ -1,11 +1,11 @@
-// Carry-save adder tree that reduces a set of words to a sum word and a carry word.
+// Carry-save adder tree that reduces a set of words to OUTPUTS words of the same sum.
 module ovc_lane_csa_tree #(
   parameter WORDS = 3,
-  parameter WIDTH = 8
+  parameter WIDTH = 8,
+  parameter OUTPUTS = 2
 ) (
-  input  [WORDS*WIDTH-1:0] words,
-  output [WIDTH-1:0]       sum,
-  output [WIDTH-1:0]       carry
+  input  [WORDS*WIDTH-1:0]   words,
+  output [OUTPUTS*WIDTH-1:0] result
 );
 
   // LEVEL SIZES
@@ -37,7 +37,7 @@ module ovc_lane_csa_tree #(
     begin
       remaining = count;
       level_count = 0;
-      while (remaining > 2) begin
+      while (remaining > OUTPUTS) begin
         remaining = reduce(remaining);
         level_count = level_count + 1;
       end
@@ -45,7 +45,9 @@ module ovc_lane_csa_tree #(
   endfunction
 
   localparam LEVELS = level_count(WORDS);
-  localparam NODES = level_base(LEVELS) + 2;
+  localparam LAST = level_base(LEVELS);
+  localparam LAST_SIZE = level_size(LEVELS);
+  localparam NODES = LAST + LAST_SIZE;
 
   // ADDER LEVELS
   // Carries out of the top bit are dropped, so the result is the sum modulo 2^WIDTH.
@@ -83,7 +85,17 @@ module ovc_lane_csa_tree #(
     end
   endgenerate
 
-  assign sum = node[NODES-2];
-  assign carry = node[NODES-1];
+  // RESULT
+  // A tree whose last level holds fewer words than OUTPUTS fills the rest with zeros.
+
+  generate
+    for (w = 0; w < OUTPUTS; w = w + 1) begin : g_result
+      if (w < LAST_SIZE) begin : g_word
+        assign result[w*WIDTH +: WIDTH] = node[LAST+w];
+      end else begin : g_zero
+        assign result[w*WIDTH +: WIDTH] = {WIDTH{1'b0}};
+      end
+    end
+  endgenerate
 
 endmodule

@@ -213,35 +213,36 @@ module ovc_vertex_lane (
   assign words_x[50*83 +: 50] = SUM_CONSTANT;
   assign words_y[50*83 +: 50] = SUM_CONSTANT;
 
-  wire [49:0] partial_sum_x;
-  wire [49:0] partial_carry_x;
-  wire [49:0] partial_sum_y;
-  wire [49:0] partial_carry_y;
+  // The tree is cut after seven levels, at six words, and its last three levels go into stage 5 ahead of the adder,
+  // since the coefficient wires and booth selection leave stage 4 no room for all ten.
+  wire [6*50-1:0] partial_x;
+  wire [6*50-1:0] partial_y;
 
-  ovc_lane_csa_tree #(.WORDS(84), .WIDTH(50)) u_tree_x (.words(words_x), .sum(partial_sum_x), .carry(partial_carry_x));
-  ovc_lane_csa_tree #(.WORDS(84), .WIDTH(50)) u_tree_y (.words(words_y), .sum(partial_sum_y), .carry(partial_carry_y));
+  ovc_lane_csa_tree #(.WORDS(84), .WIDTH(50), .OUTPUTS(6)) u_tree_x (.words(words_x), .result(partial_x));
+  ovc_lane_csa_tree #(.WORDS(84), .WIDTH(50), .OUTPUTS(6)) u_tree_y (.words(words_y), .result(partial_y));
 
-  reg [48:0] sum_x_4;
-  reg [47:6] carry_x_4;
-  reg [48:0] sum_y_4;
-  reg [47:6] carry_y_4;
+  reg [6*50-1:0] partial_x_4;
+  reg [6*50-1:0] partial_y_4;
   reg outside_4;
 
-  // The tree leaves carry bits 5:0 and 48 at zero.
   always @(posedge bank_clk[4]) begin
-    sum_x_4 <= partial_sum_x[48:0];
-    carry_x_4 <= partial_carry_x[47:6];
-    sum_y_4 <= partial_sum_y[48:0];
-    carry_y_4 <= partial_carry_y[47:6];
+    partial_x_4 <= partial_x;
+    partial_y_4 <= partial_y;
     outside_4 <= outside_3;
   end
 
   // STAGE 5: CORRECTED POSITION AND RANGE CHECK
 
+  wire [2*50-1:0] pair_x;
+  wire [2*50-1:0] pair_y;
+
+  ovc_lane_csa_tree #(.WORDS(6), .WIDTH(50), .OUTPUTS(2)) u_final_x (.words(partial_x_4), .result(pair_x));
+  ovc_lane_csa_tree #(.WORDS(6), .WIDTH(50), .OUTPUTS(2)) u_final_y (.words(partial_y_4), .result(pair_y));
+
   // The words add up to S + 2^23 + 8*dX*2^24, so bits 48:24 hold
   // P = 8*dX + ((S + 2^23) >>> 24).
-  wire [48:0] total_x = sum_x_4 + {carry_x_4, 6'b0};
-  wire [48:0] total_y = sum_y_4 + {carry_y_4, 6'b0};
+  wire [48:0] total_x = pair_x[48:0] + pair_x[98:50];
+  wire [48:0] total_y = pair_y[48:0] + pair_y[98:50];
   wire [24:0] position_x = total_x[48:24];
   wire [24:0] position_y = total_y[48:24];
   wire overflow_x = position_x[24] ^ position_x[23];
