@@ -19,7 +19,7 @@ export SYNTH_NETLIST
 
 STAGE = scripts/run_stage.sh
 
-.PHONY: synth floorplan place cts route gds final signoff early check-floorplan check-clocks check-routed check-def clean ci ci-routed model-check function
+.PHONY: synth floorplan place cts route gds final signoff early check-floorplan check-clocks check-router check-routed check-def clean ci ci-routed model-check function
 
 # SYNTHESIS
 synth:
@@ -92,25 +92,29 @@ model-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-# CI stops at the placed design while the routed one still misses setup and leaves router violations after the ECO
-# rounds; ci-routed holds the routed checks that join it once those misses are closed or listed in signoff/pending.
+# CI stops at the placed design until the routed design's misses are closed or listed; ci-routed holds the routed
+# checks that then join it. A miss that signoff/pending lists does not fail them.
 ci: model-check function place early check-floorplan scan-sim reset-sim equiv verify-faults
 
-ci-routed: gds check-clocks check-routed scan-sim-final reset-sim-final equiv-final
+ci-routed: gds check-router check-clocks check-routed scan-sim-final reset-sim-final equiv-final
 
 # The routed design is held to the layout checks of sign-off; a miss that signoff/pending lists does not fail it.
 check-routed: gds
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,sdc,constrained,slack --out $(BUILD)/signoff_routed
 
 check-clocks: gds
-	CHECK_DEF=$(BUILD)/final.def CHECK_CORNER=slow $(LAYOUT) scripts/check_clocks.tcl
-	CHECK_DEF=$(BUILD)/final.def CHECK_CORNER=fast $(LAYOUT) scripts/check_clocks.tcl
+	CHECK_DEF=$(BUILD)/final.def CHECK_CORNER=slow scripts/listed.sh check_clocks $(LAYOUT) scripts/check_clocks.tcl
+	CHECK_DEF=$(BUILD)/final.def CHECK_CORNER=fast scripts/listed.sh check_clocks $(LAYOUT) scripts/check_clocks.tcl
+
+# The router's violations on the design that the ECO stage hands on
+check-router: gds
+	scripts/listed.sh router_violations scripts/count_violations.sh $(BUILD)/reports/5_3_eco_drc.rpt
 
 # SIGN-OFF
 # Rebuilds the design from synthesis and runs every check of sign-off and of the project.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final check-floorplan check-clocks model-check scan-sim-final reset-sim-final equiv-final
+	$(MAKE) final check-floorplan check-router check-clocks model-check scan-sim-final reset-sim-final equiv-final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS)
 
 early: place
