@@ -33,9 +33,24 @@ proc routed_figures {name} {
     list [sta::worst_slack -max] [sta::worst_slack -min] $limits
 }
 
+# Legalizes with every cell that is unchanged since the states before locked, so that only new and resized cells
+# move and the routes of the rest stand.
+proc legalize_changes {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
 # Routes again the nets of every cell that was added, resized or moved since the states before, and fills the rows.
 # A route that stops with violations is continued from its wires, twice at most.
-proc route_changes {before} {
+proc route_changes {before report} {
     global build fill_cells
     set touched {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -54,8 +69,8 @@ proc route_changes {before} {
     }
     global_route -end_incremental
     for {set attempt 0} {$attempt < 3} {incr attempt} {
-        detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
-        if {[route_violations $build/reports/5_3_eco_drc.rpt] == 0} break
+        detailed_route -output_drc $report -verbose 1
+        if {[route_violations $report] == 0} break
     }
     filler_placement $fill_cells
     global_connect
@@ -103,8 +118,8 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer
     puts "ECO: port [$bterm getName] reached $logic logic pins; it now drives a buffer"
 }
-detailed_placement
-route_changes $before
+legalize_changes $before
+route_changes $before $build/reports/5_3_eco_edits_drc.rpt
 write_db $build/5_3_eco_edits.odb
 write_def $build/5_3_eco_edits.def
 
@@ -113,7 +128,7 @@ write_def $build/5_3_eco_edits.def
 # and routes again the nets of every cell that was added, resized or moved. Setup is left as routed: sizing for it on
 # extracted wires, and the new routes of the moved cells' nets, lost more than they gained in the dense lane rows.
 # Every round is kept on disk, and the stage hands on the one with the best setup slack among those that meet hold.
-set rounds [dict create 0 [list $build/5_3_eco_edits.odb $build/5_3_eco_edits.def]]
+set rounds [dict create 0 [list $build/5_3_eco_edits.odb $build/5_3_eco_edits.def $build/reports/5_3_eco_edits_drc.rpt]]
 set figures [dict create]
 for {set round 0} {1} {incr round} {
     if {[catch {routed_figures 5_3_eco} values]} {
@@ -131,29 +146,38 @@ for {set round 0} {1} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -hold -hold_margin $eco_hold_margin
-    detailed_placement
-
-    route_changes $before
+    legalize_changes $before
 
     set stem $build/5_3_eco_round[expr {$round + 1}]
+    route_changes $before $build/reports/[file tail $stem]_drc.rpt
     write_db $stem.odb
     write_def $stem.def
-    dict set rounds [expr {$round + 1}] [list $stem.odb $stem.def]
+    dict set rounds [expr {$round + 1}] [list $stem.odb $stem.def $build/reports/[file tail $stem]_drc.rpt]
 }
 
 # CHOICE
+# A round that meets setup and hold goes on with the fewest pins over their limits. Failing that, setup and hold
+# misses are weighed together, a hold miss four times as heavily.
 set best ""
 dict for {round values} $figures {
     if {![dict exists $rounds $round]} continue
     lassign $values setup hold limits
-    set score [expr {$setup + 4 * min($hold, 0.0)}]
+    if {$setup >= 0 && $hold >= 0} {
+        set score [expr {1e6 - $limits + 0.01 * min($setup, 1.0)}]
+    } else {
+        set score [expr {$setup + 4 * min($hold, 0.0)}]
+    }
     if {$best eq "" || $score > $best_score} {
         set best $round
         set best_score $score
     }
 }
+if {$best eq ""} {
+    error "ECO: no round could be extracted"
+}
 lassign [dict get $figures $best] setup hold limits
 puts [format "ECO: round %d goes on, setup slack %.3f ns, hold slack %.3f ns, %d pins over their limits" $best $setup $hold $limits]
-lassign [dict get $rounds $best] odb def
+lassign [dict get $rounds $best] odb def drc
 file copy -force $odb $build/5_3_eco.odb
 file copy -force $def $build/5_3_eco.def
+file copy -force $drc $build/reports/5_3_eco_drc.rpt
