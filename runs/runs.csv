@@ -17,3 +17,8 @@ run,netlist,stage,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cell_area_um2,not
 06_timing_closure,shrunk re-fracture,signoff,-0.168,-0.68,0.070,0,0,,140 um channels: no capacitance pin over; 290 slew pins on tie trees; clocks failed on a 1 ns branch delay
 06_timing_closure,shrunk re-fracture,eco,-0.462,-11.27,0.048,0,0,,flow extraction as sign-off's; ECO rounds 1 and 2 reach -0.693 and -1.244; round 0 kept
 07_signoff,shrunk re-fracture,signoff,-0.928,-15.98,0.029,0,0,2243502,whole sign-off: drc lvs routing ir (0.51%) power (225 mW) clocks pass; slack electrical gatesim structure record fail
+09_lane_retime,shrunk re-fracture,eco,-1.099,,0.029,0,0,,flow as committed rebuilt: ECO rounds 1 and 2 reach -1.611 and -2.008; 210 pins over limits
+09_lane_retime,retimed lanes,global_route,,,,124,,,lane regions over half the logic column: overflow in the coefficient bands
+09_lane_retime,retimed lanes,route,,,,0,3,,lane regions sized at 0.75: reset recovery -2.64 ns after the tree; 3 router violations left
+09_lane_retime,retimed lanes,route,0.101,0.00,-0.050,0,0,3638183,adder tree cut at six words; routed clean; 94 pins over limits; ECO round 1 left faults
+09_lane_retime,retimed lanes,route,0.065,,-0.045,0,0,,second limit repair after setup repair at global route: 97 pins over limits; dropped
