@@ -36,12 +36,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # SUPPLY TAPS
 # Each rail is fed at the centres of its six TopMetal2 taps, three on the south and three on the north edge, as the
-# power grid places them on the 3,039.36 x 1,901.34 um core
+# power grid places them on the 3,064.32 x 1,916.46 um core
 [power]
-sources.VDD = [["TopMetal2", 496.17, 20.67], ["TopMetal2", 1509.28, 20.67], ["TopMetal2", 2522.39, 20.67],
-               ["TopMetal2", 496.17, 1895.85], ["TopMetal2", 1509.28, 1895.85], ["TopMetal2", 2522.39, 1895.85]]
-sources.VSS = [["TopMetal2", 536.17, 38.17], ["TopMetal2", 1549.28, 38.17], ["TopMetal2", 2562.39, 38.17],
-               ["TopMetal2", 536.17, 1878.35], ["TopMetal2", 1549.28, 1878.35], ["TopMetal2", 2562.39, 1878.35]]
+sources.VDD = [["TopMetal2", 500.33, 20.67], ["TopMetal2", 1521.76, 20.67], ["TopMetal2", 2543.19, 20.67],
+               ["TopMetal2", 500.33, 1910.97], ["TopMetal2", 1521.76, 1910.97], ["TopMetal2", 2543.19, 1910.97]]
+sources.VSS = [["TopMetal2", 540.33, 38.17], ["TopMetal2", 1561.76, 38.17], ["TopMetal2", 2583.19, 38.17],
+               ["TopMetal2", 540.33, 1893.47], ["TopMetal2", 1561.76, 1893.47], ["TopMetal2", 2583.19, 1893.47]]
 
 # CROSSINGS
 [[crossing]]
