@@ -49,7 +49,11 @@ proc legalize_changes {before} {
 }
 
 # Routes again the nets of every cell that was added, resized or moved since the states before, and fills the rows.
-# A route that stops with violations is continued from its wires, twice at most.
+# Their wires are kept: the incremental global route takes off the parts that no longer fit, and the router goes on
+# from the rest. Taking the wires off whole sent long nets across the coefficient store round the macros at up to
+# three times their length, and the router then moved about 680 neighbouring nets, clock trunks among them.
+# A net whose pin the router cannot reach (DRT-1231) loses its wire and is routed again from a new guide. A route
+# that stops with violations is continued from its wires, twice at most.
 proc route_changes {before report} {
     global build fill_cells
     set touched {}
@@ -63,18 +67,50 @@ proc route_changes {before report} {
         }
     }
     puts "ECO: [dict size $touched] nets to route again"
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
     global_route -end_incremental
     for {set attempt 0} {$attempt < 3} {incr attempt} {
-        detailed_route -output_drc $report -verbose 1
+        tee -variable log [list detailed_route -output_drc $report -verbose 1]
+        set blocked [unreached_nets $log]
+        if {[dict size $blocked] > 0} {
+            puts "ECO: [dict size $blocked] nets with pins out of the router's reach lose their wires"
+            global_route -start_incremental
+            dict for {name net} $blocked {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
+            global_route -end_incremental
+            continue
+        }
         if {[route_violations $report] == 0} break
     }
     filler_placement $fill_cells
     global_connect
     check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
+}
+
+# Nets named in the router's DRT-1231 messages, by a net name or a pin name (instance/terminal).
+proc unreached_nets {log} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach line [split $log \n] {
+        if {![string match *DRT-1231* $line]} continue
+        set found 0
+        foreach word [regexp -all -inline {[^\s,;:'"()]+} $line] {
+            set net [$block findNet $word]
+            if {$net eq "NULL"} {
+                set iterm [$block findITerm $word]
+                if {$iterm ne "NULL"} { set net [$iterm getNet] }
+            }
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+                set found 1
+            }
+        }
+        if {!$found} {
+            error "ECO: no net found in the router's message: $line"
+        }
+    }
+    return $nets
 }
 
 # EDITS
@@ -123,11 +159,132 @@ route_changes $before $build/reports/5_3_eco_edits_drc.rpt
 write_db $build/5_3_eco_edits.odb
 write_def $build/5_3_eco_edits.def
 
-# REPAIR ROUNDS
-# From the edited design, each round repairs hold and the slew, load and fanout limits on extracted wires, legalizes,
-# and routes again the nets of every cell that was added, resized or moved. Setup is left as routed: sizing for it on
-# extracted wires, and the new routes of the moved cells' nets, lost more than they gained in the dense lane rows.
-# Every round is kept on disk, and the stage hands on the one with the best setup slack among those that meet hold.
+# TARGETED ROUNDS
+# From the edited design, each round mends only the pins that the extracted timing shows, legalizes the changed cells
+# and routes again their nets. Repairs over the whole design rerouted some 3,700 nets and left the wiring with faults.
+proc net_of {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        return [get_nets -of_objects $pin]
+    }
+    return [get_nets -of_objects [get_ports $name]]
+}
+
+# Pins over their slew, load or fanout limits at either corner, grouped by the driver of their net.
+proc limit_drivers {} {
+    set drivers {}
+    set pins {}
+    foreach check {-max_slew -max_capacitance -max_fanout} {
+        tee -variable report -quiet [list report_check_types $check -violators -digits 4]
+        foreach line [split $report \n] {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} continue
+            dict set pins $check,$name 1
+            set net [net_of $name]
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {$driver eq ""} {
+                puts "ECO: $name hangs on a net without a driving cell and is left as it is"
+                continue
+            }
+            set driver [get_full_name $driver]
+            if {![dict exists $drivers $driver]} { dict set drivers $driver {} }
+            if {$name ne $driver && [get_pins -quiet $name] ne ""} { dict lappend drivers $driver $name }
+        }
+    }
+    set counted [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    if {[dict size $pins] != $counted} {
+        error "ECO: [dict size $pins] pins over their limits read from the reports, where the timer counts $counted"
+    }
+    return $drivers
+}
+
+# The next drive strength of a cell's family (sg13g2_buf_2 to sg13g2_buf_4), or nothing.
+proc larger_cell {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} { return "" }
+    set larger ""
+    foreach cell [get_lib_cells */${family}_*] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $name -> candidate]} continue
+        if {$candidate > $size && ($larger eq "" || $candidate < $larger_size)} {
+            set larger $name
+            set larger_size $candidate
+        }
+    }
+    return $larger
+}
+
+# Place of a pin in microns, where a new cell for it goes before legalization.
+proc pin_place {name} {
+    set block [ord::get_db_block]
+    set pin [get_pins $name]
+    set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+    if {!$found} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# Each driver of a net over a limit is sized up. A register, a macro or a cell at its largest size gets a strong
+# buffer beside it for the loads over the limit instead, so that no clock net is touched. Sizing changes the load on
+# the stage before, so the check is made again, a few passes at most.
+proc mend_limits {} {
+    global limit_passes limit_split_buffer
+    set block [ord::get_db_block]
+    set sized 0
+    set split 0
+    for {set pass 0} {$pass < $limit_passes} {incr pass} {
+        set drivers [limit_drivers]
+        if {[dict size $drivers] == 0} break
+        dict for {driver loads} $drivers {
+            set inst [$block findInst [get_name [get_cells -of_objects [get_pins $driver]]]]
+            set master [$inst getMaster]
+            set larger [larger_cell [$master getName]]
+            if {$larger ne "" && ![$master isSequential] && ![$inst isDoNotTouch] && [replace_cell [$inst getName] $larger]} {
+                puts "ECO: [$inst getName] from [$master getName] to $larger"
+                incr sized
+                continue
+            }
+            if {[llength $loads] == 0} {
+                set loads [get_full_name [get_pins -of_objects [net_of $driver] -filter "direction==input"]]
+            }
+            set buffer [insert_buffer -buffer_cell $limit_split_buffer -load_pins [get_pins $loads] \
+                -location [pin_place $driver] -buffer_name limit_split -net_name limit_split]
+            puts "ECO: [get_name $buffer] beside [$inst getName] drives [llength $loads] of its loads"
+            incr split
+        }
+    }
+    puts "ECO: $sized drivers sized up, $split nets split for their limits"
+}
+
+# Each endpoint below the hold margin at the fast corner gets the smallest delay cell before its pin, and a longer
+# one while it stays below the margin and setup allows.
+proc mend_hold {} {
+    global eco_hold_margin hold_delay_cells setup_margin
+    set delays {}
+    foreach path_end [sta::find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+        set pin [get_full_name [[$path_end vertex] pin]]
+        set delay [insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -load_pins [get_pins $pin] \
+            -location [pin_place $pin] -buffer_name hold_delay -net_name hold_delay]
+        dict set delays $pin [get_name $delay]
+    }
+    foreach cell [lrange $hold_delay_cells 1 end] {
+        dict for {pin delay} $delays {
+            if {[get_property [get_pins $pin] slack_min] >= $eco_hold_margin} continue
+            set shorter [get_name [get_lib_cells -of_objects [get_cells $delay]]]
+            replace_cell $delay $cell
+            if {[get_property [get_pins $pin] slack_max] < $setup_margin} { replace_cell $delay $shorter }
+        }
+    }
+    set short 0
+    dict for {pin delay} $delays {
+        if {[get_property [get_pins $pin] slack_min] < $eco_hold_margin} { incr short }
+    }
+    puts "ECO: [dict size $delays] endpoints got a delay cell, $short of them stay below the hold margin"
+}
+
 set rounds [dict create 0 [list $build/5_3_eco_edits.odb $build/5_3_eco_edits.def $build/reports/5_3_eco_edits_drc.rpt]]
 set figures [dict create]
 for {set round 0} {1} {incr round} {
@@ -137,15 +294,19 @@ for {set round 0} {1} {incr round} {
         break
     }
     lassign $values setup hold limits
-    dict set figures $round [list $setup $hold $limits]
-    puts [format "ECO round %d: setup slack %.3f ns, hold slack %.3f ns, %d pins over their limits" $round $setup $hold $limits]
+    set violations [route_violations [lindex [dict get $rounds $round] 2]]
+    dict set figures $round [list $setup $hold $limits $violations]
+    puts [format "ECO round %d: setup slack %.3f ns, hold slack %.3f ns, %d pins over their limits, %d router violations" \
+        $round $setup $hold $limits $violations]
     if {$round == $eco_rounds || ($hold >= $eco_hold_margin && $limits == 0)} break
 
     set before [cell_states]
     remove_fillers
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    mend_limits
+    mend_hold
+    puts [format "ECO round %d: setup slack %.3f ns and hold slack %.3f ns on the old wires" [expr {$round + 1}] \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
     legalize_changes $before
 
     set stem $build/5_3_eco_round[expr {$round + 1}]
@@ -156,27 +317,33 @@ for {set round 0} {1} {incr round} {
 }
 
 # CHOICE
-# A round that meets setup and hold goes on with the fewest pins over their limits. Failing that, setup and hold
-# misses are weighed together, a hold miss four times as heavily.
+# Only a round that the router left without violations goes on, unless none did. Among those, a round that meets
+# setup and hold goes on with the fewest pins over their limits. Failing that, setup and hold misses are weighed
+# together, a hold miss four times as heavily.
 set best ""
-dict for {round values} $figures {
-    if {![dict exists $rounds $round]} continue
-    lassign $values setup hold limits
-    if {$setup >= 0 && $hold >= 0} {
-        set score [expr {1e6 - $limits + 0.01 * min($setup, 1.0)}]
-    } else {
-        set score [expr {$setup + 4 * min($hold, 0.0)}]
+foreach clean {1 0} {
+    dict for {round values} $figures {
+        if {![dict exists $rounds $round]} continue
+        lassign $values setup hold limits violations
+        if {$clean && $violations > 0} continue
+        if {$setup >= 0 && $hold >= 0} {
+            set score [expr {1e6 - $limits + 0.01 * min($setup, 1.0)}]
+        } else {
+            set score [expr {$setup + 4 * min($hold, 0.0)}]
+        }
+        if {$best eq "" || $score > $best_score} {
+            set best $round
+            set best_score $score
+        }
     }
-    if {$best eq "" || $score > $best_score} {
-        set best $round
-        set best_score $score
-    }
+    if {$best ne ""} break
 }
 if {$best eq ""} {
     error "ECO: no round could be extracted"
 }
-lassign [dict get $figures $best] setup hold limits
-puts [format "ECO: round %d goes on, setup slack %.3f ns, hold slack %.3f ns, %d pins over their limits" $best $setup $hold $limits]
+lassign [dict get $figures $best] setup hold limits violations
+puts [format "ECO: round %d goes on, setup slack %.3f ns, hold slack %.3f ns, %d pins over their limits, %d router violations" \
+    $best $setup $hold $limits $violations]
 lassign [dict get $rounds $best] odb def drc
 file copy -force $odb $build/5_3_eco.odb
 file copy -force $def $build/5_3_eco.def
