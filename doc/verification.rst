@@ -74,7 +74,9 @@ check passed.
        shot_ready high a quarter of the time, which keeps the shot buffer
        full and stalls the re-fracture unit at nearly every shot
    * - ``refracture``
-     - the cut cases of the reviews; ``+case=refracture_tol1`` at one step;
+     - the cut cases of the reviews, and rectangles whose top edge alone is
+       tilted, rising and falling, so that the first row crosses it;
+       ``+case=refracture_tol1`` at one step;
        ``+case=refracture_tol1023`` at the largest tolerance, with row heights
        from quotients t*H/|dev| of 2\ :sup:`16` and more
    * - ``axi``

@@ -1143,6 +1143,22 @@ static void build_refracture(struct case_data *c)
     add_feature(c, tilted, ROTATIONS + 4, FEATURE_EMPTY_INSIDE, 300, 4);
     add_feature(c, tilted, ROTATIONS + 4, FEATURE_EMPTY_FIRST, 300, 2);
     add_feature(c, tilted, ROTATIONS + 4, FEATURE_APEX_CUT, 300, 2);
+
+    /* Top edge alone tilted. A uv term in y turns an edge by an angle that
+       grows with v, so a bottom edge on the centre line stays flat while the
+       top rises or falls by about 50 steps. The sides stay vertical, so the
+       first row spans the whole figure and crosses the top edge. */
+    identity_set(c->coef[14]);
+    c->coef[14][14] = 6000000;
+    identity_set(c->coef[15]);
+    c->coef[15][14] = -6000000;
+    for (i = 0; i < 2; i++) {
+        c->entry[t.raise + 1 + (uint32_t)i].origin_x = CENTRE;
+        c->entry[t.raise + 1 + (uint32_t)i].origin_y = CENTRE;
+        c->entry[t.raise + 1 + (uint32_t)i].set = 14 + (uint32_t)i;
+        add_rectangle(c, t.raise + 1 + (uint32_t)i, 0, 0, 50000, 6000);
+        add_rectangle(c, t.raise + 1 + (uint32_t)i, 4000, 0, 30000, 2500);
+    }
 }
 
 static void build_refracture_tolerance_1(struct case_data *c)
