@@ -54,3 +54,24 @@ equiv-fault: synth place
 		tools/verify/equiv.sh $(SYNTH_NETLIST) $(PLACED_DB) $(VERIFY)/fault_equiv_placed swap
 
 verify-faults: scan-sim-fault reset-sim-fault equiv-fault
+
+# POWER AND IR DROP
+# Power and static drop of the virus and sustained workloads on the built routed design, with a drop map of each
+# rail. The fault target hands the analysis the virus activity under another scope, and the nets' activity without
+# its pins, and each must be refused.
+IR_OUT ?= build/ir
+IR_THREADS ?= 4
+IR_FAULT = IR_DEF=$(BUILD)/final.def IR_WORKLOAD=virus IR_OUT=$(IR_OUT)/fault THREADS=$(IR_THREADS)
+
+.PHONY: ir-maps ir-maps-fault
+
+ir-maps:
+	@THREADS=$(IR_THREADS) tools/verify/ir_maps.sh $(FINAL_NETLIST) $(BUILD)/final.def $(IR_OUT)
+
+ir-maps-fault:
+	@mkdir -p $(IR_OUT)/fault
+	@sed '0,/^(INSTANCE dut$$/s//(INSTANCE top/' $(IR_OUT)/virus/virus.saif > $(IR_OUT)/fault/virus_scope.saif
+	@$(IR_FAULT) IR_SAIF=$(IR_OUT)/fault/virus_scope.saif \
+		tools/verify/expect_failure.sh 'FAIL, no activity under' $(LAYOUT) scripts/ir_map.tcl
+	@$(IR_FAULT) IR_SAIF=$(IR_OUT)/virus/virus_nets.saif \
+		tools/verify/expect_failure.sh 'FAIL, the simulation gives the activity of' $(LAYOUT) scripts/ir_map.tcl
