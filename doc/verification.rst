@@ -86,7 +86,8 @@ check passed.
    * - ``mbist``
      - refused starts, SLVERR during the test, zeros, a second test with
        test_mode high, which holds every macro's enables low, so that all 17
-       bits of BIST_RESULT must be set, RELOAD, reload and resume
+       bits of BIST_RESULT must be set, the length of both tests, RELOAD,
+       reload and resume
    * - ``reset_core``
      - core resets at three offsets within the cycle, in traffic and across
        coefficient writes, and an access in the first cycle after
@@ -171,22 +172,30 @@ Netlist checks
      - ``make verify-faults``
      - sees each of the three checks fail on a faulty netlist
 
+Memory test length
+------------------
+
+The memory test is a fixed sequence. The march takes 5,637 cycles: 512 for
+the first element, 1,024 for each of the other five and one between
+elements. Taking the start, draining the last read and raising ``irq`` add
+13. The ``mbist`` run requires exactly 5,650 core cycles from the edge at
+which the start write is taken to the rise of ``irq``, in both of its tests,
+so a change of the sequence or of its drain shows.
+
 Mutants
 -------
 
 Sign-off's coverage and mutant checks run the same bench, and a surviving
-mutant is answered with a better test. Two survivors of the current draw
-change nothing that a sequence within the specification can show at the
+mutant is answered with a better test. One survivor of the current draw
+changes nothing that a sequence within the specification can show at the
 ports:
 
 * ``range_pending`` of the vertex assembly without its reset. The counter
-  holds a second range error event that met another in the same cycle. Its
-  inputs come from flops that the core reset clears, so it counts down to
-  zero within two cycles of reset, and a reset lasts at least four. Only a
-  shorter pulse, which the specification does not allow, would leave an
-  event for after the reset.
-* The drain count of the memory BIST loaded with 1 instead of 3 on leaving
-  the last element. The test then reports done two cycles earlier, but the
-  last comparison still reaches the fail flags a cycle before ``BIST_FAIL``
-  is taken from them, and the specification does not fix the length of the
-  test.
+  holds a range error event that met another in the same cycle, and never
+  more than two. Its inputs come from flops that the core reset clears, and
+  it counts down at every edge, so it is empty before the reset ends
+  whenever the reset pin is low at two or more rising edges. A reset must
+  last at least four cycles. The event would reach ``ERROR_COUNT`` only
+  after a pulse that is low at a single edge while two events wait, or,
+  with ``test_mode`` high, after a pulse that falls between two edges. The
+  specification allows neither, so the bench applies no such pulse.

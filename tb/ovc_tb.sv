@@ -1695,6 +1695,37 @@ module ovc_tb;
   endtask
 
   // RUN: MBIST
+  localparam longint MEMORY_TEST_CYCLES = 5650;
+
+  longint bist_write_edge = -1;
+  longint irq_rise_edge = -1;
+  logic irq_before = 1'b0;
+
+  always @(posedge clk_axi) begin
+    if (axi_awvalid && axi_awready && axi_wvalid && axi_wready && axi_awaddr[15:2] == REG_BIST_CONTROL[15:2])
+      bist_write_edge = cycle;
+    if (irq === 1'b1 && irq_before !== 1'b1)
+      irq_rise_edge = cycle;
+    irq_before = irq;
+  end
+
+  task automatic start_memory_test(output longint start_edge);
+    axi.write(REG_BIST_CONTROL, 32'd1);
+    start_edge = bist_write_edge;
+  endtask
+
+  // The test's own interrupt must be enabled, and IRQ_STATUS[1] clear at the start.
+  task automatic check_memory_test_length(longint start_edge, string context_text);
+    for (int wait_count = 0; wait_count < 100 && irq_rise_edge <= start_edge; wait_count++)
+      wait_cycles(1);
+    if (irq_rise_edge <= start_edge)
+      fail({context_text, ": irq did not rise at the end of the memory test"});
+    else if (irq_rise_edge - start_edge != MEMORY_TEST_CYCLES)
+      fail($sformatf("%s: irq rose %0d cycles after the start was taken, expected %0d", context_text, irq_rise_edge - start_edge, MEMORY_TEST_CYCLES));
+    else
+      note($sformatf("%s: irq rose %0d cycles after the start", context_text, irq_rise_edge - start_edge));
+  endtask
+
   task automatic wait_memory_test();
     logic [31:0] data;
     longint start;
@@ -1716,6 +1747,7 @@ module ovc_tb;
 
   task automatic run_mbist();
     logic [31:0] data;
+    longint start_edge;
     int first_entry;
     int first_set;
     load_tables();
@@ -1743,7 +1775,7 @@ module ovc_tb;
     axi.write(REG_IRQ_ENABLE, 32'h2);
     irq_enable_shadow = 2;
     source_end = stream_count;
-    axi.write(REG_BIST_CONTROL, 32'd1);
+    start_memory_test(start_edge);
     expect_status(32'h08, 32'h79, "test started");
     first_entry = -1;
     first_set = -1;
@@ -1769,6 +1801,7 @@ module ovc_tb;
     wait_cycles(4);
     if (irq !== 1'b1)
       fail("irq low after the memory test with its interrupt enabled");
+    check_memory_test_length(start_edge, "memory test");
     if (shot_valid !== 1'b0)
       fail("shot_valid high after the memory test");
 
@@ -1781,9 +1814,10 @@ module ovc_tb;
     // With test_mode high the macros never see an enable, so each of them must fail.
     axi.write(REG_IRQ_STATUS, 32'h2);
     test_mode = 1'b1;
-    axi.write(REG_BIST_CONTROL, 32'd1);
+    start_memory_test(start_edge);
     expect_status(32'h08, 32'h79, "test with the macros held off");
     wait_memory_test();
+    check_memory_test_length(start_edge, "memory test with the macros held off");
     test_mode = 1'b0;
     expect_status(32'hB2, 32'hFF, "test with the macros held off done");
     axi.check(REG_BIST_RESULT, 32'h1FFFF);
