@@ -89,8 +89,10 @@ check passed.
        bits of BIST_RESULT must be set, the length of both tests, RELOAD,
        reload and resume
    * - ``reset_core``
-     - core resets at three offsets within the cycle, in traffic and across
-       coefficient writes, and an access in the first cycle after
+     - core resets at three offsets within the cycle, in traffic, across
+       coefficient writes and with the figure queue full, and an access in
+       the first cycle after; after the last reset the queue must take a
+       figure within 50 cycles of the enable
    * - ``reset_axi``
      - AXI resets with the queue full and with a read in flight, an access in
        the first cycle after, and a read offered from the first edge that

@@ -1928,6 +1928,25 @@ module ovc_tb;
     end
   endtask
 
+  // Holds every shot until no figure has been taken for 300 cycles.
+  task automatic fill_figure_queue();
+    longint still;
+    ready_percent = 0;
+    valid_percent = 100;
+    still = 0;
+    while (still < 300) begin
+      longint offered_before;
+      offered_before = source_next;
+      wait_cycles(10);
+      still = (source_next == offered_before) ? still + 10 : 0;
+      if (source_next >= stream_count) begin
+        fail("case too short to fill the figure queue");
+        break;
+      end
+    end
+    note($sformatf("queue full after %0d figures", source_next));
+  endtask
+
   task automatic run_reset_core();
     real offsets [3];
     int spare_set;
@@ -1967,13 +1986,22 @@ module ovc_tb;
     ready_percent = 100;
     check_after_core_reset();
     enable();
+
+    // with the figure queue full, after which the queue must take figures again
+    stream_count = figure_count * ((source_next + FILL_FIGURES + figure_count - 1) / figure_count);
+    source_end = stream_count;
+    fill_figure_queue();
+    pulse_core_reset(offsets[1], 8, 1'b0);
+    ready_percent = 100;
+    check_after_core_reset();
+    enable();
+    wait_accepted(source_next + 1, 50, "after the reset with the queue full");
     wait_accepted(stream_count, 40 * stream_count + 10000, "after the resets");
     end_run();
   endtask
 
   // RUN: RESET_AXI
   task automatic run_reset_axi();
-    longint still;
     logic [31:0] data;
     logic [1:0] response;
     bit answered;
@@ -1989,23 +2017,9 @@ module ovc_tb;
     axi.write(REG_IRQ_ENABLE, 32'h4);
     irq_enable_shadow = 4;
 
-    // fill the figure queue behind held shots
-    ready_percent = 0;
-    valid_percent = 100;
     source_end = stream_count;
-    still = 0;
-    while (still < 300) begin
-      longint offered_before;
-      offered_before = source_next;
-      wait_cycles(10);
-      still = (source_next == offered_before) ? still + 10 : 0;
-      if (source_next >= stream_count) begin
-        fail("case too short to fill the figure queue");
-        break;
-      end
-    end
+    fill_figure_queue();
     figures_before = source_next;
-    note($sformatf("queue full after %0d figures", figures_before));
 
     // AXI reset with the queue full and a read in flight, shots released at the same time
     @(negedge clk_core);
