@@ -19,7 +19,7 @@ export SYNTH_NETLIST
 
 STAGE = scripts/run_stage.sh
 
-.PHONY: synth floorplan place cts route gds final signoff early check-floorplan check-clocks check-router check-routed check-def clean ci ci-routed model-check function
+.PHONY: synth floorplan place cts route gds final signoff early check-floorplan check-clocks check-router check-routed check-def clean ci routed-checks model-check function
 
 # SYNTHESIS
 synth:
@@ -92,11 +92,11 @@ model-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-# CI stops at the placed design until the routed design's misses are closed or listed; ci-routed holds the routed
-# checks that then join it. A miss that signoff/pending lists does not fail them.
-ci: model-check function place early check-floorplan scan-sim reset-sim equiv verify-faults
+# CI builds the design at full size through detailed routing and the GDS. A routed miss that signoff/pending lists
+# does not fail it.
+ci: model-check function place early check-floorplan scan-sim reset-sim equiv verify-faults routed-checks
 
-ci-routed: gds check-router check-clocks check-routed scan-sim-final reset-sim-final equiv-final
+routed-checks: gds check-router check-clocks check-routed scan-sim-final reset-sim-final equiv-final
 
 # The routed design is held to the layout checks of sign-off; a miss that signoff/pending lists does not fail it.
 check-routed: gds
