@@ -55,7 +55,7 @@ First review
      - high
      - Virus figures are one shot each, a figure every two cycles.
      - ``virus`` (``figure_interval_cycles`` 2.0); power of both runs on one
-       netlist
+       netlist, 207.2 against 158.4 mW (run 10)
    * - R6
      - A rule that forbade any access in the cycle after a two-port read
        blocked the write port of a steady stream.
@@ -167,7 +167,7 @@ Second review
      - medium
      - Virus figures are 6 to 8 um with 45-degree sides, at the widest
        tolerance, with coefficients as large as one-shot figures allow.
-     - ``virus``; power of virus against sustained
+     - ``virus``; power of virus against sustained (run 10)
    * - S6
      - The paths between the two clocks had no allowance for skew between their
        pins at chip level.

@@ -24,3 +24,5 @@ run,netlist,stage,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cell_area_um2,not
 09_lane_retime,retimed lanes,route,0.065,,-0.045,0,0,,second limit repair after setup repair at global route: 97 pins over limits; dropped
 10_ir_maps,retimed lanes,final,,,,,,,virus workload at the typical corner: 207.15 mW; static drop VDD 7.33 mV (0.61%) and VSS 5.18 mV (0.43%); at 1.25 times 9.16 and 6.48 mV
 10_ir_maps,retimed lanes,final,,,,,,,sustained workload at the typical corner: 158.40 mW; static drop VDD 5.77 mV (0.48%) and VSS 3.90 mV (0.33%); at 1.25 times 7.21 and 4.87 mV
+11_signoff,retimed lanes,eco,0.101,,0.032,0,0,,targeted ECO rounds on the flow's extraction: 50 drivers sized up, 6 nets split, 38 hold delay cells; 0 pins over limits
+11_signoff,retimed lanes,signoff,0.218,0.00,0.020,0,0,2190570,whole sign-off at 81db43f: every check passed; six stale pending rows failed the verdict; virus 224.8 mW, IR 0.54%
