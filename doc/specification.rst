@@ -482,8 +482,11 @@ Floorplan
 ---------
 
 The core is sized from the synthesized cell area and the 1.899 mm2 of
-macros at 62% utilization, 1.6 times as wide as it is tall. With the RTL of
-the first full synthesis (1.82 mm2 of cells) that is 3,099.84 by 1,939.14 um.
+macros at 62% utilization, 1.6 times as wide as it is tall. The RTL is frozen
+at the retimed vertex lanes. Its synthesis gives 1.740 mm2 of cells, so the
+core is 3,064.32 by 1,916.46 um (5.873 mm2) and the die, with the margins for
+pins and supply taps, 3,083.52 by 1,939.14 um (5.979 mm2). This outline is a
+limit from the freeze on.
 Every macro lies flat (R0 or MX), on the manufacturing grid, with 40 um kept
 free of cells on its pin edge and 20 um on the others, and every pin edge
 faces logic.
