@@ -114,7 +114,7 @@ check-router: gds
 # Rebuilds the design from synthesis and runs every check of sign-off and of the project.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final check-floorplan check-router check-clocks model-check scan-sim-final reset-sim-final equiv-final
+	$(MAKE) final check-floorplan check-router check-clocks model-check scan-sim-final reset-sim-final equiv-final ir-maps
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS)
 
 early: place

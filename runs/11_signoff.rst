@@ -125,6 +125,16 @@ The project's own checks on the same layout
 * Scan shift through all 16 chains, the four-state reset simulation and the
   equivalence of the routed netlist with the synthesized one all passed.
 
+CI on a clean clone
+-------------------
+
+``.ci/run`` on a clean clone of commit ``0f3cc5d``, with an empty ``HOME``,
+took 27 minutes on 8 threads and passed. It rebuilt the same final DEF, byte
+for byte, and its routed sign-off checks (placement, macros, grid, routing,
+sdc, constrained and slack) all passed, as did the router, scan, reset and
+equivalence checks on the routed netlist. The clock check's miss stood under
+its pending row.
+
 Not covered
 -----------
 
