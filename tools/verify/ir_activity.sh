@@ -11,9 +11,7 @@ run=$3
 : "${THREADS:=4}"
 : "${SEED:=1}"
 : "${IR_SCOPE:=ovc_tb.dut}"
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cells=$kit/sg13g2_stdcell/verilog
-srams=$kit/sg13g2_sram/verilog
+. tools/verify/kit_models.sh
 mkdir -p "$out"
 
 if [ ! -f "$netlist" ]; then
@@ -56,14 +54,7 @@ bind ovc_tb ir_window window (.clock(clk_core), .valid(fig_valid), .ready(fig_re
 EOF
 
 cat > "$out/sim.f" <<EOF
-+define+FUNCTIONAL
-$cells/sg13g2_udp.v
-$cells/sg13g2_stdcell.v
-$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v
-$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+$(kit_models)
 $netlist
 -f tb/files.f
 $out/ir_window.sv

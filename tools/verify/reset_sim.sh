@@ -13,9 +13,7 @@ fault=${3:-}
 : "${SEED:=1}"
 : "${FILE_LIST:=rtl/files.f}"
 export THREADS BUILD_DIR
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cells=$kit/sg13g2_stdcell/verilog
-srams=$kit/sg13g2_sram/verilog
+. tools/verify/kit_models.sh
 mkdir -p "$out"
 start=$(date +%s)
 
@@ -57,14 +55,7 @@ esac
 # Registers and memories start unknown in four states. The RTL takes the kit's model of the clock gate cell, and a
 # netlist all of the kit's cell models, without their specify blocks.
 cat > "$out/sim.f" <<EOF
-+define+FUNCTIONAL
-$cells/sg13g2_udp.v
-$cells/sg13g2_stdcell.v
-$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v
-$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+$(kit_models)
 $design
 tb/reset/ovc_reset_tb.sv
 EOF

@@ -12,9 +12,7 @@ fault=${3:-}
 : "${BUILD_DIR:=build/ovc}"
 : "${SEED:=1}"
 export THREADS BUILD_DIR
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cells=$kit/sg13g2_stdcell/verilog
-srams=$kit/sg13g2_sram/verilog
+. tools/verify/kit_models.sh
 mkdir -p "$out"
 start=$(date +%s)
 
@@ -59,14 +57,7 @@ cat "$out/trace.log"
 # The cells run in zero delay, without their specify blocks. The SRAM macros hold no scan flops and run in their
 # functional view.
 cat > "$out/sim.f" <<EOF
-+define+FUNCTIONAL
-$cells/sg13g2_udp.v
-$cells/sg13g2_stdcell.v
-$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v
-$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+$(kit_models)
 $out/netlist.v
 tb/scan/ovc_scan_tb.sv
 -f $out/chains.f
