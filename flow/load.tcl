@@ -29,12 +29,13 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # Stages up to placement time the slow corner alone. The clock tree and the later stages set timing_corners to both
-# before they source this file, and repair setup at the slow and hold at both corners.
+# before they source this file, and repair setup at the slow and hold at both corners. The drop analysis takes the
+# typical corner alone.
 if {![info exists timing_corners]} {
     set timing_corners slow
 }
-set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 if {[llength $timing_corners] > 1} {
     define_corners {*}$timing_corners
 }

@@ -1,10 +1,5 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set workload $::env(IR_WORKLOAD)
 set out $::env(IR_OUT)
-set_thread_count $::env(THREADS)
-source flow/settings.tcl
 file mkdir $out
 
 proc stop {message} {
@@ -49,22 +44,8 @@ set drop_limit(scaled) [expr {$drop_limit(plain) * $power_scale}]
 
 # LIBRARIES AND LAYOUT
 # The same views as the flow, at the typical corner.
-proc view {folder kit_folder name} {
-    upvar #0 platform platform kit kit
-    if {[file exists $platform/$folder/$name]} {
-        return $platform/$folder/$name
-    }
-    return $kit/$kit_folder/$folder/$name
-}
-read_lef [view lef sg13g2_stdcell sg13g2_tech.lef]
-read_lef [view lef sg13g2_stdcell sg13g2_stdcell.lef]
-foreach macro $sram_macros {
-    read_lef [view lef sg13g2_sram $macro.lef]
-}
-read_liberty [view lib sg13g2_stdcell sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach macro $sram_macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
-}
+set timing_corners typ
+source flow/load.tcl
 read_def $::env(IR_DEF)
 
 set block [ord::get_db_block]
