@@ -61,7 +61,7 @@ Variants
 --------
 
 Skew is read by the clock check on each variant's DEF at both corners (the
-brief's judge), and again on global routes of the same layout. Slack is that
+check that CI runs), and again on global routes of the same layout. Slack is that
 which the tree stage prints after its timing repair. The repair alone moves
 the global-route figures by about 0.07 ns between runs of one tree (the first
 four rows share one tree), so smaller differences there are noise.
