@@ -66,9 +66,10 @@ Every design item passed. The verdict was FAIL only because six rows of
     PASS  drc          3 of 3 items passed, 3399 s
     SIGNOFF FAIL ovc (not signed off): 27 passed; failed: slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
 
-The rows were removed and the whole run was repeated on the same layout at
-commit ``6e44865``, with the bench's new checks for mutants 11, 33 and 98
-(59 minutes). It wrote ``runs/signoff.csv`` and ended::
+The rows were removed and the whole run was repeated on the same layout,
+with the pending list and the bench as committed in ``6e44865``, whose bench
+has new checks for mutants 11, 33 and 98. It took 59 minutes, wrote
+``runs/signoff.csv`` and ended::
 
     PASS  electrical   28 of 28 items passed, 430 s
     PASS  slack        57 of 57 items passed, 434 s
