@@ -83,3 +83,7 @@ max = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"       # figure accepted to its first shot out
 max = 36
+
+[[goal]]
+figure = "die_area_um2"                   # outline at RTL freeze: 62% utilization, 1.6:1, die 3,083.52 x 1,939.14 um
+max = 5979400
