@@ -81,8 +81,8 @@ foreach clock {clk_core clk_axi} {
     dict set means $clock [mean $registers]
     puts [format "INFO  %s: %d registers, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
         $clock [llength $registers] $low $high [mean $registers] [expr {$high - $low}]]
-    if {$high - $low > $clock_skew_limit} {
-        miss [format "%s registers lie %.3f ns apart, limit %.3f ns" $clock [expr {$high - $low}] $clock_skew_limit]
+    if {$high - $low > $clock_skew_budget($corner)} {
+        miss [format "%s registers lie %.3f ns apart, budget %.3f ns" $clock [expr {$high - $low}] $clock_skew_budget($corner)]
     } else {
         pass [format "%s skew %.3f ns" $clock [expr {$high - $low}]]
     }
