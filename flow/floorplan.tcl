@@ -61,11 +61,25 @@ if {[llength $queue_macros] != 4 || [llength $table_macros] != 2 || [llength $co
     error "expected 4 queue, 2 table, 8 coefficient and 3 shot macros, found [llength $queue_macros], [llength $table_macros], [llength $coef_macros], [llength $shot_macros]"
 }
 
-set two_port_width 685.49
-set two_port_height 219.77
-set coef_width 784.48
-set coef_height 118.78
-set table_width 416.64
+# Every macro lies flat (R0 or MX), so its master's width and height stand as placed.
+proc master_size {block name} {
+    set master [[$block findInst $name] getMaster]
+    set dbu [$block getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+lassign [master_size $block [lindex $queue_macros 0]] two_port_width two_port_height
+lassign [master_size $block [lindex $coef_macros 0]] coef_width coef_height
+lassign [master_size $block [lindex $table_macros 0]] table_width table_height
+foreach {group width height} [list [concat $queue_macros $shot_macros] $two_port_width $two_port_height \
+    $coef_macros $coef_width $coef_height $table_macros $table_width $table_height] {
+    foreach name $group {
+        if {[master_size $block $name] ne [list $width $height]} {
+            error "$name differs in size from the other macros of its zone, which the zones assume"
+        }
+    }
+}
+puts [format "Macros: two-port %.2f x %.2f um, coefficient %.2f x %.2f um, table %.2f x %.2f um" \
+    $two_port_width $two_port_height $coef_width $coef_height $table_width $table_height]
 
 set core_left $core_margin_x
 set core_bottom $core_margin_y
@@ -133,7 +147,7 @@ foreach {upper lower} $coef_macros {
 set table_x [expr {$queue_right - $table_width}]
 set gap_top [expr {$upper_pin_up - $halo_other_edge}]
 set gap_bottom [expr {$lower_pin_down + $two_port_height + $halo_other_edge}]
-put_macro [lindex $table_macros 0] $table_x [expr {$gap_top - $halo_other_edge - $coef_height}] R0
+put_macro [lindex $table_macros 0] $table_x [expr {$gap_top - $halo_other_edge - $table_height}] R0
 put_macro [lindex $table_macros 1] $table_x [expr {$gap_bottom + $halo_other_edge}] MX
 
 # HALOS
