@@ -111,11 +111,12 @@ check-router: gds
 	scripts/listed.sh router_violations scripts/count_violations.sh $(BUILD)/reports/5_3_eco_drc.rpt
 
 # SIGN-OFF
-# Rebuilds the design from synthesis and runs every check of sign-off and of the project.
+# Rebuilds the design from synthesis and runs every check of sign-off and of the project. The run of record adds
+# SIGNOFF_FLAGS=--record, which writes runs/signoff.csv.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final check-floorplan check-router check-clocks model-check scan-sim-final reset-sim-final equiv-final ir-maps
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_detail_place.def
