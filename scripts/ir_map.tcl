@@ -28,8 +28,9 @@ set supply 1.2                          ;# V, typical corner
 set power_scale 1.25
 set least_annotated 95.0                ;# percent of pins
 set toml {import sys, tomllib
-limits = tomllib.load(open(sys.argv[1], "rb"))["limits"]
-print("limit", limits["ir_drop_pct"])
+limits = tomllib.load(open(sys.argv[1], "rb"))
+print("limit", limits["limits"]["ir_drop_pct"])
+print("workload", limits["power"]["workload"])
 for net, sources in tomllib.load(open(sys.argv[2], "rb"))["power"]["sources"].items():
     for layer, x, y in sources:
         print("source", net, layer, x, y)}
@@ -41,6 +42,31 @@ if {![string is double -strict $drop_limit(plain)]} {
     stop "the limits give no ir_drop_pct"
 }
 set drop_limit(scaled) [expr {$drop_limit(plain) * $power_scale}]
+
+# SIGN-OFF POWER
+# Sign-off's timer counts a cell's internal power table without a condition on top of the conditional one that holds,
+# so it reads about 44% more flop power from the same activity than this timer. The drop of the workload that
+# sign-off judges is therefore solved at sign-off's power where that is the larger. Its report must come from this DEF.
+set power_workload [lindex [lsearch -inline -index 0 [split $settings \n] workload] 1]
+set signoff_power_mw {}
+set signoff_report [expr {[info exists ::env(IR_SIGNOFF_REPORT)] ? $::env(IR_SIGNOFF_REPORT) : ""}]
+if {"test=$workload" eq $power_workload && $signoff_report ne "" && [file exists $signoff_report]} {
+    set json {import hashlib, json, sys
+report = json.load(open(sys.argv[1]))
+digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest()
+layouts = [value for name, value in report["inputs"].items() if name.endswith(".def")]
+print(layouts.count(digest), report["figures"].get("power_mw", "none"))}
+    if {[catch {exec python3 -c $json $signoff_report $::env(IR_DEF)} found]} {
+        stop "sign-off's report $signoff_report cannot be read: $found"
+    }
+    lassign $found matches signoff_power_mw
+    if {$matches == 0} {
+        stop "sign-off's report $signoff_report is of another DEF than $::env(IR_DEF)"
+    }
+    if {![string is double -strict $signoff_power_mw] || $signoff_power_mw <= 0.0} {
+        stop "sign-off's report $signoff_report gives no power_mw"
+    }
+}
 
 # LIBRARIES AND LAYOUT
 # The same views as the flow, at the typical corner.
@@ -164,9 +190,14 @@ close $stream
 if {$total <= 0.0} {
     stop "the design draws no power"
 }
+set drop_power $total
+if {$signoff_power_mw ne "" && $signoff_power_mw * 1e-3 > $total} {
+    set drop_power [expr {$signoff_power_mw * 1e-3}]
+}
 
 # STATIC DROP
-# Every instance is given its power in both cases, so that they differ by the scale alone.
+# Every instance is given its power in both cases, so that they differ by the scale alone. Where sign-off's power is
+# the larger, every instance is raised by the same factor.
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
@@ -194,7 +225,7 @@ proc worst_drop {file nominal} {
 }
 
 foreach case {plain scaled} {
-    set scale [expr {$case eq "plain" ? 1.0 : $power_scale}]
+    set scale [expr {($case eq "plain" ? 1.0 : $power_scale) * $drop_power / $total}]
     set stream [open $out/${workload}_instance_power.tsv]
     while {[gets $stream line] >= 0} {
         lassign [split $line \t] name watts
@@ -220,8 +251,14 @@ set lines [list \
     "workload $workload" \
     "corner typical $supply V 25 C" \
     [format "activity %.2f%% of %d pins" $annotated_pct [expr {$annotated + $unannotated}]] \
-    [format "power_mw %.2f" [expr {$total * 1e3}]] \
-    [format "scaled_power_mw %.2f" [expr {$total * $power_scale * 1e3}]]]
+    [format "power_mw %.2f" [expr {$total * 1e3}]]]
+if {"test=$workload" eq $power_workload && $signoff_power_mw eq ""} {
+    lappend lines "signoff_power_mw none, no report at '$signoff_report'"
+} elseif {"test=$workload" eq $power_workload} {
+    lappend lines [format "signoff_power_mw %.2f" $signoff_power_mw]
+}
+lappend lines [format "drop_power_mw %.2f" [expr {$drop_power * 1e3}]] \
+    [format "scaled_power_mw %.2f" [expr {$drop_power * $power_scale * 1e3}]]
 foreach net {VDD VSS} {
     foreach case {plain scaled} {
         lassign $drop($case,$net) volts instance x y
@@ -238,6 +275,12 @@ set stream [open $out/${workload}_ir.rpt w]
 puts $stream [join $lines \n]
 close $stream
 puts [join $lines \n]
+if {$drop_power > $total} {
+    puts [format "ir-map: the %s drop is solved at sign-off's %.2f mW, above this timer's %.2f mW" $workload \
+        [expr {$drop_power * 1e3}] [expr {$total * 1e3}]]
+} elseif {"test=$workload" eq $power_workload && $signoff_power_mw eq ""} {
+    puts "ir-map: no sign-off report at '$signoff_report', the $workload drop is solved at this timer's power"
+}
 if {$failed} {
     stop "the drop of the $workload workload is over its limit"
 }
