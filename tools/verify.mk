@@ -57,16 +57,19 @@ verify-faults: scan-sim-fault reset-sim-fault equiv-fault
 
 # POWER AND IR DROP
 # Power and static drop of the virus and sustained workloads on the built routed design, with a drop map of each
-# rail. The fault target hands the analysis the virus activity under another scope, and the nets' activity without
-# its pins, and each must be refused.
+# rail. The virus drop is solved at sign-off's power where that is the larger, from IR_SIGNOFF_REPORT when it exists.
+# The fault target hands the analysis the virus activity under another scope, the nets' activity without its pins
+# and a sign-off report of another DEF, and each must be refused.
 IR_OUT ?= build/ir
 IR_THREADS ?= 4
+IR_SIGNOFF_REPORT ?= $(BUILD)/signoff/report.json
 IR_FAULT = IR_DEF=$(BUILD)/final.def IR_WORKLOAD=virus IR_OUT=$(IR_OUT)/fault THREADS=$(IR_THREADS)
 
 .PHONY: ir-maps ir-maps-fault
 
 ir-maps:
-	@THREADS=$(IR_THREADS) tools/verify/ir_maps.sh $(FINAL_NETLIST) $(BUILD)/final.def $(IR_OUT)
+	@THREADS=$(IR_THREADS) IR_SIGNOFF_REPORT=$(IR_SIGNOFF_REPORT) \
+		tools/verify/ir_maps.sh $(FINAL_NETLIST) $(BUILD)/final.def $(IR_OUT)
 
 ir-maps-fault:
 	@mkdir -p $(IR_OUT)/fault
@@ -75,3 +78,7 @@ ir-maps-fault:
 		tools/verify/expect_failure.sh 'FAIL, no activity under' $(LAYOUT) scripts/ir_map.tcl
 	@$(IR_FAULT) IR_SAIF=$(IR_OUT)/virus/virus_nets.saif \
 		tools/verify/expect_failure.sh 'FAIL, the simulation gives the activity of' $(LAYOUT) scripts/ir_map.tcl
+	@printf '{"figures": {"power_mw": 224.84}, "inputs": {"build/ovc/final.def": "%064d"}}\n' 0 \
+		> $(IR_OUT)/fault/signoff_other_def.json
+	@$(IR_FAULT) IR_SAIF=$(IR_OUT)/virus/virus.saif IR_SIGNOFF_REPORT=$(IR_OUT)/fault/signoff_other_def.json \
+		tools/verify/expect_failure.sh 'FAIL, sign-off.s report .* is of another DEF' $(LAYOUT) scripts/ir_map.tcl

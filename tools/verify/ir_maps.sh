@@ -1,7 +1,8 @@
 #!/bin/sh
 # Usage: tools/verify/ir_maps.sh NETLIST DEF OUTDIR [WORKLOAD...]
 # Power and static drop of each workload (virus and sustained by default) on the routed design, and a drop map of
-# each rail at 1.25 times the workload's power, as OUTDIR/ir_WORKLOAD_RAIL.png.
+# each rail at 1.25 times the workload's power, as OUTDIR/ir_WORKLOAD_RAIL.png. IR_SIGNOFF_REPORT names sign-off's
+# report.json of the same DEF, whose power the virus drop is solved at where it exceeds the analysis' own.
 set -eu
 
 netlist=$1
@@ -51,18 +52,21 @@ for net in VDD VSS; do
     nominal=$( [ "$net" = VDD ] && echo 1.2 || echo 0.0 )
     for workload in $workloads; do
         power=$(awk '$1 == "scaled_power_mw" { print $2 }' "$out/$workload/${workload}_ir.rpt")
+        basis=$(awk '$1 == "drop_power_mw" { print $2 }' "$out/$workload/${workload}_ir.rpt")
         python3 scripts/ir_plot.py "$out/$workload/${workload}_scaled_$net.csv" "$out/$workload/outline.txt" \
             "$out/ir_${workload}_$(echo $net | tr A-Z a-z).png" --net $net --nominal "$nominal" --scale-mv "$scale" \
-            --title "$net drop, $workload workload at 1.25 times its power ($power mW), typical corner"
+            --title "$net drop, $workload workload at $power mW (1.25 times $basis mW), typical corner"
     done
 done
 
 # SUMMARY
-printf '%-10s %9s %11s %11s %11s %11s\n' workload power_mw VDD_1x_mV VDD_1.25x_mV VSS_1x_mV VSS_1.25x_mV
+printf '%-10s %9s %14s %11s %11s %11s %11s\n' workload power_mw drop_power_mw VDD_1x_mV VDD_1.25x_mV VSS_1x_mV \
+    VSS_1.25x_mV
 for workload in $workloads; do
     awk -v workload=$workload '
         $1 == "power_mw" { power = $2 }
+        $1 == "drop_power_mw" { basis = $2 }
         $1 == "drop" { drop[$2 "," $3] = $4 }
-        END { printf "%-10s %9.2f %11.2f %11.2f %11.2f %11.2f\n", workload, power, drop["VDD,plain"],
+        END { printf "%-10s %9.2f %14.2f %11.2f %11.2f %11.2f %11.2f\n", workload, power, basis, drop["VDD,plain"],
               drop["VDD,scaled"], drop["VSS,plain"], drop["VSS,scaled"] }' "$out/$workload/${workload}_ir.rpt"
 done
