@@ -140,13 +140,11 @@ Against sign-off
 ----------------
 
 The sign-off run on the same DEF reads the virus at 224.8 mW, with drops of
-6.52 mV (0.54%) on VDD and 4.49 mV (0.37%) on VSS. Summed by instance, the
-macros agree exactly (63.88 mW) and the other cells within 1 mW (99.8 against
-100.7 mW), and the whole difference lies in the flops (61.2 mW in sign-off,
-42.6 mW here). The flops' Liberty gives the output's internal power in
-separate tables under ``SCE`` and ``!SCE`` and in one more without a
-condition, so the two timers likely read those tables differently. This is not
-resolved. Per watt our solution is the stricter one (35.4 against 29.0 mV/W on
+6.52 mV (0.54%) on VDD and 4.49 mV (0.37%) on VSS. The record "Flop power
+against sign-off" (run 14, Cause) traces the flops' 18.6 mW to sign-off's
+reading of their unconditioned internal power tables, and solves the drop at
+sign-off's power from then on (9.94 mV on VDD and 7.03 mV on VSS at 1.25
+times). Per watt our solution is the stricter one (35.4 against 29.0 mV/W on
 VDD, 25.0 against 20.0 mV/W on VSS). It places the worst VDD drop at the east
 edge, where sign-off places it 340 um further west and 160 um lower, and the
 worst VSS drop in the west band, where sign-off finds it in the east half
