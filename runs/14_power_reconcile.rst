@@ -5,7 +5,7 @@ On the routed design of run 11 (the final DEF that ``make final`` built from
 commit 81db43f, SHA-256 ``80482e39...``), sign-off reads the virus workload
 at 224.84 mW and the drop analysis of ``make ir-maps`` at 207.15 mW. Summed by
 instance, the macros agree (63.88 mW in both) and the other cells within
-1 mW (99.76 mW in sign-off, 100.70 mW here). The whole difference lies in the
+1 mW (99.76 mW in sign-off, 100.70 mW here). The difference lies in the
 12,509 scan flops: 61.20 mW in sign-off against 42.58 mW here, of which
 55.48 against 36.75 mW is internal power.
 
@@ -35,9 +35,9 @@ The cause is how the two timers read the flop's internal power tables. For
   condition, which is equal to the ``SCE`` table.
 * On ``CLK``, seven tables under conditions on ``RESET_B``, ``SCD``, ``SCE``,
   ``D`` and ``Q``, of 0.010 to 0.011 pJ per transition in the states that
-  occur here, and one without a condition (0.0109 pJ). The conditions cover every state except ``D``
-  unequal to ``Q`` with ``SCE`` low (the edge that loads a new value) and
-  ``Q`` high in reset.
+  occur here, and one without a condition (0.0109 pJ). The conditions cover
+  every state except ``D`` unequal to ``Q`` with ``SCE`` low (the edge that
+  loads a new value) and ``Q`` high in reset.
 * On ``D``, one table under ``!CLK * RESET_B * !SCE`` and an equal one
   without a condition.
 
@@ -47,9 +47,9 @@ covers. The analysis reads it that way, so a clock edge costs about
 on top of the conditional table that holds. That doubles the energy of every
 clock edge that loads no new value, and makes a ``D`` transition cost 1.5 to
 2 times the library's energy. On ``Q`` it gives the default (``SCE``) table
-the same weight as the ``!SCE`` table. The analysis
-follows the library, and its power is the right one. Nothing in the script's
-activity, scan-enable state, clock-pin activity or corner needs a change.
+the same weight as the ``!SCE`` table. The analysis follows the library, and
+its power is the right one. Nothing in the script's activity, scan-enable
+state, clock-pin activity or corner needs a change.
 
 Named flops
 -----------
