@@ -112,11 +112,13 @@ check-router: gds
 
 # SIGN-OFF
 # Rebuilds the design from synthesis and runs every check of sign-off and of the project. The run of record adds
-# SIGNOFF_FLAGS=--record, which writes runs/signoff.csv.
+# SIGNOFF_FLAGS=--record, which writes runs/signoff.csv. The drop maps follow sign-off, whose power they take where it
+# is the larger.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final check-floorplan check-router check-clocks model-check scan-sim-final reset-sim-final equiv-final ir-maps
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) final check-floorplan check-router check-clocks model-check scan-sim-final reset-sim-final equiv-final
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+		$(MAKE) ir-maps && exit $$status
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_detail_place.def
