@@ -23,6 +23,121 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK GATE COPIES
+# The RTL's clock gates drive registers spread over up to 2,000 um, and the tree builder balances the long subtree
+# below such a gate only coarsely, with hops of 400 to 600 um across the macros. Each gate's registers are therefore
+# halved along the longer side, where the halves lie tightest, until no group is wider than clock_gate_span. The gate
+# keeps the group nearest to it and each other group gets a copy with the same inputs, placed among its registers, so
+# that the tree reaches every group at its top level.
+proc register_groups {sinks span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set count [llength $sorted]
+    set sum 0.0
+    set squares 0.0
+    foreach sink $sorted {
+        set value [lindex $sink $axis]
+        set sum [expr {$sum + $value}]
+        set squares [expr {$squares + double($value) * $value}]
+    }
+    set best_cost inf
+    set cut 1
+    set left_sum 0.0
+    set left_squares 0.0
+    for {set left 1} {$left < $count} {incr left} {
+        set value [lindex $sorted $left-1 $axis]
+        set left_sum [expr {$left_sum + $value}]
+        set left_squares [expr {$left_squares + double($value) * $value}]
+        set right_sum [expr {$sum - $left_sum}]
+        set cost [expr {$left_squares - $left_sum * $left_sum / $left
+            + $squares - $left_squares - $right_sum * $right_sum / ($count - $left)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set cut $left
+        }
+    }
+    concat [register_groups [lrange $sorted 0 $cut-1] $span] [register_groups [lrange $sorted $cut end] $span]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+        lappend gates $inst
+    }
+}
+set copies 0
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set groups [register_groups $sinks [expr {round($clock_gate_span * $dbu)}]]
+    if {[llength $groups] < 2} continue
+
+    set places {}
+    foreach group $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
+        set nearest ""
+        set nearest_distance inf
+        foreach sink $group {
+            set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest [[lindex $sink 0] getInst]
+                set nearest_distance $distance
+            }
+        }
+        lappend places [$nearest getLocation]
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set kept 0
+    set kept_distance inf
+    for {set index 0} {$index < [llength $places]} {incr index} {
+        lassign [lindex $places $index] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance < $kept_distance} {
+            set kept $index
+            set kept_distance $distance
+        }
+    }
+    $gate setLocation {*}[lindex $places $kept]
+
+    set number 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        if {$index == $kept} continue
+        incr number
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$number"]
+        $copy setLocation {*}[lindex $places $index]
+        $copy setPlacementStatus PLACED
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_clone_$number"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink [lindex $groups $index] {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $net
+        }
+        incr copies
+    }
+    puts [format "%s: %d registers in %d groups" [$gate getName] [llength $sinks] [llength $groups]]
+}
+puts "$copies clock gate copies for [llength $gates] gates"
+global_connect
+detailed_placement
+
 # CLOCK TREES
 build_clock_trees $clock_skew_limit
 estimate_parasitics -placement
@@ -73,16 +188,20 @@ proc net_driver {net} {
     return ""
 }
 
+# With the gates copied, the tree runs its in-phase nets from the root straight to about 1.2 ns, past the arrivals
+# that the lead asks for, so an inverted tree net is taken too, with an inverter as the feed of its branch.
 set register_arrival [mean_arrival clk_core]
 set taps {}
 foreach entry [tree_nets [$block findNet clk_core] 0] {
     lassign $entry net inverted
     set driver [net_driver $net]
-    if {$inverted || $driver eq ""} continue
-    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    lappend taps [list $net $arrival {*}[lrange [$driver getAvgXY] 1 2]]
+    if {$driver eq ""} continue
+    set edge [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] $edge]
+    lappend taps [list $net $arrival {*}[lrange [$driver getAvgXY] 1 2] $inverted]
 }
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set inverter_master [[ord::get_db] findMaster $macro_clock_inverter]
 dict for {name pins} $macro_clocks {
     set inst [$block findInst $name]
     set x 0
@@ -98,7 +217,7 @@ dict for {name pins} $macro_clocks {
     set best ""
     set best_distance inf
     foreach tap $taps {
-        lassign $tap net arrival tap_x tap_y
+        lassign $tap net arrival tap_x tap_y inverted
         set early [expr {$register_arrival - $arrival - $macro_clock_lead}]
         if {$early < $macro_branch_delay(low) || $early > $macro_branch_delay(high)} continue
         set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
@@ -110,9 +229,9 @@ dict for {name pins} $macro_clocks {
     if {$best eq ""} {
         error "no net of the clk_core tree arrives early enough for $name"
     }
-    lassign $best tap_net arrival tap_x tap_y
+    lassign $best tap_net arrival tap_x tap_y inverted
 
-    set feed [odb::dbInst_create $block $buffer_master "${name}_clock_feed"]
+    set feed [odb::dbInst_create $block [expr {$inverted ? $inverter_master : $buffer_master}] "${name}_clock_feed"]
     $feed setLocation $tap_x $tap_y
     $feed setPlacementStatus PLACED
     set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_buffer"]
@@ -123,13 +242,14 @@ dict for {name pins} $macro_clocks {
     $trunk setSigType CLOCK
     $branch setSigType CLOCK
     [$feed findITerm A] connect $tap_net
-    [$feed findITerm X] connect $trunk
+    [$feed findITerm [expr {$inverted ? "Y" : "X"}]] connect $trunk
     [$buffer findITerm A] connect $trunk
     [$buffer findITerm X] connect $branch
     foreach pin $pins {
         [$inst findITerm $pin] connect $branch
     }
-    puts [format "%s: clock from %s, %.0f um away" $name [$tap_net getName] [expr {$best_distance / double($dbu)}]]
+    puts [format "%s: clock from %s%s, %.0f um away" $name [$tap_net getName] [expr {$inverted ? " (inverted)" : ""}] \
+        [expr {$best_distance / double($dbu)}]]
 }
 global_connect
 detailed_placement
