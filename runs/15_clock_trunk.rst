@@ -73,3 +73,129 @@ count of the same cell and the same length of wire. The registers and gates of
 each zone then move to its tap net, and the tree builder runs with every tap
 net and every gated net listed, so that it leaves the trunk alone and builds a
 tree behind each gate. The trunk cells are kept from later repairs.
+
+Runs
+----
+
+Every run starts from the committed detailed placement and runs a copy of the
+tree stage in which the trunk script takes the place of the plain tree build,
+on 4 threads. The trunk script hands the tree builder its list of nets through
+the layout hook ``build_clock_trees``, which needs a second, optional argument
+for that (the nets to build on). The committed hook takes only the skew limit,
+so these runs used a copy of the hook with that argument, and the stage does
+not source the script yet. The tree builder's own aim stays at
+``clock_skew_limit`` (0.1 ns).
+
+The first build listed every tap net and every gated net in one call. The
+tree builder then builds each net on its own, and the registers of
+``clk_core`` came 2.0 ns apart by its own timer. Building the gated nets first
+and the tap nets after them lets the upper trees allow for the lower ones.
+The taps then differ by the latency of their zones' trees (the coefficient
+tap's registers came 0.2 ns early), so a tap whose registers lie early by the
+middle of their span gets trunk cells ahead of its last one, each about
+0.1 ns at the slow corner.
+
+With ``sg13g2_buf_8`` at most 300 um apart the trunk has 3 cells to the fork
+and 5 to each tap and reaches the taps at about 1.3 ns (slow). With
+``sg13g2_buf_16`` at most 600 um apart it has 2 and 3 cells and reaches them
+at 0.94 to 0.97 ns, which takes 0.35 ns off every register and reads better
+on global routes at the slow corner (0.392 against 0.426 ns), so that variant
+was routed. Its taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - place (um)
+     - trunk wire from the pin (um)
+     - arrival on global routes, slow / fast (ns)
+   * - figure queue
+     - (500, 983)
+     - 2,061
+     - 0.967 / 0.443
+   * - coefficient store
+     - (727, 938)
+     - 1,800
+     - 0.943 / 0.430
+   * - logic column
+     - (2,059, 986)
+     - 1,944
+     - 0.953 / 0.439
+   * - east zone
+     - (2,585, 746)
+     - 2,038
+     - 1.059 / 0.485 (one pad cell)
+
+The coefficient branch came out 260 um short: its detour would cross the
+subfield table's macro or the coefficient macros, and the cells went to the
+nearest rows. It reaches its tap 0.024 ns before the queue tap all the same.
+The east tap carries one pad cell, which its zone's tree asked for.
+
+Results
+-------
+
+Skew, insertion and the clock check's other readings are from
+``scripts/check_clocks.tcl`` on the ECO stage's DEF at each corner, for the
+committed flow on a copy of its DEF and for the trunk on its own. Power is the
+clock group of the power report at the typical corner on the ECO stage's
+extracted wires, and the clock cells are the buffers and inverters that drive
+a clock net, the trunk, the macros' branches and the alignment buffers
+included (the tree builder alone made 2,579 of the committed ones).
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the ECO stage
+     - committed
+     - trunk
+   * - clk_core, slow (ns)
+     - 2.131 to 2.643 (0.512)
+     - 2.292 to 2.643 (0.351)
+   * - clk_core, fast (ns)
+     - 0.892 to 1.176 (0.284)
+     - 0.995 to 1.230 (0.235)
+   * - clk_axi skew, slow / fast (ns)
+     - 0.093 / 0.050
+     - 0.056 / 0.032
+   * - macros' lead, slow (ns)
+     - 0.550 to 0.983
+     - 0.336 to 0.759
+   * - clk_core after clk_axi, slow / fast (ns)
+     - -0.030 / +0.008
+     - -0.037 / -0.029
+   * - clock cells
+     - 2,681
+     - 3,394
+   * - clock wire (um)
+     - 480,191
+     - 543,012
+   * - clock power, typical (mW)
+     - 19.7
+     - 30.5
+   * - setup / hold, ECO stage (ns)
+     - +0.101 / +0.032
+     - +0.266 / +0.032
+
+On the budget of the layout notes (0.40 ns slow, 0.14 ns fast) the trunk
+passes at the slow corner and still fails at the fast one. Setup gains
+0.165 ns. The macros' lead misses its lower bound (0.35 ns) by 0.014 ns after
+the ECO stage, which lengthened the branch of one macro; after detailed
+routing it read 0.457 to 0.759 ns. The clock costs 10.8 mW more, from 713 more
+cells and 13% more wire.
+
+Before routing the readings disagree. The clock check on the tree stage's DEF
+reads 0.695 ns (slow) and 0.737 ns (fast) against 0.398 and 0.363 ns for the
+committed tree, while global routes of the same stage read 0.392 and
+0.282 ns against 0.456 and 0.289 ns. Only the global routes ranked the two
+as routing did.
+
+What binds
+----------
+
+On global routes the largest spreads are among the registers of one gate,
+which the trunk does not touch: 0.251 ns behind
+``u_coef_store.lane[0].u_broadcast_gate``, 0.243 ns behind
+``lane[0].u_lane.u_gate_1`` (81 registers between x = 90 and 2,058 um),
+0.231 and 0.178 ns behind the two stage gates and 0.159 ns behind
+``u_mem_access.u_config_gate`` at the slow corner. These are the subtrees that
+the gate copies split, so the two changes should add.
