@@ -346,6 +346,5 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "$added trunk cells pad the early taps"
 
-# Later repairs would size or rebuffer the trunk.
+# Later repairs would size or remove the trunk's cells. Its nets stay free, since the macros' branch may tap one.
 set_dont_touch [lmap cell $trunk_cells {get_cells [$cell getName]}]
-set_dont_touch [lmap net $trunk_nets {get_nets [$net getName]}]

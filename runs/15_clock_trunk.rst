@@ -126,7 +126,7 @@ was routed. Its taps:
      - 2,038
      - 1.059 / 0.485 (one pad cell)
 
-The coefficient branch came out 260 um short: its detour would cross the
+The coefficient branch came out 253 um short: its detour would cross the
 subfield table's macro or the coefficient macros, and the cells went to the
 nearest rows. It reaches its tap 0.024 ns before the queue tap all the same.
 The east tap carries one pad cell, which its zone's tree asked for.
@@ -189,6 +189,65 @@ committed tree, while global routes of the same stage read 0.392 and
 0.282 ns against 0.456 and 0.289 ns. Only the global routes ranked the two
 as routing did.
 
+Other variants
+--------------
+
+Two more variants were routed the same way. In the first, the tree builder
+first builds every clock as the flow always has, and the 249 cells of the
+``clk_core`` tree above its gates and registers are then removed before the
+trunk goes in, so that ``clk_axi`` and the trees behind the gates stay as
+committed. That tree build also moves the gates towards their registers, so
+the coefficient tap moved into the second band from the bottom. The second is
+the routed trunk with two corrections to the script: the detour is chosen by
+where its cells land on rows (the coefficient branch came out 147 um short in
+place of 253), and pads are counted against the latest tap before padding,
+because counting against the latest tap after each round let two taps pad
+each other in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - check at the stage, slow / fast (ns)
+     - global routes, slow / fast (ns)
+     - after the ECO stage, slow / fast (ns)
+     - setup after the ECO stage (ns)
+   * - committed
+     - 0.398 / 0.363
+     - 0.456 / 0.289
+     - 0.512 / 0.284
+     - +0.101
+   * - trunk of ``sg13g2_buf_8``, 300 um
+     - 0.770 / 0.671
+     - 0.426 / 0.238
+     - not routed
+     -
+   * - trunk of ``sg13g2_buf_16``, 600 um (the results above)
+     - 0.695 / 0.737
+     - 0.392 / 0.282
+     - 0.351 / 0.235
+     - +0.266
+   * - the first tree kept below the gates
+     - 0.406 / 0.411
+     - 0.348 / 0.159
+     - 0.495 / 0.270
+     - +0.249
+   * - the routed trunk with both corrections
+     - 0.708 / 0.744
+     - not read
+     - 0.437 / 0.265
+     - +0.006
+
+Keeping the first tree gave the best readings before routing and lost them
+after it. Its registers behind ``u_coef_store.lane[0].u_broadcast_gate``
+read 2.197 to 2.343 ns on global routes and 2.411 to 2.759 ns routed, at the
+slow corner. The two corrections changed only the trunk's geometry, and still
+moved the routed skew by 0.086 ns and setup by 0.26 ns, so differences of that
+size between single routed runs are not yet a ranking. The committed script is
+the routed trunk, with its nets left free of the keep-out that holds its cells:
+the macros' branch stopped (ODB-0373) in the run that kept the first tree,
+where it chose a trunk net to tap.
+
 What binds
 ----------
 
@@ -197,5 +256,17 @@ which the trunk does not touch: 0.251 ns behind
 ``u_coef_store.lane[0].u_broadcast_gate``, 0.243 ns behind
 ``lane[0].u_lane.u_gate_1`` (81 registers between x = 90 and 2,058 um),
 0.231 and 0.178 ns behind the two stage gates and 0.159 ns behind
-``u_mem_access.u_config_gate`` at the slow corner. These are the subtrees that
-the gate copies split, so the two changes should add.
+``u_mem_access.u_config_gate`` at the slow corner. Routed, the queue zone's
+registers span 2.322 to 2.643 ns and the east zone's 2.292 to 2.478 ns. These
+are the subtrees that the gate copies split, so the two changes should add.
+
+Not done
+--------
+
+* The stage does not source the script yet, and the layout hook needs its
+  second argument first.
+* The corrections to the detour and to the pad count were routed once and
+  are not in the committed script.
+* Only one routed run of each variant, and none with the gate copies.
+* Clock power, cells and wire were read for the routed trunk alone. The sign-off
+  checks were not run on any variant.
