@@ -67,12 +67,13 @@ shortest way to the farthest tap (the second band from the bottom, at
 y = 730 um).
 
 Every branch is drawn as long as the longest, a shorter one taking a detour
-off its last leg. The root and each branch carry ``sg13g2_buf_8`` cells at equal
-steps of their length, at most 300 um apart, so every tap sits behind the same
-count of the same cell and the same length of wire. The registers and gates of
-each zone then move to its tap net, and the tree builder runs with every tap
-net and every gated net listed, so that it leaves the trunk alone and builds a
-tree behind each gate. The trunk cells are kept from later repairs.
+off its last leg. The root and each branch carry cells of one kind at equal
+steps of their length (``sg13g2_buf_16`` at most 600 um apart in the
+committed settings), so every tap sits behind the same count of the same cell
+and the same length of wire. The registers and gates of each zone then move to
+its tap net, and the tree builder is given the tap nets and the gated nets, so
+that it leaves the trunk alone and builds a tree behind each gate. The trunk
+cells are kept from later repairs.
 
 Runs
 ----
