@@ -186,9 +186,8 @@ proc point_at {points distance} {
 }
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set trunk_cells {}
-set trunk_nets {}
 proc trunk_chain {name points count input} {
-    global block dbu trunk_master trunk_cells trunk_nets
+    global block dbu trunk_master trunk_cells
     set length [path_length $points]
     set net $input
     for {set index 1} {$index <= $count} {incr index} {
@@ -201,7 +200,6 @@ proc trunk_chain {name points count input} {
         $net setSigType CLOCK
         [$cell findITerm X] connect $net
         lappend trunk_cells $cell
-        lappend trunk_nets $net
     }
     return $net
 }
@@ -337,7 +335,6 @@ for {set round 0} {$round < 12} {incr round} {
         [$pad findITerm X] connect $net
         $input connect $net
         lappend trunk_cells $pad
-        lappend trunk_nets $net
         incr padded
     }
     if {$padded == 0} break

@@ -243,23 +243,97 @@ Keeping the first tree gave the best readings before routing and lost them
 after it. Its registers behind ``u_coef_store.lane[0].u_broadcast_gate``
 read 2.197 to 2.343 ns on global routes and 2.411 to 2.759 ns routed, at the
 slow corner. The two corrections changed only the trunk's geometry, and still
-moved the routed skew by 0.086 ns and setup by 0.26 ns, so differences of that
-size between single routed runs are not yet a ranking. The committed script is
+moved the routed skew by 0.086 ns and setup by 0.26 ns. The flow itself
+repeats: the committed script, run again from the same placement, gave the
+same figures to the picosecond. Small changes to the trunk's geometry
+therefore move the routed result by that much, and a single routed run ranks
+two variants only where they differ by more. The committed script is
 the routed trunk, with its nets left free of the keep-out that holds its cells:
 the macros' branch stopped (ODB-0373) in the run that kept the first tree,
 where it chose a trunk net to tap.
 
+With the gate copies
+--------------------
+
+The tree stage as committed since this run began copies each clock gate whose
+registers spread wider than 300 um (316 copies of 107 gates) before the tree
+is built. We ran that stage with the trunk script in place of its tree build,
+the rest as above. The copies take the gates to their registers, so the taps
+moved (queue (287, 997), coefficient (1,129, 1,130), logic (2,075, 868) and
+east (2,676, 897) um) and the fork went to the band at y = 1,210 um. The
+logic tap's tree came out latest, and 12 pad cells brought the others to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the ECO stage
+     - committed (run 11 flow)
+     - trunk
+     - gate copies (their own run)
+     - trunk and gate copies
+   * - clk_core, slow (ns)
+     - 0.512
+     - 0.351
+     - 0.454
+     - 2.695 to 2.982 (0.287)
+   * - clk_core, fast (ns)
+     - 0.284
+     - 0.235
+     - 0.185
+     - 1.153 to 1.302 (0.149)
+   * - clk_axi skew, slow / fast (ns)
+     - 0.093 / 0.050
+     - 0.056 / 0.032
+     -
+     - 0.045 / 0.054
+   * - macros' lead, slow (ns)
+     - 0.550 to 0.983
+     - 0.336 to 0.759
+     -
+     - 0.589 to 0.964
+   * - clock cells
+     - 2,681
+     - 3,394
+     -
+     - 3,698
+   * - clock wire (um)
+     - 480,191
+     - 543,012
+     -
+     - 433,218
+   * - clock power, typical (mW)
+     - 19.7
+     - 30.5
+     -
+     - 34.7
+   * - setup / hold, ECO stage (ns)
+     - +0.101 / +0.032
+     - +0.266 / +0.032
+     -
+     - +0.363 / +0.074
+
+The two changes add. Together they pass the slow budget by 0.113 ns and miss
+the fast one (0.14 ns) by 0.009 ns, with every other reading of the clock
+check passing. The figures of the gate copies alone are those of their own
+routed run, which we did not repeat. The price is 15.0 mW more clock power
+than committed and 0.567 ns more mean insertion at the slow corner (2.823
+against 2.256 ns). Routed, the widest spread behind one gate is 0.040 ns,
+and the skew now lies between the zones: the logic zone's registers span
+2.695 to 2.891 ns and the coefficient zone's 2.821 to 2.982 ns, at the slow
+corner.
+
 What binds
 ----------
 
-On global routes the largest spreads are among the registers of one gate,
-which the trunk does not touch: 0.251 ns behind
+For the trunk alone, on global routes the largest spreads are among the
+registers of one gate, which the trunk does not touch: 0.251 ns behind
 ``u_coef_store.lane[0].u_broadcast_gate``, 0.243 ns behind
 ``lane[0].u_lane.u_gate_1`` (81 registers between x = 90 and 2,058 um),
 0.231 and 0.178 ns behind the two stage gates and 0.159 ns behind
 ``u_mem_access.u_config_gate`` at the slow corner. Routed, the queue zone's
 registers span 2.322 to 2.643 ns and the east zone's 2.292 to 2.478 ns. These
-are the subtrees that the gate copies split, so the two changes should add.
+are the subtrees that the gate copies split, and with them the skew between
+zones binds, as above.
 
 Not done
 --------
@@ -268,6 +342,10 @@ Not done
   second argument first.
 * The corrections to the detour and to the pad count were routed once and
   are not in the committed script.
-* Only one routed run of each variant, and none with the gate copies.
-* Clock power, cells and wire were read for the routed trunk alone. The sign-off
-  checks were not run on any variant.
+* Only one routed run of each variant.
+* Clock power, cells and wire were read for the routed trunk and the combined
+  run only. The sign-off checks, equivalence, scan and reset runs were not
+  run on any variant.
+* The pads balance the taps by the stage's own estimate, which disagrees with
+  the routed arrivals by up to 0.1 ns. A tap that stays latest could instead
+  be moved or given a shorter tree.
