@@ -164,10 +164,10 @@ for {set added 0} {$added < 12} {incr added} {
 }
 
 # EARLY BRANCH
-# Each macro gets a buffer beside its clock pins, fed over its own wire by a second buffer that stands beside the
-# driver of a clk_core tree net: the nearest net that carries the clock in phase, lies ahead of every clock gate and
-# arrives early enough for the planned lead. The tree net takes only one more input, so its own registers keep
-# their arrival.
+# Each macro gets a buffer beside its clock pins, fed over its own wire by a second buffer (an inverter on an inverted
+# net) placed beside the driver of a clk_core tree net: the nearest net that lies ahead of every clock gate and arrives
+# early enough for the planned lead. A small feed buffer joins the branch to the tree net. Hung on the net itself, the
+# second buffer's input load slowed the other branches of weak tree drivers and the gates below them.
 proc tree_nets {net inverted} {
     set found [list [list $net $inverted]]
     foreach iterm [$net getITerms] {
@@ -200,6 +200,7 @@ foreach entry [tree_nets [$block findNet clk_core] 0] {
     set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] $edge]
     lappend taps [list $net $arrival {*}[lrange [$driver getAvgXY] 1 2] $inverted]
 }
+set feed_master [[ord::get_db] findMaster $macro_clock_feed]
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set inverter_master [[ord::get_db] findMaster $macro_clock_inverter]
 dict for {name pins} $macro_clocks {
@@ -231,18 +232,25 @@ dict for {name pins} $macro_clocks {
     }
     lassign $best tap_net arrival tap_x tap_y inverted
 
-    set feed [odb::dbInst_create $block [expr {$inverted ? $inverter_master : $buffer_master}] "${name}_clock_feed"]
+    set feed [odb::dbInst_create $block $feed_master "${name}_clock_feed"]
     $feed setLocation $tap_x $tap_y
     $feed setPlacementStatus PLACED
+    set driver [odb::dbInst_create $block [expr {$inverted ? $inverter_master : $buffer_master}] "${name}_clock_driver"]
+    $driver setLocation $tap_x $tap_y
+    $driver setPlacementStatus PLACED
     set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_buffer"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    set stub [odb::dbNet_create $block "${name}_clock_stub"]
     set trunk [odb::dbNet_create $block "${name}_clock_trunk"]
     set branch [odb::dbNet_create $block "${name}_clock"]
+    $stub setSigType CLOCK
     $trunk setSigType CLOCK
     $branch setSigType CLOCK
     [$feed findITerm A] connect $tap_net
-    [$feed findITerm [expr {$inverted ? "Y" : "X"}]] connect $trunk
+    [$feed findITerm X] connect $stub
+    [$driver findITerm A] connect $stub
+    [$driver findITerm [expr {$inverted ? "Y" : "X"}]] connect $trunk
     [$buffer findITerm A] connect $trunk
     [$buffer findITerm X] connect $branch
     foreach pin $pins {

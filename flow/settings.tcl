@@ -34,9 +34,10 @@ set chain_balance 0.10
 set macro_clock_lead 0.7                ;# ns, macros' clock pins ahead of the registers
 set clock_skew_limit 0.1                ;# ns, the tree builder's aim
 array set clock_skew_budget {slow 0.40 fast 0.14}  ;# ns, register skew of each clock, derived in the layout notes
-set macro_clock_buffer sg13g2_buf_8     ;# the two buffers of each macro's branch
-set macro_clock_inverter sg13g2_inv_8   ;# feed of a branch from an inverted tree net
-array set macro_branch_delay {low 0.25 high 0.55}  ;# ns, from a tree net through the two buffers of the branch
+set macro_clock_feed sg13g2_buf_2       ;# on the tree net, small to keep the branch's load off the tree
+set macro_clock_buffer sg13g2_buf_8     ;# the branch's driver and the buffer at the macro's clock pins
+set macro_clock_inverter sg13g2_inv_8   ;# the driver of a branch from an inverted tree net
+array set macro_branch_delay {low 0.35 high 0.65}  ;# ns, from a tree net through the three cells of the branch
 set clock_align_buffer sg13g2_buf_4     ;# added at the clk_axi root
 set clock_align_tolerance 0.05          ;# ns, between the mean arrivals of the two clocks
 set clock_gate_cell sg13g2_slgcp_1
