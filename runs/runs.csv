@@ -26,3 +26,4 @@ run,netlist,stage,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cell_area_um2,not
 10_ir_maps,retimed lanes,final,,,,,,,sustained workload at the typical corner: 158.40 mW; static drop VDD 5.77 mV (0.48%) and VSS 3.90 mV (0.33%); at 1.25 times 7.21 and 4.87 mV
 11_signoff,retimed lanes,eco,0.101,,0.032,0,0,,targeted ECO rounds on the flow's extraction: 50 drivers sized up, 6 nets split, 38 hold delay cells; 0 pins over limits
 11_signoff,retimed lanes,signoff,0.218,0.00,0.020,0,0,2190570,whole sign-off at 81db43f: every check passed; six stale pending rows failed the verdict; virus 224.8 mW, IR 0.54%
+13_gate_clones,retimed lanes,eco,0.338,,0.076,0,0,,316 copies of 107 clock gates and a feed buffer on each macro branch: clk_core routed skew 0.269/0.126 ns (0.512/0.284 committed); sign-off slack +0.439/+0.067 ns; 2 slew pins 0.006 ns over at sign-off
