@@ -335,17 +335,33 @@ registers span 2.322 to 2.643 ns and the east zone's 2.292 to 2.478 ns. These
 are the subtrees that the gate copies split, and with them the skew between
 zones binds, as above.
 
+Outcome
+-------
+
+The trunk is not applied. With the macro branches' feed buffer of run 13,
+the gate copies alone route to 0.269 ns (slow) and 0.126 ns (fast), within
+both budgets, at 0.4 mW more clock power than committed, where the trunk
+with the earlier copies missed the fast budget at 15.0 mW more. The script
+was taken out of the flow again, and it stands in the history at commit
+c907fb2.
+
+One fault of the script showed only at sign-off. It named each trunk net as
+the cell that drives it, and sign-off's timing read those 27 nets at
+18.6 fF, the load of one pin, without their wires. Its launch clock at the
+fast corner then came 0.26 ns earlier than the flow's, and 17 paths from
+``clk_core`` to ``clk_axi`` missed hold by up to 0.041 ns
+(``signoff run --only slack,electrical`` on the combined layout). The flow's
+own timing read the same DEF correctly. Nets of a later trunk need names of
+their own.
+
 Not done
 --------
 
-* The stage does not source the script yet, and the layout hook needs its
-  second argument first.
 * The corrections to the detour and to the pad count were routed once and
   are not in the committed script.
 * Only one routed run of each variant.
 * Clock power, cells and wire were read for the routed trunk and the combined
-  run only. The sign-off checks, equivalence, scan and reset runs were not
-  run on any variant.
+  run only. Equivalence, scan and reset runs were not run on any variant.
 * The pads balance the taps by the stage's own estimate, which disagrees with
   the routed arrivals by up to 0.1 ns. A tap that stays latest could instead
   be moved or given a shorter tree.
