@@ -27,3 +27,6 @@ run,netlist,stage,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cell_area_um2,not
 11_signoff,retimed lanes,eco,0.101,,0.032,0,0,,targeted ECO rounds on the flow's extraction: 50 drivers sized up, 6 nets split, 38 hold delay cells; 0 pins over limits
 11_signoff,retimed lanes,signoff,0.218,0.00,0.020,0,0,2190570,whole sign-off at 81db43f: every check passed; six stale pending rows failed the verdict; virus 224.8 mW, IR 0.54%
 13_gate_clones,retimed lanes,eco,0.338,,0.076,0,0,,316 copies of 107 clock gates and a feed buffer on each macro branch: clk_core routed skew 0.269/0.126 ns (0.512/0.284 committed); sign-off slack +0.439/+0.067 ns; 2 slew pins 0.006 ns over at sign-off
+14_power_reconcile,retimed lanes,final,,,,,,,flop internal power: sign-off 55.48 mW against 36.75 mW here on the same activity (default tables added on top of the conditional ones); virus drop solved at sign-off's 224.84 mW: VDD 9.94 mV (0.83%) and VSS 7.03 mV (0.59%) at 1.25 times
+15_clock_trunk,retimed lanes,eco,0.266,,0.032,0,0,,equal trunk branches from the clock pin to a tap in each zone: clk_core routed skew 0.351/0.235 ns; clock power 30.5 mW against 19.7 mW; not applied
+15_clock_trunk,retimed lanes,eco,0.363,,0.074,0,0,,the trunk with the first gate copies: 0.287/0.149 ns; sign-off read the trunk's nets without wires (named as their drivers) and 17 hold paths missed by up to 0.041 ns; not applied
