@@ -23,4 +23,5 @@ set_timing_derate -late -net_delay 1.05
 # Transitions are held to about a tenth of the core period; the library's own limit of 2.5 ns lets weak gates drive
 # long wires at a cost of a nanosecond or more a stage.
 set_max_fanout 8 [current_design]
-set_max_transition 0.75 [current_design]
+set max_transition 0.75
+set_max_transition $max_transition [current_design]

@@ -4,6 +4,10 @@ read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/ovc_func.sdc
 unset_case_analysis [get_ports scan_en]
+
+# The flow's extraction reads the slews of long nets up to 2% under sign-off's, so the rounds mend against a limit
+# eco_slew_margin below the constraints' own.
+set_max_transition [expr {$max_transition * (1 - $eco_slew_margin / 100.0)}] [current_design]
 read_wire_values
 set_routing_layers -signal $signal_layers
 
