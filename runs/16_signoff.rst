@@ -165,6 +165,15 @@ copies on the maps.
 
 .. image:: 16_ir_sustained_vss.png
 
+CI on a clean clone
+-------------------
+
+``.ci/run`` on a clean clone of commit ``8cbc851`` (the run-16 record and
+README changes on top of ``6488bc7``), with an empty ``HOME``, took 27 minutes
+on 8 threads and exited 0. It rebuilt the same final DEF as this run, byte
+for byte. Its routed sign-off checks, the router, clock, scan, reset and
+equivalence checks passed, and each faulty input failed as it must.
+
 Not covered
 -----------
 
