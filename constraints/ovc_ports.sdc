@@ -1,5 +1,11 @@
 # BOUNDARY
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing model counts the driving cell of a clock pin into every arc, so the views script sets undriven_clock_ports
+# to leave both clocks undriven. Sign-off keeps the driver on them.
+if {[info exists ::undriven_clock_ports] && $::undriven_clock_ports} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
