@@ -286,6 +286,22 @@ zeros, and ``RELOAD`` and ``IRQ_STATUS[1]`` are set.
 A test run with ``test_mode`` high, which holds every macro's enables low,
 fails every macro: ``BIST_RESULT`` reads 0x1FFFF and ``BIST_FAIL`` is set.
 
+A test takes 5,650 cycles of ``clk_core``, counted from the ``clk_axi`` edge
+at which the write to ``BIST_CONTROL`` is taken to the edge at which ``irq``
+rises with ``IRQ_ENABLE[1]`` set. The 17 macros are tested together, so this
+is the length of the whole test, with ``test_mode`` high or low. The march
+takes 5,637 cycles:
+
+* 512 for the first element, which writes each address once;
+* 1,024 for each of the other five, which spend two cycles on each address
+  (a read, then a write or the idle cycle of the two-port read);
+* one between each pair of elements.
+
+The controller's two cycles of entry and five of drain, and carrying the
+start into the core domain and the end back to ``irq``, add 13. The march
+runs over the addresses 0 to 511 for every macro, and the single-port macros
+are enabled only for 0 to 255 and idle for the rest.
+
 Memory windows
 --------------
 

@@ -177,12 +177,10 @@ Netlist checks
 Memory test length
 ------------------
 
-The memory test is a fixed sequence. The march takes 5,637 cycles: 512 for
-the first element, 1,024 for each of the other five and one between
-elements. Taking the start, draining the last read and raising ``irq`` add
-13. The ``mbist`` run requires exactly 5,650 core cycles from the edge at
-which the start write is taken to the rise of ``irq``, in both of its tests,
-so a change of the sequence or of its drain shows.
+The memory test is a fixed sequence, and the interface gives its length
+(section Memory test). The ``mbist`` run requires exactly that length, from
+the edge at which the start write is taken to the rise of ``irq``, in both
+of its tests, so a change of the sequence or of its drain shows.
 
 Mutants
 -------
