@@ -492,7 +492,7 @@ free of cells on its pin edge and 20 um on the others, and every pin edge
 faces logic.
 
 * West zone: the figure queue in two facing pairs, one at the north and one
-  at the south edge, each around an 80 um channel between its pin edges. The
+  at the south edge, each around a 140 um channel between its pin edges. The
   figure pins, the input register and the subfield table lie between the
   pairs.
 * Middle zone: the coefficient store in one column of four facing pairs.

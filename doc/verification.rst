@@ -78,7 +78,7 @@ check passed.
        tilted, rising and falling, so that the first row crosses it;
        ``+case=refracture_tol1`` at one step;
        ``+case=refracture_tol1023`` at the largest tolerance, with row heights
-       from quotients t*H/|dev| of 2\ :sup:`16` and more
+       from quotients t*H/\|dev\| of 2\ :sup:`16` and more
    * - ``axi``
      - register reset values, access types, strobes, DECERR, write before
        read, window read-back, every row of the Enable table, disable while
