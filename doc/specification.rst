@@ -526,3 +526,6 @@ about 0.09 ohm from the taps to the worst cell. The layout notes, section
 Power grid, share that budget between the buses, straps and rails; the
 power estimate of the placed design and the drop maps replace the plan's
 figures.
+
+The drops of record, their maps and the changes to the grid are kept in
+:doc:`ir_drop`.
