@@ -19,7 +19,7 @@ export SYNTH_NETLIST
 
 STAGE = scripts/run_stage.sh
 
-.PHONY: synth floorplan place cts route gds final signoff early check-floorplan check-clocks check-router check-routed check-def clean ci routed-checks model-check function
+.PHONY: synth floorplan place cts route gds final views signoff early check-floorplan check-clocks check-router check-routed check-def clean ci routed-checks model-check function
 
 # SYNTHESIS
 synth:
@@ -83,6 +83,26 @@ final: gds
 		REPORT_DB=6_1_final REPORT_ROUTED=1 MODE=$$mode $(STAGE) $(STAMPS)/final_timing_$$mode $(LOGS)/final_timing_$$mode.log \
 			$(STAMPS)/final $(LAYOUT_COMMON) $(CONSTRAINTS) flow/report_timing.tcl -- \
 			$(LAYOUT) flow/report_timing.tcl || exit 1; \
+	done
+
+# HAND-OFF VIEWS
+# The views of the routed block for chip integration, in $(BUILD)/views. Each timing model is written in a session
+# of its own corner.
+VIEWS = $(BUILD)/views
+VIEWS_COMMON = $(LAYOUT_COMMON) flow/views.tcl
+
+views: gds
+	@$(STAGE) $(STAMPS)/views_gds $(LOGS)/views_gds.log $(STAMPS)/gds -- \
+		sh -c 'mkdir -p $(VIEWS) && cp $(BUILD)/final.gds $(VIEWS)/ovc.gds'
+	@VIEW=layout $(STAGE) $(STAMPS)/views_layout $(LOGS)/views_layout.log $(STAMPS)/final $(VIEWS_COMMON) -- \
+		$(LAYOUT) flow/views.tcl
+	@for mode in func mbist shift; do \
+		VIEW=sdc VIEW_MODE=$$mode $(STAGE) $(STAMPS)/views_sdc_$$mode $(LOGS)/views_sdc_$$mode.log \
+			$(STAMPS)/views_layout $(VIEWS_COMMON) $(CONSTRAINTS) -- $(LAYOUT) flow/views.tcl || exit 1; \
+	done
+	@for corner in slow typ fast; do \
+		VIEW=model VIEW_CORNER=$$corner $(STAGE) $(STAMPS)/views_model_$$corner $(LOGS)/views_model_$$corner.log \
+			$(STAMPS)/views_layout $(VIEWS_COMMON) $(CONSTRAINTS) -- $(LAYOUT) flow/views.tcl || exit 1; \
 	done
 
 # CHECKS

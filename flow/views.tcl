@@ -1,0 +1,187 @@
+set view $::env(VIEW)
+if {$view eq "model"} {
+    set timing_corners $::env(VIEW_CORNER)
+} else {
+    set timing_corners {slow fast}
+}
+source flow/load.tcl
+read_db $build/6_1_final.odb
+set views $build/views
+file mkdir $views
+
+# ABSTRACT, NETLISTS AND PARASITICS
+if {$view eq "layout"} {
+    write_abstract_lef -bloat_occupied_layers $views/ovc_abstract.lef
+
+    # The layout tool's abstract gives each signal pin its antenna values. Where a pin has none (OpenROAD's abstract
+    # gives none), it gets the gate area of the cell inputs on its net and the diffusion area of the drivers and
+    # diodes there, counted on the pin's own layer.
+    set antenna {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set gate 0.0
+        set diffusion 0.0
+        foreach iterm [[$bterm getNet] getITerms] {
+            set mterm [$iterm getMTerm]
+            foreach {area layer} [concat {*}[$mterm getDiffArea]] {
+                set diffusion [expr {$diffusion + $area}]
+            }
+            if {[$mterm hasDefaultAntennaModel]} {
+                foreach {area layer} [concat {*}[[$mterm getDefaultAntennaModel] getGateArea]] {
+                    set gate [expr {$gate + $area}]
+                }
+            }
+        }
+        set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+        dict set antenna [$bterm getName] [list $gate $diffusion $layer]
+    }
+
+    set in [open $views/ovc_abstract.lef]
+    set lines [split [read $in] \n]
+    close $in
+    set out [open $views/ovc.lef w]
+    foreach line $lines {
+        if {[regexp {^  PIN (\S+)} $line -> pin]} {
+            set pin [string map {\\ {}} $pin]
+            set pin_lines {}
+        }
+        if {![info exists pin_lines]} {
+            puts $out $line
+            continue
+        }
+        lappend pin_lines $line
+        if {![regexp {^  END } $line]} continue
+        if {[dict exists $antenna $pin] && ![regexp {ANTENNA(GATE|DIFF)AREA} [join $pin_lines]]} {
+            lassign [dict get $antenna $pin] gate diffusion layer
+            set at [expr {[lsearch -regexp $pin_lines {^\s*USE }] + 1}]
+            if {$diffusion > 0} {
+                set pin_lines [linsert $pin_lines $at [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diffusion $layer]]
+            }
+            if {$gate > 0} {
+                set pin_lines [linsert $pin_lines $at [format "    ANTENNAGATEAREA %.4f LAYER %s ;" $gate $layer]]
+            }
+        }
+        puts $out [join $pin_lines \n]
+        unset pin_lines
+    }
+    close $out
+    file delete $views/ovc_abstract.lef
+
+    # Fill cells hold no devices and no signal pins, so both netlists leave them out.
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set signals 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} {
+                    incr signals
+                }
+            }
+            if {$signals == 0} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $views/ovc.v
+    write_verilog -include_pwr_gnd -remove_cells $physical $views/ovc_pg.v
+
+    extract_wires views/ovc
+    file rename -force $views/ovc.spef $views/ovc_typ.spef
+}
+
+# MODE CONSTRAINTS
+# Each mode's SDC is read on the extracted design with the clock trees, as sign-off reads it, and written out with
+# every number and reference pin resolved. The worst slacks under the original SDC go to a report for the read-back
+# check.
+if {$view eq "sdc"} {
+    set mode $::env(VIEW_MODE)
+    foreach corner $timing_corners {
+        read_spef -corner $corner $views/ovc_$corner.spef
+    }
+    set ::clock_tree_built 1
+    read_sdc constraints/ovc_$mode.sdc
+    write_sdc -digits 6 $views/ovc_$mode.sdc
+
+    # The driving cell is written with the library of the first corner, which a session of another corner alone does
+    # not have. Without the name, each session takes the cell from its own library, as the original SDC does.
+    set in [open $views/ovc_$mode.sdc]
+    set text [read $in]
+    close $in
+    set out [open $views/ovc_$mode.sdc w]
+    puts -nonewline $out [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+    close $out
+
+    set report $build/reports/views_sdc_$mode.rpt
+    file mkdir [file dirname $report]
+    set out [open $report w]
+    foreach corner $timing_corners {
+        puts $out "$corner setup [worst_slack -max -corner $corner]"
+        puts $out "$corner hold [worst_slack -min -corner $corner]"
+    }
+    close $out
+}
+
+# TIMING MODELS
+# One corner a session, since with both corners loaded the fast model took the slow corner's minimum period. The clock
+# pins are left undriven, because OpenROAD's model counts a clock pin's driving cell into every arc.
+if {$view eq "model"} {
+    read_spef $views/ovc_$timing_corners.spef
+    set ::clock_tree_built 1
+    set ::undriven_clock_ports 1
+    read_sdc constraints/ovc_func.sdc
+    write_timing_model -library_name ovc_$timing_corners -cell_name ovc $views/ovc_${timing_corners}_raw.lib
+
+    # The layout tool's model keeps the derates in its setup and hold arcs but leaves them out of the clock-to-output
+    # arcs, which then read 5% short at the late side and long at the early side. Those arcs are scaled by the
+    # constraints' derates, which is exact while cells and nets take the same factor.
+    set derates {}
+    set in [open constraints/ovc_clocks.sdc]
+    set text [read $in]
+    close $in
+    foreach {line side kind value} [regexp -all -inline -line {^set_timing_derate -(early|late) -(cell|net)_delay (\S+)} $text] {
+        dict set derates $side $kind $value
+    }
+    foreach side {early late} {
+        if {[dict get $derates $side cell] != [dict get $derates $side net]} {
+            error "the $side derates of cells and nets differ, so the clock-to-output arcs cannot be scaled as one"
+        }
+    }
+
+    set in [open $views/ovc_${timing_corners}_raw.lib]
+    set out [open $views/ovc_$timing_corners.lib w]
+    set depth 0
+    while {[gets $in line] >= 0} {
+        if {$depth == 0 && [regexp {^\s*timing\(\) \{} $line]} {
+            set group {}
+        }
+        if {[info exists group]} {
+            lappend group $line
+            incr depth [expr {[regexp -all \{ $line] - [regexp -all \} $line]}]
+            if {$depth > 0} continue
+            set text [join $group \n]
+            if {[regexp {timing_type : rising_edge;} $text]} {
+                # The early arc is the group with an sdf_cond.
+                set factor [dict get $derates [expr {[regexp {sdf_cond} $text] ? "early" : "late"}] cell]
+                set scaling 0
+                set group [lmap text_line $group {
+                    if {[regexp {^\s*cell_(rise|fall)\(} $text_line]} {
+                        set scaling 1
+                    } elseif {[regexp {^\s*\}} $text_line]} {
+                        set scaling 0
+                    } elseif {$scaling && [regexp {^(.*")([^"]*)(".*)$} $text_line -> head numbers tail]} {
+                        set numbers [lmap number [split $numbers ,] {format %.5f [expr {$number * $factor}]}]
+                        set text_line $head[join $numbers ,]$tail
+                    }
+                    set text_line
+                }]
+            }
+            puts $out [join $group \n]
+            unset group
+            continue
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    file delete $views/ovc_${timing_corners}_raw.lib
+}
