@@ -19,7 +19,7 @@ export SYNTH_NETLIST
 
 STAGE = scripts/run_stage.sh
 
-.PHONY: synth floorplan place cts route gds final views signoff early check-floorplan check-clocks check-router check-routed check-def clean ci routed-checks model-check function
+.PHONY: synth floorplan place cts route gds final views signoff early check-floorplan check-clocks check-router check-routed check-def check-views check-views-fault clean ci routed-checks model-check function
 
 # SYNTHESIS
 synth:
@@ -104,6 +104,27 @@ views: gds
 		VIEW=model VIEW_CORNER=$$corner $(STAGE) $(STAMPS)/views_model_$$corner $(LOGS)/views_model_$$corner.log \
 			$(STAMPS)/views_layout $(VIEWS_COMMON) $(CONSTRAINTS) -- $(LAYOUT) flow/views.tcl || exit 1; \
 	done
+
+check-views: views
+	@LAYOUT="$(LAYOUT)" scripts/check_views.sh $(VIEWS) $(BUILD)/check_views
+
+# The check must fail on a copy of the slow model without the first timing arc of fig_valid, and on a copy of the
+# abstract without the pin shot_valid.
+VIEWS_FAULT = $(BUILD)/check_views_fault
+
+check-views-fault: views
+	@rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)/views
+	@for file in $(VIEWS)/*; do ln -s "$$(realpath $$file)" $(VIEWS_FAULT)/views/; done
+	@rm $(VIEWS_FAULT)/views/ovc_slow.lib $(VIEWS_FAULT)/views/ovc.lef
+	@awk '/^    pin\("fig_valid"\)/ { pin = 1 } \
+		pin && !done && /^      timing\(\) \{/ { skip = 1 } \
+		skip { if ($$0 ~ /^      \}$$/) { skip = 0; done = 1 } next } { print }' \
+		$(VIEWS)/ovc_slow.lib > $(VIEWS_FAULT)/views/ovc_slow.lib
+	@sed '/^  PIN shot_valid$$/,/^  END shot_valid$$/d' $(VIEWS)/ovc.lef > $(VIEWS_FAULT)/views/ovc.lef
+	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh 'fig_valid: the block times a .* path and ovc_slow.lib has no arc' \
+		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check slow
+	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh 'port shot_valid of the netlist has no pin in ovc.lef' \
+		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check lef
 
 # CHECKS
 model-check:
