@@ -135,7 +135,7 @@ function:
 
 # CI builds the design at full size through detailed routing and the GDS. A routed miss that signoff/pending lists
 # does not fail it.
-ci: model-check function place early check-floorplan scan-sim reset-sim equiv verify-faults routed-checks
+ci: model-check function place early check-floorplan scan-sim reset-sim equiv verify-faults routed-checks check-views check-views-fault
 
 routed-checks: gds check-router check-clocks check-routed scan-sim-final reset-sim-final equiv-final
 
@@ -152,12 +152,13 @@ check-router: gds
 	scripts/listed.sh router_violations scripts/count_violations.sh $(BUILD)/reports/5_3_eco_drc.rpt
 
 # SIGN-OFF
-# Rebuilds the design from synthesis and runs every check of sign-off and of the project. The run of record adds
-# SIGNOFF_FLAGS=--record, which writes runs/signoff.csv. The drop maps follow sign-off, whose power they take where it
-# is the larger.
+# Rebuilds the design from synthesis and runs every check of sign-off and of the project, with the hand-off views.
+# The run of record adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv. The drop maps follow sign-off, whose
+# power they take where it is the larger.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final check-floorplan check-router check-clocks model-check scan-sim-final reset-sim-final equiv-final
+	$(MAKE) final check-floorplan check-router check-clocks model-check scan-sim-final reset-sim-final equiv-final \
+		check-views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 		$(MAKE) ir-maps && exit $$status
 
