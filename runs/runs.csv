@@ -31,3 +31,4 @@ run,netlist,stage,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cell_area_um2,not
 15_clock_trunk,retimed lanes,eco,0.266,,0.032,0,0,,equal trunk branches from the clock pin to a tap in each zone: clk_core routed skew 0.351/0.235 ns; clock power 30.5 mW against 19.7 mW; not applied
 15_clock_trunk,retimed lanes,eco,0.363,,0.074,0,0,,the trunk with the first gate copies: 0.287/0.149 ns; sign-off read the trunk's nets without wires (named as their drivers) and 17 hold paths missed by up to 0.041 ns; not applied
 16_signoff,retimed lanes,signoff,0.439,0.00,0.067,0,0,2192833,make signoff --record in a clean clone of 6488bc7: SIGNOFF PASS with the die-area goal; clk_core skew 0.269/0.126 ns within budget; virus 224.9 mW; drop at 1.25 times sign-off's power 0.80% VDD and 0.52% VSS
+17_release,retimed lanes,signoff,0.439,0.00,0.067,0,0,2192833,make signoff --record in a clean clone of 38b2baf and signoff --release on its build: both SIGNOFF PASS; same final DEF as run 16; views built and read back within 5.5 ps; release 1.0
