@@ -7,7 +7,8 @@ taps on the north and south edges, and it takes two clocks with aligned
 rising edges. The block was signed off on its own in run 16, and these notes
 give what the chip must provide for those results to hold at the top level.
 Figures come from the final DEF and the sign-off of run 16 unless another
-source is named.
+source is named. Run 17, the sign-off of release 1.0, rebuilt the same final
+DEF byte for byte and gave the same figures.
 
 Outline and pins
 ----------------
@@ -477,4 +478,5 @@ Views
      - ``ovc_func.sdc``, ``ovc_mbist.sdc``, ``ovc_shift.sdc``
      - the block's own timing, standalone, one per mode
 
-None of the figures in these notes was read from the views.
+The views of release 1.0 were built and checked in run 17. None of the
+figures in these notes was read from the views.

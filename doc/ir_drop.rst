@@ -14,7 +14,9 @@ power, which is 24 mV. At the virus power itself it is 1.6% (19.2 mV), and
 that is also the limit of sign-off's drop check. The case at 1.25 times is
 solved by the project's analysis alone.
 
-Figures are from the sign-off of record, run 16, unless another run is named.
+Figures are from run 16 unless another run is named. Run 17, the sign-off
+of release 1.0, rebuilt the same final DEF byte for byte, and its drop
+analysis gave the same figures and the same four maps.
 Every power and drop figure in this note counts the SRAM macros at the power
 of their typical views and is an estimate for that reason (section SRAM
 power).
