@@ -394,7 +394,8 @@ figure to the uncertainty of every path between the clocks.
 
 Each domain has its own active-low reset. ``rst_core_n`` and ``rst_axi_n``
 are sampled by two-flop synchronizers of their own clocks, and the
-synchronized reset clears every flop of its domain. Assertion and release
+synchronized reset clears every flop of its domain that has a reset value.
+The data registers behind a valid flag have none. Assertion and release
 are therefore both synchronous: a domain is in reset from the second rising
 edge of its clock after its reset pin falls until the second rising edge
 after it rises. The clock must run during reset, and a reset pulse must last
@@ -477,6 +478,43 @@ stitched after the first global placement. Register banks with an enable
 are clock-gated through ``ovc_clock_gate`` (``sg13g2_slgcp_1``, test
 enable from ``scan_en``). ``test_mode`` bypasses the reset synchronizers and
 forces the SRAM enables low.
+
+A stuck-at test alternates shift and capture, and the tester drives the
+same 25 MHz clock on ``clk_core`` and ``clk_axi``, with the chip's divider
+of ``clk_axi`` bypassed, so that their rising edges are aligned.
+``test_mode`` stays high through the whole test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin or cell
+     - shift
+     - capture
+   * - ``scan_en``
+     - high
+     - low
+   * - ``rst_core_n``, ``rst_axi_n``
+     - held high
+     - driven by the tester
+   * - clock gates
+     - open
+     - follow their enables
+   * - SRAM enables
+     - held low
+     - held low
+
+In capture every flop loads its functional input on a clock pulse, and the
+tester may also drive either reset pin. The reset pins are inputs of their
+own domains then, changed by the tester within the 10 ns input budget after
+a rising edge, and the constraints time them for recovery and removal at
+the flops' clears. Because the synchronizers are bypassed, a low reset pin
+clears at once, without a clock edge, every flop of its domain that has a
+reset value, and the flops leave reset when the pin rises. The flops without
+a reset value (the data registers behind a valid flag, and the synchronizer
+stages) are not cleared. With the clocks held low they keep their values,
+so a reset pulse between two shifts is a capture of its own. On a clock
+pulse the first synchronizer stage loads its reset pin and the second loads
+the first.
 
 Floorplan
 ---------

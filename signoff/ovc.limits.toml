@@ -30,8 +30,8 @@ uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
-period_ns = 40.0                    # scan shift at 25 MHz
+modes = ["shift", "capture"]
+period_ns = 40.0                    # scan shift, and stuck-at capture, at the tester's 25 MHz
 uncertainty_ns = [0.05, 0.25]
 
 # PORTS
@@ -69,7 +69,7 @@ load_ff = 20.0
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"

@@ -22,6 +22,10 @@ sdc = ["constraints/ovc_mbist.sdc"]
 name = "shift"
 sdc = ["constraints/ovc_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ovc_capture.sdc"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
