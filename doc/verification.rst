@@ -124,7 +124,7 @@ answered up to that edge but not after it. In ``reset_axi`` three such reads
 are dropped, which would otherwise excuse three stray responses for the rest
 of the run.
 
-We ran ``tb/run.sh`` on three broken copies of the AXI port, kept outside
+``tb/run.sh`` was run on three broken copies of the AXI port, kept outside
 the repository, to see the checker still fail. With ``bvalid`` set by the
 reset, every run fails at 35.2 ns, the first AXI edge after the reset acts.
 With one write response raised while the port is idle, 300 AXI cycles after

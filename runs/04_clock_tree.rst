@@ -22,8 +22,8 @@ registers, and ``clk_axi`` reached its registers about 0.5 ns before
 Skew on purpose from the tree builder
 -------------------------------------
 
-We then set a latency of -0.7 ns on the 48 macro clock pins and let the tree
-builder turn it into skew under a skew limit. The result depended on the
+A latency of -0.7 ns was then set on the 48 macro clock pins for the tree
+builder to turn into skew under a skew limit. The result depended on the
 limit and on the draw:
 
 .. list-table::

@@ -41,7 +41,7 @@ macro moved the spot instead of removing it, and brought overflow:
      - 137% at (734, 1411)
      - 2,517
 
-We keep the capacities as they are. Detailed routing closes over these
+The capacities are kept as they are. Detailed routing closes over these
 spots: the first full route ended with no violation after 12 iterations in
 four minutes, and no antenna violation.
 

@@ -17,7 +17,7 @@ booth selection and all ten carry-save levels of the lane's adder tree into
 drive 0.22 to 0.37 pF of wire. The lanes' cells lay over x = 140 to 2,037 um
 (5th to 95th percentile) at the placement density that routes.
 
-We tried two cures, each from the same floorplan:
+Two cures were tried, each from the same floorplan:
 
 * Regions (``odb::dbRegion``) holding each lane to one half of the logic
   column. Over the whole half column, the rest of the logic was pushed into

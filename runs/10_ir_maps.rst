@@ -2,10 +2,11 @@ Power and static drop of the virus and sustained workloads
 ==========================================================
 
 The plan expects the virus workload to draw more standard-cell power than the
-sustained one, and sign-off judges the virus alone. We ran ``make ir-maps`` on
-the routed design that ``make final`` built from commit 81db43f (the targeted
-ECO rounds on the retimed lanes), on 4 threads. It took 2 minutes: about 40 s
-of gate-level simulation and 17 s of power and drop analysis per workload.
+sustained one, and sign-off judges the virus alone. ``make ir-maps`` was run
+on the routed design that ``make final`` built from commit 81db43f (the
+targeted ECO rounds on the retimed lanes), on 4 threads. It took 2 minutes:
+about 40 s of gate-level simulation and 17 s of power and drop analysis per
+workload.
 
 The activity comes from the bench run of each workload on ``final.v``, over
 its steady window, from the 17th acceptance to the last:
@@ -144,11 +145,11 @@ The sign-off run on the same DEF reads the virus at 224.8 mW, with drops of
 against sign-off" (run 14, Cause) traces the flops' 18.6 mW to sign-off's
 reading of their unconditioned internal power tables, and solves the drop at
 sign-off's power from then on (9.94 mV on VDD and 7.03 mV on VSS at 1.25
-times). Per watt our solution is the stricter one (35.4 against 29.0 mV/W on
-VDD, 25.0 against 20.0 mV/W on VSS). It places the worst VDD drop at the east
-edge, where sign-off places it 340 um further west and 160 um lower, and the
-worst VSS drop in the west band, where sign-off finds it in the east half
-(2,876, 971 um).
+times). Per watt this run's solution is the stricter one (35.4 against
+29.0 mV/W on VDD, 25.0 against 20.0 mV/W on VSS). It places the worst VDD
+drop at the east edge, where sign-off places it 340 um further west and 160 um
+lower, and the worst VSS drop in the west band, where sign-off finds it in the
+east half (2,876, 971 um).
 
 What was not checked
 --------------------

@@ -29,7 +29,7 @@ model the tree meets its limit, while the timer does not agree::
     [WARNING CTS-0928] By the timer the registers of clk_core lie 327.8 ps apart, over all ways and edges, derates included. That passes -max_skew.
 
 The same placed tree therefore reads differently by how its wires are
-estimated. We measured the committed tree at the slow corner four ways:
+estimated. The committed tree was measured at the slow corner four ways:
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +216,8 @@ against an allowed 0.35 to 1.05 ns), and so does the gap between the two
 clocks' means. It also takes ``clk_axi`` from 0.057 to 0.178 ns of skew,
 because the limit binds that tree as well.
 
-We routed this variant with the committed global and detailed routing stages
-to see whether the gain holds, and routed the committed tree the same way:
+This variant was routed with the committed global and detailed routing stages
+to see whether the gain holds, and the committed tree was routed the same way:
 
 .. list-table::
    :header-rows: 1
@@ -256,10 +256,10 @@ Not tried
 ---------
 
 * A limit for ``clk_core`` alone, so that ``clk_axi`` keeps its 0.057 ns.
-* Routing layers for the long trunks as a tree-stage setting. Set by hand on
+* Routing layers for the long trunks as a tree-stage setting. Set directly on
   the committed tree (Metal3 to TopMetal1 for the 915 nets that drive no
   register), they moved the global-route skew from 0.456 to 0.420 ns, and
-  Metal4 to Metal5 to 0.534 ns, so we went no further.
+  Metal4 to Metal5 to 0.534 ns, so this was taken no further.
 * Moving or splitting the coefficient-store gates so that their registers
   lie closer together, which would need a change to the RTL or the placement.
 * Routing of the other variants, delays judged on detailed routes, and the

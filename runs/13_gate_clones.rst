@@ -14,13 +14,14 @@ Reason
 ------
 
 A gate that clocks registers all over the core gets one long subtree, which
-the tree builder balances against the rest of the tree only coarsely. We
-therefore copy every gate whose registers fall into more than one placement
-group, one gate per group, placed in the middle of its group. The tree then
-reaches each group at its top level, where the builder balances best, and
-only a short subtree hangs below each gate. Copies cost gates, enable fanout
-(which the repairs after the tree buffer) and a netlist change made in the
-layout, which the equivalence check of the routed netlist has to prove.
+the tree builder balances against the rest of the tree only coarsely. Every
+gate whose registers fall into more than one placement group is therefore
+copied, one gate per group, and each copy is placed in the middle of its
+group. The tree then reaches each group at its top level, where the builder
+balances best, and only a short subtree hangs below each gate. Copies cost
+gates, enable fanout (which the repairs after the tree buffer) and a netlist
+change made in the layout, which the equivalence check of the routed netlist
+has to prove.
 
 The step
 --------

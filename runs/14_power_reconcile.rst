@@ -9,11 +9,11 @@ instance, the macros agree (63.88 mW in both) and the other cells within
 12,509 scan flops: 61.20 mW in sign-off against 42.58 mW here, of which
 55.48 against 36.75 mW is internal power.
 
-We compared both readings on five flops, worked them out by hand from the
-Liberty tables, and then repeated the hand calculation on every flop. All runs
-used copies of run 11's ``final.def`` and ``final.v`` and the virus activity
-of run 10, on 4 threads. Sign-off's figures are those of its whole run on
-this DEF.
+Both readings were compared on five flops against a calculation from the
+Liberty tables (the hand calculation below), which was then repeated on every
+flop. All runs used copies of run 11's ``final.def`` and ``final.v`` and the
+virus activity of run 10, on 4 threads. Sign-off's figures are those of its
+whole run on this DEF.
 
 Cause
 -----
@@ -31,8 +31,8 @@ The cause is how the two timers read the flop's internal power tables. For
 ``sg13g2_sdfrbpq_1`` and ``_2`` the library gives:
 
 * On ``Q`` (from ``CLK``), one table when ``SCE`` (0.021 pJ per transition at
-  our slews and loads), one when ``!SCE`` (0.0108 pJ), and one without a
-  condition, which is equal to the ``SCE`` table.
+  the analysis' slews and loads), one when ``!SCE`` (0.0108 pJ), and one
+  without a condition, which is equal to the ``SCE`` table.
 * On ``CLK``, seven tables under conditions on ``RESET_B``, ``SCD``, ``SCE``,
   ``D`` and ``Q``, of 0.010 to 0.011 pJ per transition in the states that
   occur here, and one without a condition (0.0109 pJ). The conditions cover
@@ -154,10 +154,10 @@ library's reading gives 36.747 mW of internal power against the analysis'
 default added gives 55.367 mW against sign-off's 55.476 mW (a median of
 0.007 uW and at most 0.14 uW per flop). Of the 18.62 mW it adds, 11.92 mW lie
 on ``CLK``, 5.72 mW on ``D`` and 0.99 mW on ``Q``. The last 0.11 mW lies in
-how sign-off weighs the ``Q`` tables, which we did not reproduce exactly.
+how sign-off weighs the ``Q`` tables, which was not reproduced exactly.
 OpenROAD 26Q2, the timer that sign-off runs for power, gives 5.538, 12.417
 and 5.764 uW on ``hold_field_end``, ``in_flight[0]`` and ``hold_dose[7]``
-from our activity file. It annotates only 100,046 pins from that file, so
+from run 10's activity file. It annotates only 100,046 pins from that file, so
 only flops whose pins it propagates to the same activity compare.
 
 Fix
@@ -209,8 +209,9 @@ From ``build/power/ir/virus/virus_ir.rpt``:
      - 7.03 mV (0.59%)
 
 The worst points do not move. Sign-off's own solution at the same power reads
-6.52 mV on VDD and 4.49 mV on VSS, so ours stays the stricter. The sustained
-workload is unchanged at 158.40 mW (5.77, 7.21, 3.90 and 4.87 mV).
+6.52 mV on VDD and 4.49 mV on VSS, so the analysis' solution stays the
+stricter. The sustained workload is unchanged at 158.40 mW (5.77, 7.21, 3.90
+and 4.87 mV).
 
 The maps below are the virus maps of this run at 1.25 times sign-off's power
 (281.05 mW), with the colour scale of ``make ir-maps`` for both workloads.
@@ -247,5 +248,5 @@ What was not checked
   but neither was run.
 * The hand calculation takes the pins of a flop as independent, as both timers
   do. Only the virus workload of seed 1 was compared with sign-off.
-* The combinational cells read 0.94 mW more here than in sign-off. We did not
-  look into that.
+* The combinational cells read 0.94 mW more here than in sign-off. That
+  difference was not looked into.

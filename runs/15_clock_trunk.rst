@@ -3,11 +3,12 @@ A floorplan trunk for the top of the clk_core tree
 
 Run 12 found that the tree builder alone leaves 0.512 ns (slow) and 0.284 ns
 (fast) of routed skew among the ``clk_core`` registers, and that no setting of
-the builder closes it. This run builds the top of the tree by hand from the
-floorplan instead: a trunk of equal branches from the clock pin to one tap in
-each zone, with the tree builder building only below the taps. It is the
-structural change that the copies of the clock gates (one per placement
-group, built in the same stage) do not make, and the two can be combined.
+the builder closes it. Instead, this run builds the top of the tree from the
+floorplan with a script of its own: a trunk of equal branches from the clock
+pin to one tap in each zone, with the tree builder building only below the
+taps. It is the structural change that the copies of the clock gates (one per
+placement group, built in the same stage) do not make, and the two can be
+combined.
 
 Where the sinks are
 -------------------
@@ -257,7 +258,7 @@ With the gate copies
 
 The tree stage as committed since this run began copies each clock gate whose
 registers spread wider than 300 um (316 copies of 107 gates) before the tree
-is built. We ran that stage with the trunk script in place of its tree build,
+is built. That stage was run with the trunk script in place of its tree build,
 the rest as above. The copies take the gates to their registers, so the taps
 moved (queue (287, 997), coefficient (1,129, 1,130), logic (2,075, 868) and
 east (2,676, 897) um) and the fork went to the band at y = 1,210 um. The
@@ -315,7 +316,7 @@ logic tap's tree came out latest, and 12 pad cells brought the others to it.
 The two changes add. Together they pass the slow budget by 0.113 ns and miss
 the fast one (0.14 ns) by 0.009 ns, with every other reading of the clock
 check passing. The figures of the gate copies alone are those of their own
-routed run, which we did not repeat. The price is 15.0 mW more clock power
+routed run, which was not repeated. The price is 15.0 mW more clock power
 than committed and 0.567 ns more mean insertion at the slow corner (2.823
 against 2.256 ns). Routed, the widest spread behind one gate is 0.040 ns,
 and the skew now lies between the zones: the logic zone's registers span

@@ -154,8 +154,8 @@ run 14 gives). Every instance's power is raised by the same factor.
 The worst VDD drop is at the east edge of the core half way up, as in
 run 10. The worst VSS drop moved to the clock driver of
 ``u_fig_queue.u_ram_3``'s branch (668, 1,024 um), and the other hot VSS
-tiles are single drivers of that kind. We read no hot spot at the gate
-copies on the maps.
+tiles are single drivers of that kind. The maps show no hot spot at the
+gate copies.
 
 .. image:: 16_ir_virus_vdd.png
 
