@@ -96,13 +96,15 @@ views: gds
 		sh -c 'mkdir -p $(VIEWS) && cp $(BUILD)/final.gds $(VIEWS)/ovc.gds'
 	@VIEW=layout $(STAGE) $(STAMPS)/views_layout $(LOGS)/views_layout.log $(STAMPS)/final $(VIEWS_COMMON) -- \
 		$(LAYOUT) flow/views.tcl
+	@VIEW=spef $(STAGE) $(STAMPS)/views_spef $(LOGS)/views_spef.log $(STAMPS)/final $(VIEWS_COMMON) -- \
+		openroad -exit flow/views.tcl
 	@for mode in func mbist shift; do \
 		VIEW=sdc VIEW_MODE=$$mode $(STAGE) $(STAMPS)/views_sdc_$$mode $(LOGS)/views_sdc_$$mode.log \
-			$(STAMPS)/views_layout $(VIEWS_COMMON) $(CONSTRAINTS) -- $(LAYOUT) flow/views.tcl || exit 1; \
+			$(STAMPS)/views_spef $(VIEWS_COMMON) $(CONSTRAINTS) -- $(LAYOUT) flow/views.tcl || exit 1; \
 	done
 	@for corner in slow typ fast; do \
 		VIEW=model VIEW_CORNER=$$corner $(STAGE) $(STAMPS)/views_model_$$corner $(LOGS)/views_model_$$corner.log \
-			$(STAMPS)/views_layout $(VIEWS_COMMON) $(CONSTRAINTS) -- $(LAYOUT) flow/views.tcl || exit 1; \
+			$(STAMPS)/views_spef $(VIEWS_COMMON) $(CONSTRAINTS) -- $(LAYOUT) flow/views.tcl || exit 1; \
 	done
 
 check-views: views

@@ -5,11 +5,22 @@ if {$view eq "model"} {
     set timing_corners {slow fast}
 }
 source flow/load.tcl
-read_db $build/6_1_final.odb
 set views $build/views
 file mkdir $views
 
-# ABSTRACT, NETLISTS AND PARASITICS
+# PARASITICS
+# The SPEF views are extracted in OpenROAD from the final DEF, with the kit's rules and the LEF's via resistances, as
+# sign-off extracts them. The layout tool's extractor reads 3.7% more wire capacitance on this layout, which costs
+# 0.10 ns of setup slack at the slow corner and gives 9 ps of hold slack at the fast corner that sign-off does not see.
+if {$view eq "spef"} {
+    read_def $build/final.def
+    extract_wires views/ovc
+    file rename -force $views/ovc.spef $views/ovc_typ.spef
+    exit
+}
+read_db $build/6_1_final.odb
+
+# ABSTRACT AND NETLISTS
 if {$view eq "layout"} {
     write_abstract_lef -bloat_occupied_layers $views/ovc_abstract.lef
 
@@ -85,8 +96,6 @@ if {$view eq "layout"} {
     write_verilog -remove_cells $physical $views/ovc.v
     write_verilog -include_pwr_gnd -remove_cells $physical $views/ovc_pg.v
 
-    extract_wires views/ovc
-    file rename -force $views/ovc.spef $views/ovc_typ.spef
 }
 
 # MODE CONSTRAINTS
