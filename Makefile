@@ -43,7 +43,7 @@ place: floorplan
 		$(LAYOUT) flow/scan_stitch.tcl
 	@$(STAGE) $(STAMPS)/detail_place $(LOGS)/3_3_detail_place.log $(STAMPS)/scan_stitch $(LAYOUT_COMMON) flow/detail_place.tcl -- \
 		$(LAYOUT) flow/detail_place.tcl
-	@for mode in func mbist shift; do \
+	@for mode in func mbist shift capture; do \
 		REPORT_DB=3_3_detail_place MODE=$$mode $(STAGE) $(STAMPS)/timing_$$mode $(LOGS)/timing_$$mode.log \
 			$(STAMPS)/detail_place $(LAYOUT_COMMON) $(CONSTRAINTS) flow/report_timing.tcl -- \
 			$(LAYOUT) flow/report_timing.tcl || exit 1; \
@@ -79,7 +79,7 @@ gds: route
 		openroad -exit flow/picture.tcl
 
 final: gds
-	@for mode in func mbist shift; do \
+	@for mode in func mbist shift capture; do \
 		REPORT_DB=6_1_final REPORT_ROUTED=1 MODE=$$mode $(STAGE) $(STAMPS)/final_timing_$$mode $(LOGS)/final_timing_$$mode.log \
 			$(STAMPS)/final $(LAYOUT_COMMON) $(CONSTRAINTS) flow/report_timing.tcl -- \
 			$(LAYOUT) flow/report_timing.tcl || exit 1; \
@@ -98,7 +98,7 @@ views: gds
 		$(LAYOUT) flow/views.tcl
 	@VIEW=spef $(STAGE) $(STAMPS)/views_spef $(LOGS)/views_spef.log $(STAMPS)/final $(VIEWS_COMMON) -- \
 		openroad -exit flow/views.tcl
-	@for mode in func mbist shift; do \
+	@for mode in func mbist shift capture; do \
 		VIEW=sdc VIEW_MODE=$$mode $(STAGE) $(STAMPS)/views_sdc_$$mode $(LOGS)/views_sdc_$$mode.log \
 			$(STAMPS)/views_spef $(VIEWS_COMMON) $(CONSTRAINTS) -- $(LAYOUT) flow/views.tcl || exit 1; \
 	done
