@@ -144,6 +144,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="Verilog models of the cells and macros")
     parser.add_argument("--top", default="ovc")
     parser.add_argument("--plusargs", help="file for the testbench's plusargs")
+    parser.add_argument("--order", help="file for the flops of each chain in shift order, with their inversion")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, args.top, read_outputs(args.models))
@@ -152,6 +153,7 @@ def main():
     owner = {}
     lengths = []
     inversions = []
+    order = [[] for _ in range(CHAINS)]
 
     # CHAINS
     for chain in range(CHAINS):
@@ -178,6 +180,7 @@ def main():
                 length = None
                 break
             owner[name] = chain
+            order[chain].append((length, inverted, name))
             length += 1
             clocks[clock_root(netlist, name)] += 1
             net = netlist.pins[name]["Q"]
@@ -205,6 +208,17 @@ def main():
             for chain, length in enumerate(lengths):
                 handle.write(f"+chain_length_{chain}={length}\n")
                 handle.write(f"+chain_invert_{chain}={inversions[chain]}\n")
+
+    # SHIFT ORDER
+    # A flop's inversion is that of the path from scan_in to its SCD pin, and the scan_out line gives the
+    # inversion of the whole chain.
+    if args.order and not errors:
+        with open(args.order, "w") as handle:
+            handle.write("# chain position inversion flop\n")
+            for chain in range(CHAINS):
+                for position, inverted, name in order[chain]:
+                    handle.write(f"{chain} {position} {inverted} {name}\n")
+                handle.write(f"{chain} {lengths[chain]} {inversions[chain]} scan_out[{chain}]\n")
 
     for error in errors:
         print("ERROR: " + error)
