@@ -1,14 +1,15 @@
 # NETLIST CHECKS
-# Scan shift through every chain, four-state reset and equivalence with the RTL, each on the netlists of the flow.
-# The -final targets check the routed netlist that FINAL_TARGET writes.
+# Scan shift through every chain, four-state reset and equivalence with the RTL, each on the netlists of the flow,
+# and scan capture of both reset pins on the routed netlist. The -final targets check the routed netlist that
+# FINAL_TARGET writes.
 VERIFY = $(BUILD)/verify
 PLACED_DB = $(BUILD)/3_3_detail_place.odb
 FINAL_NETLIST = $(BUILD)/final.v
 FINAL_TARGET ?= gds
 VERIFY_ENV = FILE_LIST=$(FILE_LIST)
 
-.PHONY: scan-sim scan-sim-final reset-sim reset-sim-final equiv equiv-final
-.PHONY: scan-sim-fault reset-sim-fault equiv-fault verify-faults
+.PHONY: scan-sim scan-sim-final capture-sim-final reset-sim reset-sim-final equiv equiv-final
+.PHONY: scan-sim-fault capture-sim-fault reset-sim-fault equiv-fault verify-faults
 
 # SCAN SHIFT
 scan-sim: place
@@ -16,6 +17,10 @@ scan-sim: place
 
 scan-sim-final: $(FINAL_TARGET)
 	@$(VERIFY_ENV) tools/verify/scan_sim.sh $(FINAL_NETLIST) $(VERIFY)/scan_final
+
+# SCAN CAPTURE
+capture-sim-final: $(FINAL_TARGET)
+	@$(VERIFY_ENV) tools/verify/capture_sim.sh $(FINAL_NETLIST) $(VERIFY)/capture_final
 
 # FOUR-STATE RESET
 reset-sim: place
@@ -54,6 +59,14 @@ equiv-fault: synth place
 		tools/verify/equiv.sh $(SYNTH_NETLIST) $(PLACED_DB) $(VERIFY)/fault_equiv_placed swap
 
 verify-faults: scan-sim-fault reset-sim-fault equiv-fault
+
+# The capture faults are made in copies of the routed netlist, so they wait for FINAL_TARGET and stay out of
+# verify-faults.
+capture-sim-fault: $(FINAL_TARGET)
+	@$(VERIFY_ENV) tools/verify/expect_failure.sh 'CAPTURE FAIL' \
+		tools/verify/capture_sim.sh $(FINAL_NETLIST) $(VERIFY)/fault_capture_reset reset
+	@$(VERIFY_ENV) tools/verify/expect_failure.sh 'CAPTURE FAIL' \
+		tools/verify/capture_sim.sh $(FINAL_NETLIST) $(VERIFY)/fault_capture_swap swap
 
 # POWER AND IR DROP
 # Power and static drop of the virus and sustained workloads on the built routed design, with a drop map of each
