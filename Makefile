@@ -137,9 +137,10 @@ function:
 
 # CI builds the design at full size through detailed routing and the GDS. A routed miss that signoff/pending lists
 # does not fail it.
-ci: model-check function place early check-floorplan scan-sim reset-sim equiv verify-faults routed-checks check-views check-views-fault
+ci: model-check function place early check-floorplan scan-sim reset-sim equiv verify-faults routed-checks capture-sim-fault \
+	check-views check-views-fault
 
-routed-checks: gds check-router check-clocks check-routed scan-sim-final reset-sim-final equiv-final
+routed-checks: gds check-router check-clocks check-routed scan-sim-final capture-sim-final reset-sim-final equiv-final
 
 # The routed design is held to the layout checks of sign-off; a miss that signoff/pending lists does not fail it.
 check-routed: gds
@@ -159,8 +160,8 @@ check-router: gds
 # power they take where it is the larger.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final check-floorplan check-router check-clocks model-check scan-sim-final reset-sim-final equiv-final \
-		check-views
+	$(MAKE) final check-floorplan check-router check-clocks model-check scan-sim-final capture-sim-final reset-sim-final \
+		equiv-final check-views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 		$(MAKE) ir-maps && exit $$status
 
