@@ -161,6 +161,15 @@ Netlist checks
      - traces the 16 chains in the netlist and shifts a pseudo-random stream
        through all of them in shift mode, comparing each ``scan_out`` at
        exactly its chain's length
+   * - scan capture
+     - ``make capture-sim-final``
+     - shifts a pattern into the routed netlist, pulses ``rst_core_n`` low
+       with the clocks held low and ``scan_en`` low, shifts out and compares
+       every flop: the flops of the core domain with a reset value must read
+       their reset value, and every other flop the value shifted in. It then
+       does the same for the pattern's complement and for ``rst_axi_n``. The
+       reset values and domains come from the RTL, and each flop is found by
+       its register name
    * - four-state reset
      - ``make reset-sim``
      - runs the RTL and the placed netlist from unknown state through reset,
@@ -171,8 +180,9 @@ Netlist checks
      - proves the synthesized and placed netlists equal to the RTL with scan
        held off
    * - faults
-     - ``make verify-faults``
-     - sees each of the three checks fail on a faulty netlist
+     - ``make verify-faults``, ``make capture-sim-fault``
+     - sees each check fail on a faulty netlist, and the capture check also
+       on a chain order with two flops swapped
 
 Memory test length
 ------------------
