@@ -71,8 +71,10 @@ capture-sim-fault: $(FINAL_TARGET)
 # POWER AND IR DROP
 # Power and static drop of the virus and sustained workloads on the built routed design, with a drop map of each
 # rail. The virus drop is solved at sign-off's power where that is the larger, from IR_SIGNOFF_REPORT when it exists.
-# The fault target hands the analysis the virus activity under another scope, the nets' activity without its pins
-# and a sign-off report of another DEF, and each must be refused.
+# The fault target hands the analysis the virus activity under another scope, the nets' activity without its pins,
+# a sign-off report of another DEF, sign-off sources without one VSS tap and with a VDD source at the edge of its
+# tap, a DEF whose cells are not joined to VDD and a technology LEF with a TopMetal2 limit of 1 mA/um, and each must
+# be refused.
 IR_OUT ?= build/ir
 IR_THREADS ?= 4
 IR_SIGNOFF_REPORT ?= $(BUILD)/signoff/report.json
@@ -95,3 +97,20 @@ ir-maps-fault:
 		> $(IR_OUT)/fault/signoff_other_def.json
 	@$(IR_FAULT) IR_SAIF=$(IR_OUT)/virus/virus.saif IR_SIGNOFF_REPORT=$(IR_OUT)/fault/signoff_other_def.json \
 		tools/verify/expect_failure.sh 'FAIL, sign-off.s report .* is of another DEF' $(LAYOUT) scripts/ir_map.tcl
+	@sed '/^sources.VSS/,/\]\]$$/s/, \["TopMetal2", [0-9.]*, [0-9.]*\]\]$$/]/' $(SIGNOFF_CONFIG) \
+		> $(IR_OUT)/fault/five_vss_taps.toml
+	@$(IR_FAULT) IR_SAIF=$(IR_OUT)/virus/virus.saif IR_SIGNOFF_CONFIG=$(IR_OUT)/fault/five_vss_taps.toml \
+		tools/verify/expect_failure.sh 'FAIL, the sources of VSS reach 5 of its 6 taps' $(LAYOUT) scripts/ir_map.tcl
+	@sed 's/\["TopMetal2", 500.33, 20.67\]/["TopMetal2", 486.33, 20.67]/' $(SIGNOFF_CONFIG) \
+		> $(IR_OUT)/fault/source_at_tap_edge.toml
+	@$(IR_FAULT) IR_SAIF=$(IR_OUT)/virus/virus.saif IR_SIGNOFF_CONFIG=$(IR_OUT)/fault/source_at_tap_edge.toml \
+		tools/verify/expect_failure.sh 'FAIL, the solver feeds VDD at .* nodes off them' $(LAYOUT) scripts/ir_map.tcl
+	@sed 's/^\(    - VDD ( PIN VDD )\) ( \* VDD )/\1/' $(BUILD)/final.def > $(IR_OUT)/fault/vdd_unjoined.def
+	@$(IR_FAULT) IR_SAIF=$(IR_OUT)/virus/virus.saif IR_DEF=$(IR_OUT)/fault/vdd_unjoined.def \
+		tools/verify/expect_failure.sh 'FAIL, the taps of VDD carry' $(LAYOUT) scripts/ir_map.tcl
+	@rm -f $(IR_OUT)/fault/vdd_unjoined.def
+	@sed '/^LAYER TopMetal2$$/,/^END TopMetal2$$/s/DCCURRENTDENSITY AVERAGE [0-9.]*/DCCURRENTDENSITY AVERAGE 1/' \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef > $(IR_OUT)/fault/low_limit_tech.lef
+	@$(IR_FAULT) IR_SAIF=$(IR_OUT)/virus/virus.saif IR_TECH_LEF=$(IR_OUT)/fault/low_limit_tech.lef \
+		tools/verify/expect_failure.sh 'FAIL, the current density of the virus workload is over' $(LAYOUT) \
+		scripts/ir_map.tcl

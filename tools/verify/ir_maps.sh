@@ -1,7 +1,8 @@
 #!/bin/sh
 # Usage: tools/verify/ir_maps.sh NETLIST DEF OUTDIR [WORKLOAD...]
-# Power and static drop of each workload (virus and sustained by default) on the routed design, and a drop map of
-# each rail at 1.25 times the workload's power, as OUTDIR/ir_WORKLOAD_RAIL.png. IR_SIGNOFF_REPORT names sign-off's
+# Power and static drop of each workload (virus and sustained by default) on the routed design, the current of each
+# supply tap with the worst current density in the top metals (OUTDIR/WORKLOAD/taps.csv), and a drop map of each
+# rail at 1.25 times the workload's power, as OUTDIR/ir_WORKLOAD_RAIL.png. IR_SIGNOFF_REPORT names sign-off's
 # report.json of the same DEF, whose power the virus drop is solved at where it exceeds the analysis' own.
 set -eu
 
