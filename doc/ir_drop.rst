@@ -16,7 +16,9 @@ solved by the project's analysis alone.
 
 Figures are from run 16 unless another run is named. Run 17, the sign-off
 of release 1.0, rebuilt the same final DEF byte for byte, and its drop
-analysis gave the same figures and the same four maps.
+analysis gave the same figures and the same four maps. Run 18 added the
+currents of the supply taps and the current density of the top metals to
+the analysis, on the same DEF, and again gave the same drops.
 Every power and drop figure in this note counts the SRAM macros at the power
 of their typical views and is an estimate for that reason (section SRAM
 power).
@@ -76,9 +78,9 @@ filler at the east edge of the core half way up (3,066.72, 1,020.60 um). On
 VSS it is ``u_fig_queue.u_ram_3.u_macro_clock_driver``, the driver of that
 macro's clock branch (668.14, 1,024.02 um). Sign-off's solution finds its
 worst VDD pin in the same place (3,063.49, 1,020.72 um) and its worst VSS pin
-at ``rebuffer30618`` (2,793.14, 963.57 um). Our solution reads 9% more on VDD
-and 13% more on VSS than sign-off's at the same power, so it is the stricter
-of the two.
+at ``rebuffer30618`` (2,793.14, 963.57 um). The project's solution reads 9%
+more on VDD and 13% more on VSS than sign-off's at the same power, so it is
+the stricter of the two.
 
 Drop maps
 ---------
@@ -109,6 +111,145 @@ The older maps kept with the run records belong to earlier runs, on the
 layout of run 11, before the gate copies. Run 10 drew both workloads at the
 analysis' own power (207.15 and 158.40 mW), and run 14 drew the virus at
 1.25 times sign-off's 224.84 mW. They do not show the layout of record.
+
+Supply taps
+-----------
+
+The analysis also gives the current of each supply tap and the worst
+current density in TopMetal2 and TopMetal1, from the same solutions as the
+drops. The solver writes the current of every piece of the grid, and the
+SPICE deck that it writes of each rail names the nodes that it holds at the
+supply. The current of a tap is the sum over the pieces that leave its fed
+nodes. Those nodes are at the rail's extreme voltage, so all of these
+currents flow the same way and add. The analysis fails when a rail is fed
+at fewer than six taps or at any node off them, and when the six taps of a
+rail do not carry the current that the rail's cells and macros draw at
+1.2 V, within 1%. It writes the figures of each workload to ``taps.csv``
+in the workload's output folder.
+
+In run 18 the six taps of each rail carried the rail's current to within
+0.01 mA in every case. All figures below are from run 18 and are estimates,
+because the macros draw the power of their typical views (section SRAM
+power).
+
+The virus workload at 1.25 times sign-off's power (281.14 mW, 234.28 mA a
+rail):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap, x of VDD and VSS tap
+     - VDD
+     - VSS
+   * - south, 500.33 and 540.33 um
+     - 34.69 mA (14.8%)
+     - 39.67 mA (16.9%)
+   * - south, 1,521.76 and 1,561.76 um
+     - 37.57 mA (16.0%)
+     - 39.73 mA (17.0%)
+   * - south, 2,543.19 and 2,583.19 um
+     - 45.05 mA (19.2%)
+     - 41.61 mA (17.8%)
+   * - north, 500.33 and 540.33 um
+     - 35.10 mA (15.0%)
+     - 37.25 mA (15.9%)
+   * - north, 1,521.76 and 1,561.76 um
+     - 37.01 mA (15.8%)
+     - 37.34 mA (15.9%)
+   * - north, 2,543.19 and 2,583.19 um
+     - 44.87 mA (19.2%)
+     - 38.69 mA (16.5%)
+   * - all six
+     - 234.29 mA
+     - 234.29 mA
+
+The sustained workload at its own power (158.67 mW, 132.23 mA a rail):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap, x of VDD and VSS tap
+     - VDD
+     - VSS
+   * - south, 500.33 and 540.33 um
+     - 20.08 mA (15.2%)
+     - 23.09 mA (17.5%)
+   * - south, 1,521.76 and 1,561.76 um
+     - 20.97 mA (15.9%)
+     - 21.87 mA (16.5%)
+   * - south, 2,543.19 and 2,583.19 um
+     - 24.75 mA (18.7%)
+     - 22.82 mA (17.3%)
+   * - north, 500.33 and 540.33 um
+     - 20.40 mA (15.4%)
+     - 21.79 mA (16.5%)
+   * - north, 1,521.76 and 1,561.76 um
+     - 20.74 mA (15.7%)
+     - 20.57 mA (15.6%)
+   * - north, 2,543.19 and 2,583.19 um
+     - 25.29 mA (19.1%)
+     - 22.10 mA (16.7%)
+   * - all six
+     - 132.23 mA
+     - 132.24 mA
+
+The split follows the buses more than the load. By thirds of the core width,
+west to east, the virus draws about a quarter, two fifths and a third of its
+power (25.7%, 40.2% and 34.1%, each instance placed at its first supply pin).
+The VDD bus is cut at each VSS tap, so each VDD tap feeds only the length of
+bus to its west, and the end of the bus beyond the east VSS tap (2,603.19 to
+2,984.60 um) has no tap of its own. The east VDD taps, nearest to it, carry
+19.2% each. The VSS bus runs through from end to end, and its taps carry
+15.9 to 17.8% each.
+
+How a VSS tap's current reaches its bus depends on the solver's source,
+a square 30 um on a side at the tap's centre. On the south edge the square
+overlaps the VSS bus, whose nodes across the tap are then fed directly, and
+the current leaves along the bus both ways and down the TopMetal1 strap under
+the tap. On the north edge the square ends 0.67 um short of the bus, and the
+tap's whole current passes through its 30 um width into the bus.
+
+The kit's technology LEF limits the average DC current density to
+16 mA/um on TopMetal2 and 15 mA/um on TopMetal1 (``DCCURRENTDENSITY
+AVERAGE``). The worst piece of each metal lies beside a tap:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 19 19 38
+
+   * - metal, rail
+     - limit
+     - virus, 1.25x
+     - sustained, 1x
+     - place
+   * - TopMetal2, VDD
+     - 16 mA/um
+     - 1.50 mA/um (45.05 mA in 30 um)
+     - 0.84 mA/um (25.29 mA in 30 um)
+     - bus between the east tap and the TopMetal1 strap at x = 2,479.6 um,
+       on the south edge (virus) and the north edge (sustained)
+   * - TopMetal2, VSS
+     - 16 mA/um
+     - 1.29 mA/um (38.69 mA in 30 um)
+     - 0.74 mA/um (22.10 mA in 30 um)
+     - north-east tap where it meets its bus (y = 1,877.8 um)
+   * - TopMetal1, VDD
+     - 15 mA/um
+     - 1.66 mA/um (16.58 mA in 10 um)
+     - 0.94 mA/um (9.43 mA in 10 um)
+     - strap at x = 2,479.6 um where it leaves the north bus
+       (y = 1,881.3 to 1,885.1 um)
+   * - TopMetal1, VSS
+     - 15 mA/um
+     - 0.84 mA/um (8.42 mA in 10 um)
+     - 0.49 mA/um (4.91 mA in 10 um)
+     - strap at x = 529.6 um under the south-west tap, where it leaves the
+       bus (y = 74.1 to 78.6 um)
+
+The worst figure is 11% of its limit. The solver makes a line of nodes of
+each shape, so each density is a piece's current over the whole width of its
+shape. The crowding where a tap meets its bus is not in it, and the LEF does
+not state the temperature at which its limits hold.
 
 SRAM power
 ----------
@@ -203,7 +344,7 @@ Notes on the rows:
   ``6488bc7``), so the last row is not the clock change alone. With these
   changes the worst VSS pin moved from the west band at (741.6, 1,160.2) um
   to the macro branch driver, and sign-off's worst VDD pin moved to the east
-  edge, where ours lies.
+  edge, where the project's solution has its own.
 * The clock trunk of run 15 is not in the table. It was not applied, and no
   drop was solved on it, although its clock drew 30.5 mW against 19.7 mW.
 * Metal5 straps halved over the macros (4 um at 80 um) were tried against
@@ -236,7 +377,7 @@ zones are read from the pin voltages of that run.
   are single cells, mostly buffers and clock buffers, at 5.5 to 6.13 mV, the
   worst of them at (736, 1,161) um, near run 10's worst VSS pin.
 
-We would follow the local reinforcement method of A. M. Danielyan,
+Local reinforcement would follow the method of A. M. Danielyan,
 *Development of methods for reducing energy consumption of power supply
 networks in integrated circuits* (author's abstract of the dissertation,
 National Polytechnic University of Armenia, Yerevan, 2025), chapter 2,
@@ -248,7 +389,7 @@ chosen density. Each
 addition is held to the layer's width, spacing and area rules, and timing is
 repaired and the drop solved again afterwards. Its static gains are modest
 (13.8 to 12.5 mV and 12.9 to 12.0 mV on its two designs), and its larger gains
-are in dynamic drop, which we do not analyse.
+are in dynamic drop, which the project does not analyse.
 
 Applied here, the first additions would be:
 
@@ -291,13 +432,16 @@ supply to the taps comes on top of the block's.
 Not covered
 -----------
 
-* No analysis was run for this note. Its figures come from the records of
-  runs 07, 10, 11, 14 and 16, and the strap positions, pin voltages and
-  sign-off's figures per rail were read from the run-16 build (final DEF,
-  the analysis' solution and sign-off's report).
+* Apart from run 18 (section Supply taps), no analysis was run for this
+  note. Its figures come from the records of runs 07, 10, 11, 14 and 16,
+  and the strap positions, pin voltages and sign-off's figures per rail were
+  read from the run-16 build (final DEF, the analysis' solution and
+  sign-off's report).
 * Only the static drop at the typical corner. Dynamic drop and the other
-  corners were not analysed, and current density in the grid was not
-  checked.
+  corners were not analysed.
+* Current density was checked on TopMetal2 and TopMetal1 alone. The vias,
+  among them the TopMetal1 to TopMetal2 arrays beside the taps, and the
+  lower metals were not checked.
 * Only seed 1 of each workload.
 * The split of the drop between the macros and the cells was not solved.
 * No drop was solved with the old sources on the larger core, nor on the

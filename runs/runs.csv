@@ -32,3 +32,4 @@ run,netlist,stage,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cell_area_um2,not
 15_clock_trunk,retimed lanes,eco,0.363,,0.074,0,0,,the trunk with the first gate copies: 0.287/0.149 ns; sign-off read the trunk's nets without wires (named as their drivers) and 17 hold paths missed by up to 0.041 ns; not applied
 16_signoff,retimed lanes,signoff,0.439,0.00,0.067,0,0,2192833,make signoff --record in a clean clone of 6488bc7: SIGNOFF PASS with the die-area goal; clk_core skew 0.269/0.126 ns within budget; virus 224.9 mW; drop at 1.25 times sign-off's power 0.80% VDD and 0.52% VSS
 17_release,retimed lanes,signoff,0.439,0.00,0.067,0,0,2192833,make signoff --record in a clean clone of 38b2baf and signoff --release on its build: both SIGNOFF PASS; same final DEF as run 16; views built and read back within 5.5 ps; release 1.0
+18_tap_currents,retimed lanes,final,,,,,,,supply taps at 1.25 times sign-off's virus power: VDD 34.7 to 45.1 mA and VSS 37.3 to 41.6 mA; six taps of a rail carry its 234.3 mA within 0.01 mA; worst density 1.50 mA/um on TopMetal2 (limit 16) and 1.66 mA/um on TopMetal1 (limit 15); drops and maps as run 16
