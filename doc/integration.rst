@@ -161,7 +161,52 @@ must stay within that together.
      - 6.18 mV (0.52%)
      - drop maps, run 16
 
-The share of each tap was not measured. An even share would be 39 mA a tap.
+The current of each tap was measured in run 18, at 1.25 times the virus
+power (281.14 mW) on the layout of record. The six taps of a rail carry its
+234 mA, but not evenly. The VDD bus is cut at every VSS tap and its east end
+has no tap of its own, so the east VDD taps carry 45 mA each. The chip must
+deliver the largest of these at each tap. The figures are estimates, because
+the SRAM macros draw the power of their typical views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap, x of VDD and VSS tap
+     - VDD
+     - VSS
+   * - south, 500.33 and 540.33 um
+     - 34.69 mA (14.8%)
+     - 39.67 mA (16.9%)
+   * - south, 1,521.76 and 1,561.76 um
+     - 37.57 mA (16.0%)
+     - 39.73 mA (17.0%)
+   * - south, 2,543.19 and 2,583.19 um
+     - 45.05 mA (19.2%)
+     - 41.61 mA (17.8%)
+   * - north, 500.33 and 540.33 um
+     - 35.10 mA (15.0%)
+     - 37.25 mA (15.9%)
+   * - north, 1,521.76 and 1,561.76 um
+     - 37.01 mA (15.8%)
+     - 37.34 mA (15.9%)
+   * - north, 2,543.19 and 2,583.19 um
+     - 44.87 mA (19.2%)
+     - 38.69 mA (16.5%)
+   * - all six
+     - 234.29 mA
+     - 234.29 mA
+
+Inside the block the worst current density at that power is 1.50 mA/um in
+TopMetal2 (45.05 mA in the 30 um VDD bus beside the south-east tap) and
+1.66 mA/um in TopMetal1 (16.58 mA in the 10 um VDD strap at x = 2,479.6 um,
+where it leaves the north bus), against average DC limits of 16 and
+15 mA/um in the technology LEF. On VSS the worst is 1.29 mA/um in
+TopMetal2 (38.69 mA where the north-east tap meets its bus) and 0.84 mA/um
+in TopMetal1. The sustained workload at its own power (158.67 mW) draws
+20.1 to 25.3 mA a VDD tap and 20.6 to 23.1 mA a VSS tap, and at most
+0.94 mA/um. The IR drop record, section Supply taps, gives all figures and
+what was not checked.
+
 The drop maps, their workloads and the figures at the virus power itself are
 in the IR drop record.
 
