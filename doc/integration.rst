@@ -411,7 +411,7 @@ scan flops and are covered by the memory test.
      - high
    * - ``rst_core_n``, ``rst_axi_n``
      - high
-     - bypass the synchronizers
+     - driven by the tester, straight to the flops' clears
    * - clock gates
      - open (their test enable is ``scan_en``)
      - follow their enables
@@ -426,11 +426,17 @@ must therefore give both pins the same 40 ns clock, with the divider of
 ``clk_axi`` bypassed. A divided ``clk_axi`` in shift was neither timed nor
 simulated.
 
-The project defines no capture mode and writes no test patterns. The paths
-between flops are timed at the functional period with ``test_mode`` low, so
-a capture at the shift period has time to spare on them. The paths that
-exist only with ``test_mode`` high, from the reset pins to the flops'
-clears, are timed in no mode.
+Capture runs on the same 25 MHz clock on both pins, with ``scan_en`` low
+and ``test_mode`` high (specification, section Scan and clock gating). The
+capture-mode constraints time it so, with every input and output at a 10 ns
+budget, and the reset pins as inputs of their own domains. The paths from
+the reset pins to the flops' clears exist only with ``test_mode`` high, and
+are timed there for recovery and removal. The tester may therefore change a
+reset pin in capture, within 10 ns after a rising edge, and a reset pulse
+with the clocks held low clears every flop of its domain that has a reset
+value and leaves the rest as shifted in. The scan-capture check on the
+routed netlist applies such pulses to both pins and reads every flop back.
+The project writes no test patterns.
 
 Memory test
 -----------
