@@ -102,31 +102,54 @@ views: gds
 		VIEW=sdc VIEW_MODE=$$mode $(STAGE) $(STAMPS)/views_sdc_$$mode $(LOGS)/views_sdc_$$mode.log \
 			$(STAMPS)/views_spef $(VIEWS_COMMON) $(CONSTRAINTS) -- $(LAYOUT) flow/views.tcl || exit 1; \
 	done
-	@for corner in slow typ fast; do \
-		VIEW=model VIEW_CORNER=$$corner $(STAGE) $(STAMPS)/views_model_$$corner $(LOGS)/views_model_$$corner.log \
-			$(STAMPS)/views_spef $(VIEWS_COMMON) $(CONSTRAINTS) -- $(LAYOUT) flow/views.tcl || exit 1; \
-	done
+	@for mode in func capture; do for corner in slow typ fast; do \
+		VIEW=model VIEW_MODE=$$mode VIEW_CORNER=$$corner $(STAGE) $(STAMPS)/views_model_$${mode}_$$corner \
+			$(LOGS)/views_model_$${mode}_$$corner.log $(STAMPS)/views_spef $(VIEWS_COMMON) $(CONSTRAINTS) -- \
+			$(LAYOUT) flow/views.tcl || exit 1; \
+	done; done
 
-check-views: views
+check-views: views check-netlist-views
 	@LAYOUT="$(LAYOUT)" scripts/check_views.sh $(VIEWS) $(BUILD)/check_views
 
-# The check must fail on a copy of the slow model without the first timing arc of fig_valid, and on a copy of the
-# abstract without the pin shot_valid.
+# Both netlist views against final.v, which the netlist checks read
+.PHONY: check-netlist-views
+check-netlist-views: views
+	@LAYOUT="$(LAYOUT)" scripts/check_views.sh $(VIEWS) $(BUILD)/check_views netlist
+
+# The check must fail on a copy of the slow model without the first timing arc of fig_valid, on a copy of the
+# capture model without the arcs of rst_core_n, on a copy of the abstract without the pin shot_valid, on a copy of
+# ovc.v with the first connection of its first cell moved to test_mode, and on a copy of ovc_pg.v with the first VSS
+# pin tied to VDD.
 VIEWS_FAULT = $(BUILD)/check_views_fault
 
 check-views-fault: views
 	@rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)/views
 	@for file in $(VIEWS)/*; do ln -s "$$(realpath $$file)" $(VIEWS_FAULT)/views/; done
-	@rm $(VIEWS_FAULT)/views/ovc_slow.lib $(VIEWS_FAULT)/views/ovc.lef
+	@cd $(VIEWS_FAULT)/views && rm ovc_slow.lib ovc_capture_slow.lib ovc.lef ovc.v ovc_pg.v
 	@awk '/^    pin\("fig_valid"\)/ { pin = 1 } \
 		pin && !done && /^      timing\(\) \{/ { skip = 1 } \
 		skip { if ($$0 ~ /^      \}$$/) { skip = 0; done = 1 } next } { print }' \
 		$(VIEWS)/ovc_slow.lib > $(VIEWS_FAULT)/views/ovc_slow.lib
+	@awk '/^    pin\(/ { pin = ($$0 ~ /"rst_core_n"/) } \
+		pin && /^      timing\(\) \{/ { skip = 1 } \
+		skip { if ($$0 ~ /^      \}$$/) skip = 0; next } { print }' \
+		$(VIEWS)/ovc_capture_slow.lib > $(VIEWS_FAULT)/views/ovc_capture_slow.lib
 	@sed '/^  PIN shot_valid$$/,/^  END shot_valid$$/d' $(VIEWS)/ovc.lef > $(VIEWS_FAULT)/views/ovc.lef
+	@sed -E '0,/^( sg13g2_[a-z0-9_]+ [^ ]+ \(\.[A-Za-z0-9_]+\()[^)]*\)/s//\1test_mode)/' $(VIEWS)/ovc.v \
+		> $(VIEWS_FAULT)/views/ovc.v
+	@sed '0,/\.VSS(VSS)/s//.VSS(VDD)/' $(VIEWS)/ovc_pg.v > $(VIEWS_FAULT)/views/ovc_pg.v
 	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh 'fig_valid: the block times a .* path and ovc_slow.lib has no arc' \
 		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check slow
+	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh \
+		'rst_core_n: the block times a .* path and ovc_capture_slow.lib has no arc' \
+		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check capture_slow
 	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh 'port shot_valid of the netlist has no pin in ovc.lef' \
 		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check lef
+	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh 'pin [A-Za-z0-9_]* is on test_mode in ovc.v and on ' \
+		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check netlist
+	@rm $(VIEWS_FAULT)/views/ovc.v && ln -s "$$(realpath $(VIEWS)/ovc.v)" $(VIEWS_FAULT)/views/
+	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh 'supply pin VSS (GROUND) is tied to VDD in ovc_pg.v' \
+		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check netlist
 
 # CHECKS
 model-check:

@@ -132,13 +132,19 @@ if {$view eq "sdc"} {
 
 # TIMING MODELS
 # One corner a session, since with both corners loaded the fast model took the slow corner's minimum period. The clock
-# pins are left undriven, because OpenROAD's model counts a clock pin's driving cell into every arc.
+# pins are left undriven, because OpenROAD's model counts a clock pin's driving cell into every arc. The functional
+# model keeps the plain name of each corner, and the capture model (test_mode high) is named after its mode.
 if {$view eq "model"} {
+    set mode $::env(VIEW_MODE)
+    set model [expr {$mode eq "func" ? "ovc_$timing_corners" : "ovc_${mode}_$timing_corners"}]
     read_spef $views/ovc_$timing_corners.spef
     set ::clock_tree_built 1
     set ::undriven_clock_ports 1
-    read_sdc constraints/ovc_func.sdc
-    write_timing_model -library_name ovc_$timing_corners -cell_name ovc $views/ovc_${timing_corners}_raw.lib
+    read_sdc constraints/ovc_$mode.sdc
+
+    # In capture the reset pins reach the flops' clears. The layout tool has no recovery or removal arcs and folds
+    # those checks into the pins' setup and hold arcs, whichever binds, so the chip times them as data checks.
+    write_timing_model -library_name $model -cell_name ovc $views/${model}_raw.lib
 
     # The layout tool's model keeps the derates in its setup and hold arcs but leaves them out of the clock-to-output
     # arcs, which then read 5% short at the late side and long at the early side. Those arcs are scaled by the
@@ -156,8 +162,8 @@ if {$view eq "model"} {
         }
     }
 
-    set in [open $views/ovc_${timing_corners}_raw.lib]
-    set out [open $views/ovc_$timing_corners.lib w]
+    set in [open $views/${model}_raw.lib]
+    set out [open $views/$model.lib w]
     set depth 0
     while {[gets $in line] >= 0} {
         if {$depth == 0 && [regexp {^\s*timing\(\) \{} $line]} {
@@ -192,5 +198,5 @@ if {$view eq "model"} {
     }
     close $in
     close $out
-    file delete $views/ovc_${timing_corners}_raw.lib
+    file delete $views/${model}_raw.lib
 }

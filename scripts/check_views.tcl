@@ -70,19 +70,29 @@ proc port_clock {port} {
     return clk_core
 }
 
-proc port_constraints {derated} {
-    set core_period 7.8125
-    set axi_period 15.625
+# Functional mode holds test_mode low, so each reset pin only feeds its synchronizer. Capture holds it high, the
+# reset pins reach the flops' clears, and they are timed like any input of their domain, for recovery and removal too.
+proc port_constraints {derated mode} {
+    if {$mode eq "capture"} {
+        set core_period 40.0
+        set axi_period 40.0
+    } else {
+        set core_period 7.8125
+        set axi_period 15.625
+    }
     source constraints/ovc_clocks.sdc
     if {!$derated} {
         set_timing_derate -early 1.0
         set_timing_derate -late 1.0
     }
     set_propagated_clock [all_clocks]
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    # The model keeps the resets' recovery arcs and, as the constraints have no removal check, no hold arcs. Their
-    # bound of wire and buffer delay, which ignores the clock latency, is not held by any arc of the model.
-    set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis [expr {$mode eq "capture"}] [get_ports test_mode]
+    # The functional constraints leave the synchronizer inputs without a hold check and bound them by a wire and
+    # buffer delay that ignores the clock latency. No arc of the model holds that bound.
+    if {$mode eq "func"} {
+        set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
+    }
     set_load 0.020 [all_outputs]
     foreach port [get_ports -quiet *] {
         set name [get_full_name $port]
@@ -98,49 +108,101 @@ proc port_constraints {derated} {
     }
 }
 
-# {port {setup slack hold slack}}, with "none" where no path is timed
+# The kit's asynchronous clear and set pins, which carry the recovery and removal checks
+set clear_pins {RESET_B SET_B}
+
+# Worst slack of the paths from or to a port, one a path group, as {all clears data}, with "none" where no path is
+# timed. Recovery and removal paths end on a clear pin.
+proc worst_slacks {side port delay} {
+    set worst {all none clears none data none}
+    foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        set kind [expr {[get_name [get_property $path endpoint]] in $::clear_pins ? "clears" : "data"}]
+        foreach key [list all $kind] {
+            if {[dict get $worst $key] eq "none" || $slack < [dict get $worst $key]} {
+                dict set worst $key $slack
+            }
+        }
+    }
+    return [dict map {key slack} $worst {expr {$slack eq "none" ? "none" : [format %.4f $slack]}}]
+}
+
+# {port {setup slack hold slack}}
 proc port_slacks {} {
     set slacks {}
     foreach port [get_ports -quiet *] {
         set name [get_full_name $port]
         if {$name in {clk_core clk_axi} || [get_property $port direction] ni {input output}} continue
         set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-        set row {}
-        foreach delay {max min} {
-            set paths [find_timing_paths $side $port -path_delay $delay -group_path_count 1]
-            lappend row [expr {[llength $paths] ? [format %.4f [get_property [lindex $paths 0] slack]] : "none"}]
-        }
-        dict set slacks $name $row
+        dict set slacks $name [list [dict get [worst_slacks $side $port max] all] \
+            [dict get [worst_slacks $side $port min] all]]
     }
     return $slacks
 }
 
 # BLOCK PORT TIMING
+# In capture the reset pins' recovery and removal slacks are kept apart from their data checks as well.
 if {$part eq "block"} {
     set corner $::env(CHECK_CORNER)
+    set mode $::env(CHECK_MODE)
     set timing_corners $corner
     source flow/load.tcl
     read_db $build/6_1_final.odb
     read_spef $views/ovc_$corner.spef
-    port_constraints 1
-    set table [open $out/block_slacks_$corner.txt w]
+    port_constraints 1 $mode
+    set table [open $out/block_slacks_${mode}_$corner.txt w]
     dict for {port row} [port_slacks] {
         puts $table "$port $row"
     }
     close $table
+    if {$mode eq "capture"} {
+        set table [open $out/block_resets_${mode}_$corner.txt w]
+        foreach port {rst_core_n rst_axi_n} {
+            set late [worst_slacks -from [get_ports $port] max]
+            set early [worst_slacks -from [get_ports $port] min]
+            puts $table "$port [dict get $late clears] [dict get $late data] [dict get $early clears] [dict get $early data]"
+        }
+        close $table
+    }
     finish
+}
+
+# Timing arcs of a scalar pin in a model written by the layout tool: {timing_type related_pin ...}
+proc pin_arcs {file pin} {
+    set arcs {}
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^    pin\("?([^")]+)"?\)} $line -> name]} {
+            set current $name
+        } elseif {[info exists current] && $current eq $pin} {
+            if {[regexp {related_pin : "?([^";]+)"?;} $line -> related]} {
+                set related_pin $related
+            } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+                lappend arcs "$type $related_pin"
+            }
+        }
+    }
+    close $in
+    return [lsort -unique $arcs]
 }
 
 # MODEL PORT TIMING
 # The model is read alone and timed in a wrapper that instantiates it.
 if {$part eq "model"} {
     set corner $::env(CHECK_CORNER)
-    read_liberty $views/ovc_$corner.lib
+    set mode $::env(CHECK_MODE)
+    set library [expr {$mode eq "func" ? "ovc_$corner" : "ovc_${mode}_$corner"}]
+    set label [expr {$mode eq "func" ? $corner : "$mode $corner"}]
+    if {![file readable $views/$library.lib]} {
+        fail "$library.lib is missing"
+        finish
+    }
+    read_liberty $views/$library.lib
 
     set ports [netlist_ports]
-    set model [get_lib_cells -quiet ovc_$corner/ovc]
+    set model [get_lib_cells -quiet $library/ovc]
     if {$model eq ""} {
-        fail "ovc_$corner.lib has no cell ovc"
+        fail "$library.lib has no cell ovc"
         finish
     }
     set pins {}
@@ -150,16 +212,16 @@ if {$part eq "model"} {
     foreach port $ports {
         lassign $port name direction
         if {![dict exists $pins $name]} {
-            fail "port $name of the netlist has no pin in ovc_$corner.lib"
+            fail "port $name of the netlist has no pin in $library.lib"
         } elseif {[dict get $pins $name] ne $direction} {
-            fail "pin $name is [dict get $pins $name] in ovc_$corner.lib and $direction in the netlist"
+            fail "pin $name is [dict get $pins $name] in $library.lib and $direction in the netlist"
         }
     }
     if {$::failures} {
         finish
     }
 
-    set wrapper [open $out/wrapper_$corner.v w]
+    set wrapper [open $out/wrapper_$library.v w]
     set declarations [netlist_declarations]
     puts $wrapper "module ovc_wrapper ([join [lmap declaration $declarations {lindex $declaration 0}] {, }]);"
     foreach declaration $declarations {
@@ -170,11 +232,11 @@ if {$part eq "model"} {
     puts $wrapper " ovc u_ovc ([join $connections {, }]);"
     puts $wrapper "endmodule"
     close $wrapper
-    read_verilog $out/wrapper_$corner.v
+    read_verilog $out/wrapper_$library.v
     link_design ovc_wrapper
-    port_constraints 0
+    port_constraints 0 $mode
     set model_slacks [port_slacks]
-    set table [open $out/model_slacks_$corner.txt w]
+    set table [open $out/model_slacks_${mode}_$corner.txt w]
     dict for {port row} $model_slacks {
         puts $table "$port $row"
     }
@@ -182,7 +244,7 @@ if {$part eq "model"} {
 
     # Each port's slacks against the block's own at this corner
     set block_slacks {}
-    set in [open $out/block_slacks_$corner.txt]
+    set in [open $out/block_slacks_${mode}_$corner.txt]
     foreach line [split [string trim [read $in]] \n] {
         dict set block_slacks [lindex $line 0] [lrange $line 1 2]
     }
@@ -195,11 +257,11 @@ if {$part eq "model"} {
         foreach check {setup hold} block [dict get $block_slacks $name] model [dict get $model_slacks $name] {
             if {$block eq "none" && $model eq "none"} continue
             if {$model eq "none"} {
-                fail "$name: the block times a $check path and ovc_$corner.lib has no arc for it"
+                fail "$name: the block times a $check path and $library.lib has no arc for it"
                 continue
             }
             if {$block eq "none"} {
-                fail "$name: ovc_$corner.lib times a $check path that the block does not have"
+                fail "$name: $library.lib times a $check path that the block does not have"
                 continue
             }
             dict incr compared $check
@@ -208,14 +270,26 @@ if {$part eq "model"} {
                 dict set worst $check [list $difference $name]
             }
             if {abs($difference) > $slack_tolerance} {
-                fail [format "%s: %s slack %.4f ns in ovc_%s.lib against %.4f ns in the block (%+.4f, tolerance %.3f)" \
-                    $name $check $model $corner $block $difference $slack_tolerance]
+                fail [format "%s: %s slack %.4f ns in %s.lib against %.4f ns in the block (%+.4f, tolerance %.3f)" \
+                    $name $check $model $library $block $difference $slack_tolerance]
             }
         }
     }
     dict for {check found} $worst {
         puts [format "%s %s: %d port slacks compared, largest difference %+.4f ns at %s" \
-            $corner $check [dict get $compared $check] {*}$found]
+            $label $check [dict get $compared $check] {*}$found]
+    }
+
+    # The reset pins' clear checks and data checks in the block, beside the model's arcs and slacks on those pins
+    if {$mode eq "capture"} {
+        set in [open $out/block_resets_${mode}_$corner.txt]
+        foreach line [split [string trim [read $in]] \n] {
+            lassign $line port recovery setup removal hold
+            lassign [dict get $model_slacks $port] model_setup model_hold
+            puts "$label $port: block recovery $recovery, setup $setup, removal $removal, hold $hold ns;\
+                $library.lib setup $model_setup, hold $model_hold ns, arcs: [join [pin_arcs $views/$library.lib $port] {, }]"
+        }
+        close $in
     }
     finish
 }
