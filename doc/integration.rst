@@ -371,6 +371,19 @@ reset. With ``test_mode`` high the synchronizers are bypassed and each reset
 pin clears its domain's flops directly, so functional operation needs
 ``test_mode`` low.
 
+In capture (``test_mode`` high) the tester drives each reset pin as an input
+of its own domain, and the capture constraints time it for recovery and
+removal at the flops' clears. The capture timing models have no recovery or
+removal arcs. The layout tool writes these checks into the ``setup_rising``
+and ``hold_rising`` arcs of ``rst_core_n`` and ``rst_axi_n``, with the value
+of whichever check binds. Recovery binds on both pins, ahead of their data
+checks by 1.51 ns on ``rst_core_n`` and 0.37 ns on ``rst_axi_n`` at the slow
+corner, and removal binds on neither. A chip that times capture with these models must therefore keep
+the reset pins in its data timing of that mode, with no false path or
+asynchronous exception on them, and will find their recovery in its setup
+reports of ``clk_core`` and ``clk_axi``. The layout notes (section Hand-off
+views) give the figures of every corner.
+
 Scan
 ----
 
@@ -513,9 +526,14 @@ Views
    * - abstract
      - ``ovc.lef``
      - placement and routing
-   * - Liberty
+   * - Liberty, functional
      - ``ovc_slow.lib``, ``ovc_typ.lib``, ``ovc_fast.lib``
-     - top-level timing, one corner at a time
+     - top-level timing with ``test_mode`` low, one corner at a time
+   * - Liberty, capture
+     - ``ovc_capture_slow.lib``, ``ovc_capture_typ.lib``,
+       ``ovc_capture_fast.lib``
+     - top-level timing of stuck-at capture (``test_mode`` high,
+       ``scan_en`` low), one corner at a time
    * - netlist
      - ``ovc.v``
      - simulation, without supplies
@@ -526,8 +544,19 @@ Views
      - ``ovc_slow.spef``, ``ovc_typ.spef``, ``ovc_fast.spef``
      - flat timing of the chip with the block's netlist, one per corner
    * - constraints
-     - ``ovc_func.sdc``, ``ovc_mbist.sdc``, ``ovc_shift.sdc``
+     - ``ovc_func.sdc``, ``ovc_mbist.sdc``, ``ovc_shift.sdc``,
+       ``ovc_capture.sdc``
      - the block's own timing, standalone, one per mode
 
-The views of release 1.0 were built and checked in run 17. None of the
-figures in these notes was read from the views.
+The parasitics are extracted as sign-off extracts them and equal its files.
+Both netlists are written from the database of the final DEF, without the
+fill cells. ``ovc.v`` holds the same instances and connections as the
+netlist that the block's simulations and equivalence checks read, and
+``ovc_pg.v`` adds the ports ``VDD`` and ``VSS`` with every supply pin of the
+cells and SRAMs on its rail. Sign-off's LVS compared the GDS with the nets
+of the final DEF, not with ``ovc_pg.v``.
+
+The views of release 1.0 were built and checked in run 17. The capture
+models, the SPEF views in their present form and the netlist check came
+later and were built and checked on the same layout. None of the figures in
+these notes was read from the views.
