@@ -116,10 +116,10 @@ check-views: views check-netlist-views
 check-netlist-views: views
 	@LAYOUT="$(LAYOUT)" scripts/check_views.sh $(VIEWS) $(BUILD)/check_views netlist
 
-# The check must fail on a copy of the slow model without the first timing arc of fig_valid, on a copy of the
-# capture model without the arcs of rst_core_n, on a copy of the abstract without the pin shot_valid, on a copy of
-# ovc.v with the first connection of its first cell moved to test_mode, and on a copy of ovc_pg.v with the first VSS
-# pin tied to VDD.
+# The check must fail on a copy of the slow model without the first timing arc of fig_valid, on copies of the slow
+# capture model without the arcs of rst_core_n and without the recovery arc of rst_axi_n, on a copy of the abstract
+# without the pin shot_valid, on a copy of ovc.v with the first connection of its first cell moved to test_mode, and
+# on a copy of ovc_pg.v with the first VSS pin tied to VDD.
 VIEWS_FAULT = $(BUILD)/check_views_fault
 
 check-views-fault: views
@@ -142,6 +142,13 @@ check-views-fault: views
 		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check slow
 	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh \
 		'rst_core_n: the block times a .* path and ovc_capture_slow.lib has no arc' \
+		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check capture_slow
+	@awk '/^    pin\(/ { pin = ($$0 ~ /"rst_axi_n"/) } \
+		pin && /^      timing\(\) \{/ { group = ""; held = 1 } \
+		held { group = group $$0 "\n"; if ($$0 ~ /^      \}$$/) { held = 0; \
+			if (group !~ /timing_type : recovery_rising;/) printf "%s", group } next } { print }' \
+		$(VIEWS)/ovc_capture_slow.lib > $(VIEWS_FAULT)/views/ovc_capture_slow.lib
+	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh 'rst_axi_n has no recovery_rising arc in ovc_capture_slow.lib' \
 		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check capture_slow
 	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh 'port shot_valid of the netlist has no pin in ovc.lef' \
 		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check lef

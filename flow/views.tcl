@@ -142,9 +142,34 @@ if {$view eq "model"} {
     set ::undriven_clock_ports 1
     read_sdc constraints/ovc_$mode.sdc
 
-    # In capture the reset pins reach the flops' clears. The layout tool has no recovery or removal arcs and folds
-    # those checks into the pins' setup and hold arcs, whichever binds, so the chip times them as data checks.
+    # In capture the reset pins reach the flops' clears as well as the synchronizers' inputs. The layout tool writes
+    # no recovery or removal arcs and folds those checks into the pins' setup and hold arcs, whichever binds, so the
+    # capture model is written twice: with the clear checks off, and with every other check of the cells off. The
+    # second cut is made on the library cells, since set_disable_timing on the instances' pins changes no path there.
+    set reset_pins {rst_core_n rst_axi_n}
+    set clear_pins {RESET_B SET_B}
+    if {$mode eq "capture"} {
+        set ::sta_recovery_removal_checks_enabled 0
+    }
     write_timing_model -library_name $model -cell_name ovc $views/${model}_raw.lib
+
+    if {$mode eq "capture"} {
+        set ::sta_recovery_removal_checks_enabled 1
+        set library_cells {}
+        foreach instance [get_cells -hierarchical *] {
+            dict set library_cells [get_full_name [get_lib_cells -of_objects $instance]] 1
+        }
+        foreach name [dict keys $library_cells] {
+            set library_cell [get_lib_cells $name]
+            foreach arc [get_timing_edges -of_objects $library_cell] {
+                lassign [split [get_full_name $arc] " "] cell from arrow to
+                if {$from eq $to || $to in $clear_pins} continue
+                if {[get_property [get_lib_pins $name/$to] direction] ne "input"} continue
+                set_disable_timing -from $from -to $to $library_cell
+            }
+        }
+        write_timing_model -library_name $model -cell_name ovc $views/${model}_clears.lib
+    }
 
     # The layout tool's model keeps the derates in its setup and hold arcs but leaves them out of the clock-to-output
     # arcs, which then read 5% short at the late side and long at the early side. Those arcs are scaled by the
@@ -160,6 +185,75 @@ if {$view eq "model"} {
         if {[dict get $derates $side cell] != [dict get $derates $side net]} {
             error "the $side derates of cells and nets differ, so the clock-to-output arcs cannot be scaled as one"
         }
+    }
+
+    # RESET ARCS
+    # The reset pins' setup and hold groups of the second model become their recovery and removal groups in the first.
+    # The table templates that they name come along, renamed to keep apart from the first model's own.
+    if {$mode eq "capture"} {
+        set in [open $views/${model}_clears.lib]
+        set lines [split [read $in] \n]
+        close $in
+        set templates {}
+        set arcs {}
+        set depth 0
+        foreach line $lines {
+            if {$depth == 0} {
+                if {[regexp {^  lu_table_template\((\w+)\) \{} $line -> template]} {
+                    set group [list "  lu_table_template(clears_$template) \{"]
+                    set kind template
+                    incr depth
+                    continue
+                } elseif {[regexp {^    pin\("?([^")]+)"?\)} $line -> pin]} {
+                    set current $pin
+                } elseif {[regexp {^      timing\(\) \{} $line] && [info exists current] && $current in $reset_pins} {
+                    set group {}
+                    set kind arc
+                }
+            }
+            if {![info exists group]} continue
+            lappend group $line
+            incr depth [expr {[regexp -all \{ $line] - [regexp -all \} $line]}]
+            if {$depth > 0} continue
+            set text [join $group \n]
+            if {$kind eq "template"} {
+                dict set templates $template $text
+            } else {
+                set text [string map {"timing_type : setup_rising;" "timing_type : recovery_rising;"
+                    "timing_type : hold_rising;" "timing_type : removal_rising;"} $text]
+                dict lappend arcs $current [regsub -all {\((template_\d+)\)} $text {(clears_\1)}]
+            }
+            unset group
+        }
+        foreach pin $reset_pins {
+            set found [expr {[dict exists $arcs $pin] ? [join [dict get $arcs $pin] \n] : ""}]
+            foreach type {recovery_rising removal_rising} {
+                if {![string match "*timing_type : $type;*" $found]} {
+                    error "the model without data checks has no clear check on $pin, so $model.lib would lack $type"
+                }
+            }
+        }
+
+        set in [open $views/${model}_raw.lib]
+        set lines [split [string trimright [read $in] \n] \n]
+        close $in
+        set last [lindex [lsearch -all -regexp $lines {^  lu_table_template\(}] end]
+        set last [expr {$last + [lsearch -regexp [lrange $lines $last end] {^  \}}]}]
+        set used [lsort -unique [regexp -all -inline {template_\d+} [join [dict values $arcs]]]]
+        set lines [linsert $lines [expr {$last + 1}] {*}[lmap template $used {dict get $templates $template}]]
+        set out [open $views/${model}_raw.lib w]
+        foreach line $lines {
+            if {[regexp {^    pin\("?([^")]+)"?\)} $line -> pin]} {
+                set current $pin
+            }
+            if {[info exists current] && $current in $reset_pins && [regexp {^    \}} $line]} {
+                puts $out [join [dict get $arcs $current] \n]
+                unset current
+            }
+            puts $out $line
+        }
+        close $out
+        file delete $views/${model}_clears.lib
     }
 
     set in [open $views/${model}_raw.lib]

@@ -186,6 +186,22 @@ proc pin_arcs {file pin} {
     return [lsort -unique $arcs]
 }
 
+# Worst slack from a port of the model, in one path group or in all, or "none"
+proc model_slack {port delay {group ""}} {
+    set options [expr {$group eq "" ? {} : [list -path_group $group]}]
+    if {[catch {find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1 {*}$options} paths]} {
+        return none
+    }
+    set worst none
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [expr {$worst eq "none" ? "none" : [format %.4f $worst]}]
+}
+
 # MODEL PORT TIMING
 # The model is read alone and timed in a wrapper that instantiates it.
 if {$part eq "model"} {
@@ -280,14 +296,37 @@ if {$part eq "model"} {
             $label $check [dict get $compared $check] {*}$found]
     }
 
-    # The reset pins' clear checks and data checks in the block, beside the model's arcs and slacks on those pins
+    # RESET PINS
+    # The model's recovery and removal arcs are timed in the asynchronous path group, and its setup and hold arcs with
+    # the clear checks off. Each is held to the block's clear or data checks on the same pin.
     if {$mode eq "capture"} {
         set in [open $out/block_resets_${mode}_$corner.txt]
         foreach line [split [string trim [read $in]] \n] {
             lassign $line port recovery setup removal hold
-            lassign [dict get $model_slacks $port] model_setup model_hold
-            puts "$label $port: block recovery $recovery, setup $setup, removal $removal, hold $hold ns;\
-                $library.lib setup $model_setup, hold $model_hold ns, arcs: [join [pin_arcs $views/$library.lib $port] {, }]"
+            set arcs [pin_arcs $views/$library.lib $port]
+            foreach type {recovery_rising removal_rising setup_rising hold_rising} {
+                if {[lsearch -glob $arcs "$type *"] < 0} {
+                    fail "$port has no $type arc in $library.lib"
+                }
+            }
+            set model_recovery [model_slack $port max asynchronous]
+            set model_removal [model_slack $port min asynchronous]
+            set ::sta_recovery_removal_checks_enabled 0
+            set model_setup [model_slack $port max]
+            set model_hold [model_slack $port min]
+            set ::sta_recovery_removal_checks_enabled 1
+            foreach check {recovery setup removal hold} {
+                set block [set $check]
+                set model [set model_$check]
+                if {$block eq "none" || $model eq "none"} {
+                    fail "$port: $check slack $model in $library.lib, $block in the block"
+                } elseif {abs($model - $block) > $slack_tolerance} {
+                    fail [format "%s: %s slack %.4f ns in %s.lib against %.4f ns in the block (%+.4f, tolerance %.3f)" \
+                        $port $check $model $library $block [expr {$model - $block}] $slack_tolerance]
+                }
+            }
+            puts "$label $port: recovery $recovery/$model_recovery, setup $setup/$model_setup,\
+                removal $removal/$model_removal, hold $hold/$model_hold ns (block/$library.lib); arcs: [join $arcs {, }]"
         }
         close $in
     }
