@@ -373,16 +373,36 @@ pin clears its domain's flops directly, so functional operation needs
 
 In capture (``test_mode`` high) the tester drives each reset pin as an input
 of its own domain, and the capture constraints time it for recovery and
-removal at the flops' clears. The capture timing models have no recovery or
-removal arcs. The layout tool writes these checks into the ``setup_rising``
-and ``hold_rising`` arcs of ``rst_core_n`` and ``rst_axi_n``, with the value
-of whichever check binds. Recovery binds on both pins, ahead of their data
-checks by 1.51 ns on ``rst_core_n`` and 0.37 ns on ``rst_axi_n`` at the slow
-corner, and removal binds on neither. A chip that times capture with these models must therefore keep
-the reset pins in its data timing of that mode, with no false path or
-asynchronous exception on them, and will find their recovery in its setup
-reports of ``clk_core`` and ``clk_axi``. The layout notes (section Hand-off
-views) give the figures of every corner.
+removal at the flops' clears. The capture timing models carry these checks
+apart from the data checks of the same pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - arcs
+     - from
+   * - ``rst_core_n``
+     - ``recovery_rising``, ``removal_rising`` to ``clk_core``
+     - the clears of the ``clk_core`` flops
+   * - ``rst_axi_n``
+     - ``recovery_rising``, ``removal_rising`` to ``clk_axi``
+     - the clears of the ``clk_axi`` flops
+   * - ``rst_core_n``
+     - ``setup_rising``, ``hold_rising`` to ``clk_core`` and ``clk_axi``
+     - the synchronizer's first stage and the flops and clock gates that
+       the pin reaches through logic
+   * - ``rst_axi_n``
+     - ``setup_rising``, ``hold_rising`` to ``clk_axi``
+     - as above
+
+Recovery is the tighter late check on both pins, by 1.51 ns on
+``rst_core_n`` and 0.37 ns on ``rst_axi_n`` at the slow corner, and the
+data hold check is the tighter early one. A chip that times capture with
+these models finds the recovery and removal checks in its asynchronous path
+group and the data checks in the groups of ``clk_core`` and ``clk_axi``.
+The layout notes (section Hand-off views) give the figures of every corner,
+measured on the layout of run 17.
 
 Scan
 ----
