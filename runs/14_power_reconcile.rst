@@ -10,7 +10,7 @@ instance, the macros agree (63.88 mW in both) and the other cells within
 55.48 against 36.75 mW is internal power.
 
 Both readings were compared on five flops against a calculation from the
-Liberty tables (the hand calculation below), which was then repeated on every
+Liberty tables (the table calculation below), which was then repeated on every
 flop. All runs used copies of run 11's ``final.def`` and ``final.v`` and the
 virus activity of run 10, on 4 threads. Sign-off's figures are those of its
 whole run on this DEF.
@@ -98,7 +98,7 @@ parentheses.
      - 0 (0.00)
 
 ``SCE`` is 0 (duty 0) and ``RESET_B`` 0 (duty 1) on all five. Power in uW,
-with the hand calculation taken at the typical corner from the analysis'
+with the table calculation taken at the typical corner from the analysis'
 slews and loads:
 
 .. list-table::
@@ -107,8 +107,8 @@ slews and loads:
    * - flop
      - internal, analysis
      - internal, sign-off
-     - by hand, default for uncovered states
-     - by hand, default added
+     - table calculation, default for uncovered states
+     - table calculation, default added
      - switching, analysis / sign-off
    * - ``hold_field_end``
      - 2.746
@@ -246,7 +246,7 @@ What was not checked
   used.
 * A report without ``power_mw`` and an unreadable report fail in the script,
   but neither was run.
-* The hand calculation takes the pins of a flop as independent, as both timers
+* The table calculation takes the pins of a flop as independent, as both timers
   do. Only the virus workload of seed 1 was compared with sign-off.
 * The combinational cells read 0.94 mW more here than in sign-off. That
   difference was not looked into.

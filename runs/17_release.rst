@@ -104,7 +104,8 @@ which is also what the SPEF views hold. It reads setup at the slow corner
 0.10 ns below sign-off (0.338 against 0.439 ns, as in run 13) and hold at the
 fast corner 9 ps above it (0.076 against 0.067 ns). This run did not find
 which of the timer and the extraction makes the difference. The cause was
-found after the release to be the extraction (README, section Status).
+found after the release to be the extraction (run 19, the record of release 1.1,
+section Views against sign-off).
 
 Worst paths
 -----------
