@@ -7,8 +7,9 @@ taps on the north and south edges, and it takes two clocks with aligned
 rising edges. The block was signed off on its own in run 16, and these notes
 give what the chip must provide for those results to hold at the top level.
 Figures come from the final DEF and the sign-off of run 16 unless another
-source is named. Run 17, the sign-off of release 1.0, rebuilt the same final
-DEF byte for byte and gave the same figures.
+source is named. Run 17, the sign-off of release 1.0, and run 19, that of
+release 1.1, rebuilt the same final DEF byte for byte and gave the same
+figures; run 19 also timed the capture mode.
 
 Outline and pins
 ----------------
@@ -576,7 +577,7 @@ netlist that the block's simulations and equivalence checks read, and
 cells and SRAMs on its rail. Sign-off's LVS compared the GDS with the nets
 of the final DEF, not with ``ovc_pg.v``.
 
-The views of release 1.0 were built and checked in run 17. The capture
-models, the SPEF views in their present form and the netlist check came
-later and were built and checked on the same layout. None of the figures in
+The views of release 1.1, the capture models, the SPEF views from
+OpenROAD's extraction and the netlist check among them, were built and
+checked in run 19 (those of release 1.0 in run 17). None of the figures in
 these notes was read from the views.

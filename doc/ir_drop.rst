@@ -18,7 +18,9 @@ Figures are from run 16 unless another run is named. Run 17, the sign-off
 of release 1.0, rebuilt the same final DEF byte for byte, and its drop
 analysis gave the same figures and the same four maps. Run 18 added the
 currents of the supply taps and the current density of the top metals to
-the analysis, on the same DEF, and again gave the same drops.
+the analysis, on the same DEF, and again gave the same drops. Run 19, the
+sign-off of release 1.1, rebuilt the same DEF and gave the same drops, maps,
+tap currents and densities.
 Every power and drop figure in this note counts the SRAM macros at the power
 of their typical views and is an estimate for that reason (section SRAM
 power).
