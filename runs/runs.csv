@@ -24,8 +24,8 @@ run,netlist,stage,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cell_area_um2,not
 09_lane_retime,retimed lanes,route,0.065,,-0.045,0,0,,second limit repair after setup repair at global route: 97 pins over limits; dropped
 10_ir_maps,retimed lanes,final,,,,,,,virus workload at the typical corner: 207.15 mW; static drop VDD 7.33 mV (0.61%) and VSS 5.18 mV (0.43%); at 1.25 times 9.16 and 6.48 mV
 10_ir_maps,retimed lanes,final,,,,,,,sustained workload at the typical corner: 158.40 mW; static drop VDD 5.77 mV (0.48%) and VSS 3.90 mV (0.33%); at 1.25 times 7.21 and 4.87 mV
-11_signoff,retimed lanes,eco,0.101,,0.032,0,0,,targeted ECO rounds on the flow's extraction: 50 drivers sized up, 6 nets split, 38 hold delay cells; 0 pins over limits
-11_signoff,retimed lanes,signoff,0.218,0.00,0.020,0,0,2190570,whole sign-off at 81db43f: every check passed; six stale pending rows failed the verdict; virus 224.8 mW, IR 0.54%
+11_signoff,retimed lanes,eco,0.101,,0.032,0,0,,"targeted ECO rounds on the flow's extraction: 50 drivers sized up, 6 nets split, 38 hold delay cells; 0 pins over limits"
+11_signoff,retimed lanes,signoff,0.218,0.00,0.020,0,0,2190570,"whole sign-off at 81db43f: every check passed; six stale pending rows failed the verdict; virus 224.8 mW, IR 0.54%"
 13_gate_clones,retimed lanes,eco,0.338,,0.076,0,0,,316 copies of 107 clock gates and a feed buffer on each macro branch: clk_core routed skew 0.269/0.126 ns (0.512/0.284 committed); sign-off slack +0.439/+0.067 ns; 2 slew pins 0.006 ns over at sign-off
 14_power_reconcile,retimed lanes,final,,,,,,,flop internal power: sign-off 55.48 mW against 36.75 mW here on the same activity (default tables added on top of the conditional ones); virus drop solved at sign-off's 224.84 mW: VDD 9.94 mV (0.83%) and VSS 7.03 mV (0.59%) at 1.25 times
 15_clock_trunk,retimed lanes,eco,0.266,,0.032,0,0,,equal trunk branches from the clock pin to a tap in each zone: clk_core routed skew 0.351/0.235 ns; clock power 30.5 mW against 19.7 mW; not applied
@@ -33,3 +33,4 @@ run,netlist,stage,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cell_area_um2,not
 16_signoff,retimed lanes,signoff,0.439,0.00,0.067,0,0,2192833,make signoff --record in a clean clone of 6488bc7: SIGNOFF PASS with the die-area goal; clk_core skew 0.269/0.126 ns within budget; virus 224.9 mW; drop at 1.25 times sign-off's power 0.80% VDD and 0.52% VSS
 17_release,retimed lanes,signoff,0.439,0.00,0.067,0,0,2192833,make signoff --record in a clean clone of 38b2baf and signoff --release on its build: both SIGNOFF PASS; same final DEF as run 16; views built and read back within 5.5 ps; release 1.0
 18_tap_currents,retimed lanes,final,,,,,,,supply taps at 1.25 times sign-off's virus power: VDD 34.7 to 45.1 mA and VSS 37.3 to 41.6 mA; six taps of a rail carry its 234.3 mA within 0.01 mA; worst density 1.50 mA/um on TopMetal2 (limit 16) and 1.66 mA/um on TopMetal1 (limit 15); drops and maps as run 16
+19_release,retimed lanes,signoff,0.439,0.00,0.039,0,0,2192833,make signoff --record in a clean clone of d8468e1 and signoff --release on its build: both SIGNOFF PASS; same final DEF as runs 16 and 17; capture timed at every corner (recovery +20.859 ns slow; hold +0.039 ns fast); capture check 8884 cleared and 41152 held; SPEF views equal to sign-off's; release 1.1

@@ -7,13 +7,13 @@ ovc,cell_area_um2,2.19283e+06
 ovc,core_area_um2,5.87265e+06
 ovc,die_area_um2,5.97938e+06
 ovc,excepted_endpoints,1292
-ovc,exceptions,11
-ovc,hold_slack_ns,0.066568
+ovc,exceptions,13
+ovc,hold_slack_ns,0.039103
 ovc,max_delays_ns,3.9
 ovc,multicycles,3
 ovc,period_ns,7.8125
 ovc,power_mw,224.91
 ovc,setup_slack_ns,0.439172
 ovc,synth_cells,120128
-ovc,timed_endpoints,89909
+ovc,timed_endpoints,119572
 ovc,wire_length_um,9.20765e+06
