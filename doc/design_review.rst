@@ -144,8 +144,12 @@ Second review
      - high
      - Both reset synchronizers assert and release synchronously, and every
        flop of a domain takes the synchronized reset, so all reset edges are
-       timed.
-     - ``reset_core``, ``reset_axi``; recovery and removal timing
+       timed. With ``test_mode`` high the synchronizers are bypassed, and the
+       capture mode times each reset pin for recovery and removal at the
+       clears.
+     - ``reset_core``, ``reset_axi``; recovery and removal timing in
+       ``func`` and ``capture`` (run 19, Timing record); the scan-capture
+       check of the routed netlist
    * - S3
      - The enable could not be cleared while figures kept arriving, so the
        path never emptied for reconfiguration or a memory test.
