@@ -313,7 +313,10 @@ CI
 documents changed), with an empty HOME and 8 threads, ended with exit 0 in
 32 minutes, with the scan-capture check's faults and the views' netlist
 faults each seen to fail. It ran beside the first, stopped start of this
-sign-off.
+sign-off. ``.ci/run`` in a clean clone of commit ``dddda9b``, which adds this
+record and the README's declaration of release 1.1, with an empty HOME and
+without ``PDK_ROOT`` or ``FLOW_HOME`` set, ended with exit 0 in 44 minutes,
+alone on the machine, with each of its 13 expected failures seen.
 
 Not covered
 -----------
