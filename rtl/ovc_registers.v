@@ -161,11 +161,23 @@ module ovc_registers (
 
   wire [7:0] status = {reload, bist_refused, bist_fail, bist_done, bist_active, core_in_reset, path_empty, core_enable};
 
+  // REVISION
+  // The metal revision comes from one tie cell a bit, so that a metal-only change can rewire a bit to a spare tie
+  // cell of the other value. The base revision changes only with a new base.
+  localparam [3:0] BASE_REVISION = 4'd2;
+
+  wire [3:0] metal_revision;
+
+  sg13g2_tielo u_metal_revision_0 (.L_LO(metal_revision[0]));
+  sg13g2_tielo u_metal_revision_1 (.L_LO(metal_revision[1]));
+  sg13g2_tielo u_metal_revision_2 (.L_LO(metal_revision[2]));
+  sg13g2_tielo u_metal_revision_3 (.L_LO(metal_revision[3]));
+
   reg [31:0] register_value;
 
   always @(*) begin
     case (register_index)
-      REG_ID:             register_value = 32'h4F564301;
+      REG_ID:             register_value = {24'h4F5643, BASE_REVISION, metal_revision};
       REG_CONTROL:        register_value = {31'd0, core_enable};
       REG_TOLERANCE:      register_value = {22'd0, tolerance_setting};
       REG_CENTRE_X:       register_value = {12'd0, centre_x_setting};
