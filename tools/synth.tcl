@@ -64,6 +64,9 @@ close $channel
 read_rtl -top $top -parameter LANES=$lanes {*}$sources
 link_design $top
 
+# The metal revision's tie cells stay, each on its own net, so that a metal-only change can rewire one bit.
+set_dont_touch [get_cells {u_registers.u_metal_revision_*}]
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # BUILD
