@@ -206,3 +206,15 @@ Changes after the reviews
      - floorplan runs 01 and 03 (placed setup slack +0.62 ns, trial global
        route without overflow but one spot at 142% of detailed-routing
        capacity at coefficient macro 1); routing in the first full pass
+   * - F2
+     - After tape-out a fix in metal alone would leave the ``ID`` register
+       reading the old revision, since its revision was an RTL constant that
+       synthesis could fold into the read logic, so software could not tell
+       the two layouts apart.
+     - medium
+     - Release 1.2 takes the metal revision (``ID`` bits 3:0) from four tie
+       cells, one a bit, kept through synthesis and layout, each with a spare
+       tie-high beside it, so that a metal-only fix can change the revision
+       that the block reports. This is the one RTL change of the release.
+     - the ``ID`` check in every bench run; the spare count of each layout
+       stage; the metal-only ECO trial of run 20

@@ -166,8 +166,9 @@ register. A write to a read-only register answers OKAY and is ignored, and
    * - 0x000
      - ``ID``
      - RO
-     - 0x4F564301
-     - block identity
+     - 0x4F564320
+     - [31:8] 0x4F5643 (``OVC``), [7:4] base revision, [3:0] metal
+       revision (specification, section Revision)
    * - 0x004
      - ``CONTROL``
      - RW, core

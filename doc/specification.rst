@@ -425,6 +425,23 @@ that clears the enable bit takes effect at once: ``fig_ready`` falls at the
 next edge, and the path drains. Software stops intake, waits for the path to
 be empty, and then reconfigures.
 
+Revision
+--------
+
+The ``ID`` register tells software which layout it runs on. Bits 31:8 read
+0x4F5643 (``OVC``), bits 7:4 the base revision and bits 3:0 the metal
+revision.
+
+* The base revision is a constant of the RTL. It changes only with a new set
+  of base layers.
+* Each bit of the metal revision is driven by a tie cell of its own, kept
+  through synthesis and layout, with a spare tie cell of the other value beside
+  it. A metal-only change raises the metal revision by rewiring bits to the
+  spare, without new base layers.
+
+Releases 1.0 and 1.1 read 0x4F564301, before the field was split. Release 1.2
+is base revision 2 with metal revision 0 and reads 0x4F564320.
+
 Memories
 --------
 
