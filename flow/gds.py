@@ -29,6 +29,7 @@ lefdef.read_lef_with_def = False
 lefdef.lef_files = [f"{KIT}/sg13g2_stdcell/lef/sg13g2_tech.lef", f"{KIT}/sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + \
     [f"{KIT}/sg13g2_sram/lef/{macro}.lef" for macro in MACROS]
 lefdef.map_file = f"{PLATFORM}/sg13g2.map"
+lefdef.instance_property_name = 1
 lefdef.macro_layouts = cell_layouts
 design = pya.Layout()
 design.read(def_path, options)
