@@ -170,7 +170,8 @@ function:
 ci: model-check function place early check-floorplan scan-sim reset-sim equiv verify-faults routed-checks capture-sim-fault \
 	check-views check-views-fault
 
-routed-checks: gds check-router check-clocks check-routed scan-sim-final capture-sim-final reset-sim-final equiv-final
+routed-checks: gds check-router check-clocks check-spares check-routed scan-sim-final capture-sim-final reset-sim-final \
+	equiv-final
 
 # The routed design is held to the layout checks of sign-off; a miss that signoff/pending lists does not fail it.
 check-routed: gds
@@ -184,14 +185,24 @@ check-clocks: gds
 check-router: gds
 	scripts/listed.sh router_violations scripts/count_violations.sh $(BUILD)/reports/5_3_eco_drc.rpt
 
+# Every logic cell of the final DEF within SPARE_LIMIT um of a spare of each kind, and the GDS holding the DEF's spares
+SPARE_LIMIT ?= 100
+GDS_PYTHON = $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-spares
+
+check-spares: gds
+	python3 scripts/check_spares.py $(BUILD)/final.def --limit $(SPARE_LIMIT) --summary $(BUILD)/reports/spares.json
+	$(GDS_PYTHON) scripts/count_spares_gds.py $(BUILD)/final.gds $(BUILD)/final.def
+
 # SIGN-OFF
 # Rebuilds the design from synthesis and runs every check of sign-off and of the project, with the hand-off views.
 # The run of record adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv. The drop maps follow sign-off, whose
 # power they take where it is the larger.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final check-floorplan check-router check-clocks model-check scan-sim-final capture-sim-final reset-sim-final \
-		equiv-final check-views
+	$(MAKE) final check-floorplan check-router check-clocks check-spares model-check scan-sim-final capture-sim-final \
+		reset-sim-final equiv-final check-views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 		$(MAKE) ir-maps && exit $$status
 
