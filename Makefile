@@ -168,7 +168,7 @@ function:
 # CI builds the design at full size through detailed routing and the GDS. A routed miss that signoff/pending lists
 # does not fail it.
 ci: model-check function place early check-floorplan scan-sim reset-sim equiv verify-faults routed-checks capture-sim-fault \
-	check-views check-views-fault
+	check-views check-views-fault check-spares-fault
 
 routed-checks: gds check-router check-clocks check-spares check-routed scan-sim-final capture-sim-final reset-sim-final \
 	equiv-final
@@ -187,13 +187,25 @@ check-router: gds
 
 # Every logic cell of the final DEF within SPARE_LIMIT um of a spare of each kind, and the GDS holding the DEF's spares
 SPARE_LIMIT ?= 100
+SPARES_FAULT = $(BUILD)/check_spares_fault
 GDS_PYTHON = $(or $(PYTHON_EXE),python3)
 
-.PHONY: check-spares
+.PHONY: check-spares check-spares-fault
 
 check-spares: gds
 	python3 scripts/check_spares.py $(BUILD)/final.def --limit $(SPARE_LIMIT) --summary $(BUILD)/reports/spares.json
 	$(GDS_PYTHON) scripts/count_spares_gds.py $(BUILD)/final.gds $(BUILD)/final.def
+
+# The fault copy of the final DEF lacks one module, chosen so that a logic cell is left out of reach. Both checks must
+# fail on it, the GDS count because the GDS still holds that module.
+check-spares-fault: gds
+	@rm -rf $(SPARES_FAULT) && mkdir -p $(SPARES_FAULT)
+	@python3 scripts/check_spares.py $(BUILD)/final.def --limit $(SPARE_LIMIT) --fault-copy $(SPARES_FAULT)/final.def
+	@tools/verify/expect_failure.sh 'logic cells over' \
+		python3 scripts/check_spares.py $(SPARES_FAULT)/final.def --limit $(SPARE_LIMIT)
+	@tools/verify/expect_failure.sh 'the DEF has [0-9]* and the GDS' \
+		$(GDS_PYTHON) scripts/count_spares_gds.py $(BUILD)/final.gds $(SPARES_FAULT)/final.def
+	@rm -f $(SPARES_FAULT)/final.def
 
 # SIGN-OFF
 # Rebuilds the design from synthesis and runs every check of sign-off and of the project, with the hand-off views.
