@@ -168,6 +168,9 @@ def main():
     matched = set()
     classes = Counter()
     for chain, position, inversion, flop in flops:
+        if flop.startswith("spare_"):
+            errors.append(f"chain {chain} position {position}: spare flop {flop} is on the chain")
+            continue
         match = FLOP_NAME.match(flop)
         register = match.group(1) if match else None
         if register not in rtl:

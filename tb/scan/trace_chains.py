@@ -12,6 +12,10 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", re.M)
 MODULE = re.compile(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", re.S | re.M)
 OUTPUT = re.compile(r"^\s*output\s+(?:\[[^\]]*\]\s*)?([\w\s,]+);", re.M)
+INPUT = re.compile(r"^\s*input\s+(?:\[[^\]]*\]\s*)?([\w\s,]+);", re.M)
+SPARE = "spare_"
+TIE_LOW = "sg13g2_tielo"
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 
 
 def net_name(text):
@@ -21,18 +25,18 @@ def net_name(text):
     return text
 
 
-def read_outputs(model_files):
-    """Output pins of every cell that the models define."""
-    outputs = {}
+def read_pins(model_files, pattern=OUTPUT):
+    """Output pins, or with INPUT the input pins, of every cell that the models define."""
+    found = {}
     for path in model_files:
         with open(path) as handle:
             text = handle.read()
         for name, body in MODULE.findall(text):
             pins = set()
-            for group in OUTPUT.findall(body):
+            for group in pattern.findall(body):
                 pins.update(pin.strip() for pin in group.split(",") if pin.strip())
-            outputs[name] = pins
-    return outputs
+            found[name] = pins
+    return found
 
 
 class Netlist:
@@ -83,8 +87,17 @@ class Netlist:
             self.loads[source].append((instance, "A"))
             self.driver[target] = (instance, "X")
 
+    def is_spare(self, instance):
+        return instance.startswith(SPARE)
+
     def is_scan_flop(self, instance):
-        return "SCD" in self.pins[instance] and "Q" in self.pins[instance]
+        return "SCD" in self.pins[instance] and "Q" in self.pins[instance] and not self.is_spare(instance)
+
+    def tie_of(self, instance, pin):
+        """The tie cell that drives a pin, else None."""
+        net = self.pins[instance].get(pin)
+        source = self.driver.get(net, (None, None))[0]
+        return self.cells[source] if source and self.cells[source] in TIE_CELLS else None
 
     def repeater(self, instance):
         """Input and output pin and inversion of a buffer or inverter, else None."""
@@ -112,6 +125,9 @@ def follow(netlist, net, inverted):
         for instance, pin in netlist.loads.get(net, []):
             if pin == "SCD" and netlist.is_scan_flop(instance):
                 reached.append(("flop", instance, inverted))
+                continue
+            if pin == "SCD" and netlist.is_spare(instance):
+                reached.append(("spare", instance, inverted))
                 continue
             stage = netlist.repeater(instance)
             if stage and pin == stage[0] and stage[1] in netlist.pins[instance]:
@@ -147,7 +163,8 @@ def main():
     parser.add_argument("--order", help="file for the flops of each chain in shift order, with their inversion")
     args = parser.parse_args()
 
-    netlist = Netlist(args.netlist, args.top, read_outputs(args.models))
+    netlist = Netlist(args.netlist, args.top, read_pins(args.models))
+    inputs = read_pins(args.models, INPUT)
     scan_flops = {name for name in netlist.cells if netlist.is_scan_flop(name)}
     errors = []
     owner = {}
@@ -175,6 +192,10 @@ def main():
                 if name != chain:
                     errors.append(f"chain {chain}: ends at scan_out[{name}]")
                 break
+            if kind == "spare":
+                errors.append(f"chain {chain}: spare flop {name} is on the chain after {length} flops")
+                length = None
+                break
             if name in owner:
                 errors.append(f"chain {chain}: flop {name} is already on chain {owner[name]}")
                 length = None
@@ -198,6 +219,22 @@ def main():
     if loose:
         errors.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
     print(f"{len(scan_flops)} scan flops, {len(owner)} on the chains")
+
+    # SPARES
+    # Spare cells stay off the chains with every input on a tie cell, and a spare flop holds its clock and its reset
+    # low.
+    spares = sorted(name for name in netlist.cells if netlist.is_spare(name))
+    spare_flops = [name for name in spares if "SCD" in inputs.get(netlist.cells[name], ())]
+    untied = [(name, pin) for name in spares for pin in sorted(inputs.get(netlist.cells[name], ()))
+              if netlist.tie_of(name, pin) is None]
+    unheld = [(name, pin) for name in spare_flops for pin in ("CLK", "RESET_B") if netlist.tie_of(name, pin) != TIE_LOW]
+    for name, pin in unheld[:5]:
+        errors.append(f"spare flop {name}: {pin} is not held low by a tie cell")
+    for name, pin in untied[:5]:
+        errors.append(f"spare cell {name}: input {pin} is not on a tie cell")
+    if len(untied) > 5:
+        errors.append(f"{len(untied)} spare inputs in all are not on a tie cell")
+    print(f"{len(spare_flops)} spare flops apart from the chains, {len(spares)} spare cells in all")
 
     core = [length for length in lengths[:AXI_CHAIN] if length]
     if core:
