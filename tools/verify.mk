@@ -47,6 +47,8 @@ scan-sim-fault: place
 		tools/verify/scan_sim.sh $(PLACED_DB) $(VERIFY)/fault_scan_enable enable
 	@$(VERIFY_ENV) tools/verify/expect_failure.sh 'chains do not trace' \
 		tools/verify/scan_sim.sh $(PLACED_DB) $(VERIFY)/fault_scan_break break
+	@$(VERIFY_ENV) tools/verify/expect_failure.sh 'CLK is not held low by a tie cell' \
+		tools/verify/scan_sim.sh $(PLACED_DB) $(VERIFY)/fault_scan_spare spare
 
 reset-sim-fault: place
 	@$(VERIFY_ENV) tools/verify/expect_failure.sh 'RESET FAIL' \

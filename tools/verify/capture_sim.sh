@@ -50,6 +50,7 @@ if ! python3 tb/scan/trace_chains.py "$out/netlist.v" --models $models --order "
     echo "capture-sim: FAIL, the chains do not trace"
     exit 1
 fi
+grep -e ' scan flops, ' -e ' spare flops ' "$out/trace.log"
 
 if [ "$fault" = swap ]; then
     mv "$out/order.txt" "$out/order_traced.txt"

@@ -51,7 +51,7 @@ python3 tools/verify/drop_port.py "$netlist" "$work/in/net.v" --port scan_out
 case $fault in
     "") ;;
     swap)
-        perl -0pi -e 's/^(\s*)sg13g2_nand2_1(\s)/${1}sg13g2_nor2_1$2/m or die "no NAND gate\n"' "$work/in/net.v"
+        perl -0pi -e 's/^(\s*)sg13g2_nand2_1(\s++)(?!spare_)/${1}sg13g2_nor2_1$2/m or die "no NAND gate\n"' "$work/in/net.v"
         ;;
     *)
         echo "equiv: unknown fault $fault"

@@ -1,7 +1,8 @@
 #!/bin/sh
-# Usage: tools/verify/scan_sim.sh DB|NETLIST OUTDIR [enable|break]
+# Usage: tools/verify/scan_sim.sh DB|NETLIST OUTDIR [enable|break|spare]
 # A database is written out as a netlist first. The optional fault ties the scan enable (enable) or the scan data
-# input (break) of one flop low in a copy of the netlist; the check must then fail.
+# input (break) of one chain flop low, or the clock pin of one spare flop to clk_core (spare), in a copy of the
+# netlist; the check must then fail.
 set -eu
 
 input=$1
@@ -33,10 +34,14 @@ esac
 case $fault in
     "") ;;
     enable)
-        perl -0pi -e 's/(sg13g2_sdfrbpq_1\s[^;]*?\.SCE\()[^()]*\)/${1}1'"'"'b0)/' "$out/netlist.v"
+        perl -0pi -e 's/(sg13g2_sdfrbpq_1\s++(?!spare_)[^;]*?\.SCE\()[^()]*\)/${1}1'"'"'b0)/' "$out/netlist.v"
         ;;
     break)
-        perl -0pi -e 's/(sg13g2_sdfrbpq_1\s[^;]*?\.SCD\()[^()]*\)/${1}1'"'"'b0)/' "$out/netlist.v"
+        perl -0pi -e 's/(sg13g2_sdfrbpq_1\s++(?!spare_)[^;]*?\.SCD\()[^()]*\)/${1}1'"'"'b0)/' "$out/netlist.v"
+        ;;
+    spare)
+        perl -0pi -e 's/(sg13g2_sdfrbpq_1\s+spare_[^;]*?\.CLK\()[^()]*\)/${1}clk_core)/ or die "no spare flop\n"' \
+            "$out/netlist.v"
         ;;
     *)
         echo "scan-sim: unknown fault $fault"
@@ -45,6 +50,7 @@ case $fault in
 esac
 
 # CHAINS
+# Spare flops (named spare_*) stay off the chains with their clock and reset held low, and are counted apart.
 models="$cells/sg13g2_stdcell.v $srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v $srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
 if ! python3 tb/scan/trace_chains.py "$out/netlist.v" --models $models --plusargs "$out/chains.f" > "$out/trace.log" 2>&1; then
     cat "$out/trace.log"
