@@ -1475,6 +1475,15 @@ module ovc_tb;
     register_step_t steps [$];
     logic [15:0] unmapped [10];
 
+    // ID fields
+    axi.read(REG_ID, data);
+    if (data[31:8] !== ID_PRODUCT)
+      fail($sformatf("ID bits 31:8 read 0x%06h, expected 0x%06h", data[31:8], ID_PRODUCT));
+    if (data[7:4] !== ID_BASE_REVISION)
+      fail($sformatf("ID base revision (bits 7:4) reads %0d, expected %0d", data[7:4], ID_BASE_REVISION));
+    if (data[3:0] !== ID_METAL_REVISION)
+      fail($sformatf("ID metal revision (bits 3:0) reads %0d, expected %0d", data[3:0], ID_METAL_REVISION));
+
     // reset values
     steps.push_back(read_step(REG_ID, ID_VALUE));
     steps.push_back(read_step(REG_CONTROL, 32'd0));

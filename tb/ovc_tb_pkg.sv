@@ -24,7 +24,11 @@ package ovc_tb_pkg;
   localparam logic [15:0] SUBFIELD_BASE = 16'h2000;
   localparam logic [15:0] COEF_BASE = 16'h4000;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F564301;
+  // ID fields
+  localparam logic [23:0] ID_PRODUCT = 24'h4F5643;
+  localparam logic [3:0] ID_BASE_REVISION = 4'd2;
+  localparam logic [3:0] ID_METAL_REVISION = 4'd0;
+  localparam logic [31:0] ID_VALUE = {ID_PRODUCT, ID_BASE_REVISION, ID_METAL_REVISION};
 
   // STATUS BITS
   localparam int ST_ENABLED = 0;

@@ -34,7 +34,8 @@ mkdir -p "$BUILD"
 
 # FILE LIST
 # The kit's SRAM models run in their functional view. The kit's model of the clock
-# gate cell needs its timing checks to drive the latch, so the bench brings its own.
+# gate cell needs its timing checks to drive the latch, so the bench brings its own,
+# and its own tie cells with it.
 cat > "$BUILD/sim.f" <<EOF
 +define+FUNCTIONAL
 $SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -43,6 +44,8 @@ $SRAM_MODELS/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 $SRAM_MODELS/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 $SRAM_MODELS/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 tb/sg13g2_slgcp_1.sv
+tb/sg13g2_tielo.sv
+tb/sg13g2_tiehi.sv
 -f rtl/files.f
 -f tb/files.f
 EOF
