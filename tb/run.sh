@@ -2,9 +2,10 @@
 set -eu
 
 usage() {
-    echo "usage: tb/run.sh [-p] [-s SEED] [RUN...]" >&2
+    echo "usage: tb/run.sh [-p] [-s SEED] [-D NAME]... [RUN...]" >&2
     echo "  RUN is a test name, or NAME:CASE to stream another case folder; none runs them all." >&2
     echo "  -p runs the project's simulator (SIMULATE in tools/tools.mk) in place of Verilator." >&2
+    echo "  -D defines NAME for the build, such as a fault of tb/ovc_tb_bind.sv that the checks must find." >&2
     exit 2
 }
 
@@ -13,8 +14,10 @@ cd "$ROOT"
 
 SIMULATOR=verilator
 SEED=1
-while getopts "ps:" option; do
+DEFINES=""
+while getopts "D:ps:" option; do
     case $option in
+        D) DEFINES="$DEFINES $OPTARG" ;;
         p) SIMULATOR=project ;;
         s) SEED=$OPTARG ;;
         *) usage ;;
@@ -35,9 +38,11 @@ mkdir -p "$BUILD"
 # FILE LIST
 # The kit's SRAM models run in their functional view. The kit's model of the clock
 # gate cell needs its timing checks to drive the latch, so the bench brings its own,
-# and its own tie cells with it.
+# and its own tie cells with it. The bound checks reach inside the design, which
+# sign-off's bench may not, so only these runs bind them.
 cat > "$BUILD/sim.f" <<EOF
 +define+FUNCTIONAL
+$(for name in $DEFINES; do echo "+define+$name"; done)
 $SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $SRAM_MODELS/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $SRAM_MODELS/RM_IHPSG13_2P_512x32_c2_bm_bist.v
@@ -48,6 +53,7 @@ tb/sg13g2_tielo.sv
 tb/sg13g2_tiehi.sv
 -f rtl/files.f
 -f tb/files.f
+tb/ovc_tb_bind.sv
 EOF
 
 # BUILD
@@ -93,7 +99,7 @@ for run in $RUNS; do
     if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
         printf '%-28s pass  %6.1f s\n' "$name" "$seconds"
     else
-        reason=$(grep -m1 -e 'BENCH FAIL' -e '%Error' -e 'rror:' "$log" || tail -1 "$log")
+        reason=$(grep -m1 -e 'BENCH FAIL' -e '%Error' -e 'rror:' -e '^ERROR:' "$log" || tail -1 "$log")
         printf '%-28s FAIL  %6.1f s  %s\n' "$name" "$seconds" "$reason"
         failed=$((failed + 1))
     fi
