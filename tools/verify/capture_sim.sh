@@ -81,7 +81,7 @@ done
 if ! yosys -q -l "$out/rtl.log" -p "read_slang --ignore-assertions --top ovc $blackboxes \
         $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
         $srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v $srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-        $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v tb/sg13g2_slgcp_1.sv $rtl
+        $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v tb/sg13g2_slgcp_1.sv tb/sg13g2_tielo.sv tb/sg13g2_tiehi.sv $rtl
     proc; flatten; write_json $out/rtl_words.json
     techmap; opt_clean
     select t:\$_*DFF* t:\$_*DLATCH* %u t:\$_*SR_* %u %x:+[Q] %a; write_json -selected $out/rtl_kept.json" \
