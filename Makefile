@@ -165,6 +165,17 @@ model-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
+# The bench of tb/run.sh must pass with the checks that it binds into the design, and fail on each of their faults.
+.PHONY: bench-fault
+bench-fault:
+	OVC_TB_BUILD=$(BUILD)/tb tb/run.sh
+	@OVC_TB_BUILD=$(BUILD)/tb_fault_store tools/verify/expect_failure.sh 'store read index 14 outside' \
+		tb/run.sh -D OVC_TB_FAULT_STORE_INDEX sustained
+	@OVC_TB_BUILD=$(BUILD)/tb_fault_revision tools/verify/expect_failure.sh 'ID metal revision (bits 3:0) reads 1,' \
+		tb/run.sh -D OVC_TB_FAULT_METAL_REVISION axi
+
+verify-faults: bench-fault
+
 # CI builds the design at full size through detailed routing and the GDS. A routed miss that signoff/pending lists
 # does not fail it.
 ci: model-check function place early check-floorplan scan-sim reset-sim equiv verify-faults routed-checks capture-sim-fault \
