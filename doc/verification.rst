@@ -80,9 +80,10 @@ check passed.
        ``+case=refracture_tol1023`` at the largest tolerance, with row heights
        from quotients t*H/\|dev\| of 2\ :sup:`16` and more
    * - ``axi``
-     - register reset values, access types, strobes, DECERR, write before
-       read, window read-back, every row of the Enable table, disable while
-       figures keep arriving, memory writes during traffic
+     - the fields of ``ID``, register reset values, access types, strobes,
+       DECERR, write before read, window read-back, every row of the Enable
+       table, disable while figures keep arriving, memory writes during
+       traffic
    * - ``mbist``
      - refused starts, SLVERR during the test, zeros, a second test with
        test_mode high, which holds every macro's enables low, so that all 17
@@ -146,6 +147,106 @@ block and was itself stalled or had extra cells (more than one shot word, or
 no first shot). Every unstalled figure with a first shot must have the same
 latency, no stalled figure may be faster, and the largest is printed as
 ``FIGURE latency_cycles`` and held to 36.
+
+Revision
+--------
+
+``ID`` reads 0x4F5643 in bits 31:8, the base revision in bits 7:4 and the
+metal revision in bits 3:0, each metal bit driven by a ``sg13g2_tielo`` cell
+of the RTL (see the specification, Revision). This release reads 0x4F564320.
+The ``axi`` run reads ``ID`` once and compares each field on its own, so a
+failure names bits 31:8, the base revision (2) or the metal revision (0).
+Every later read of ``ID``, in ``axi``, ``mbist`` and the four-state reset
+check, expects the whole value.
+
+RTL simulations from the repository take the testbench's own models of
+``sg13g2_tielo`` and ``sg13g2_tiehi``, as they do for the clock gate cell.
+These are ``tb/run.sh`` and the RTL elaboration of the scan capture check.
+Sign-off brings its own cell models, and the netlist checks and the RTL of
+``make reset-sim`` take the kit's.
+
+With the tie cells in the RTL, the netlists of a fresh synthesis and
+placement passed ``make scan-sim``, ``make reset-sim`` (the RTL and the
+placed netlist both read ``ID`` as 0x4F564320) and ``make equiv``, and the
+capture check passed on the placed netlist with the figures of the routed
+one (8,884 flops cleared and 41,152 held). The ``-final`` variants were not
+run. These checks see only the value of ``ID``, which is the same whether
+the four named tie cells or tie cells added by the placer drive its bits, so
+they do not show that the named cells are kept.
+
+Bound checks
+------------
+
+``tb/ovc_tb_bind.sv`` holds checks that look inside the design and are
+bound into its modules. Sign-off's design check refuses a bench that reaches
+inside the design. With the file added to the bench of ``design.json`` in a
+scratch copy of the repository, the check failed ``bench/inside`` on the
+``bind``. Only ``tb/run.sh`` therefore binds these checks, in Verilator and
+in the simulator alike, and ``make function`` and sign-off run the bench
+without them.
+
+The re-fracture unit holds each figure in a store of 14 entries (the queue
+depth of 8 and 6 in flight) until its last job retires. Its single read port
+is ``stored_figure = store_entry[read_index]``, and the 4-bit index could
+address entries 14 and 15, which do not exist. The assertion
+``store_read_in_range`` requires ``read_index`` below 14 at every rising edge
+of ``clk_core`` out of reset at which the stored figure is loaded into a
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - loaded from the store when
+     - read index
+   * - stage 1 (``s1_*``)
+     - ``advance & issue_job & ~take_bypass``, a first job from the queue or
+       a row or cell job
+     - ``issue_index`` or ``commit_index``, ``s9_index`` while stage 9 holds
+       a job
+   * - stage 10 (``s10_*``)
+     - ``advance & valid[9]``
+     - ``s9_index``
+
+A first job with ``take_bypass`` high takes the incoming figure, and the read
+is then unused. ``scan_en`` opens every clock gate, but in the netlist the
+scan flops then load their scan input, so those edges are left out. The bench
+holds ``scan_en`` low.
+
+The index cannot reach 14 after a reset. The write, commit, issue and pop
+pointers reset to 0 and wrap from 13 to 0, and a kill loads the issue pointer
+with the next commit pointer, so each stays within 0 to 13. A job takes its
+index from the issue or commit pointer and carries it unchanged in the job
+word to stage 9, and ``read_index`` takes ``s9_index`` only while
+``valid[9]`` is set. The equivalence check still warns that the read can
+pass the end of the store, because it judges the read for every value of
+the index, reachable or not.
+
+In the twelve runs of ``tb/run.sh`` (seed 1) the assertion judged 61,228
+loads from the store in 308,606 core cycles out of reset: 29,689 job issues
+and 31,539 stage-10 loads, never both at one edge. The index reached 13 in
+every run. These counts come from a counting module bound for one run, kept
+outside the repository.
+
+``make bench-fault`` passes only when all twelve runs pass with the checks
+bound and each fault below fails its run with the message given. It is part
+of ``make verify-faults``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - define
+     - fault
+     - expected failure
+   * - ``OVC_TB_FAULT_STORE_INDEX``
+     - ``read_index`` forced to 14 from the first falling edge at which stage
+       9 holds a job until that job moves on
+     - ``store read index 14 outside the 14 entries`` in ``sustained``, at
+       100.77 us in both simulators
+   * - ``OVC_TB_FAULT_METAL_REVISION``
+     - the metal revision forced to 1
+     - ``ID metal revision (bits 3:0) reads 1, expected 0`` in ``axi``, at
+       242.2 ns in both simulators
 
 Netlist checks
 --------------
