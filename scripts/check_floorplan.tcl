@@ -282,9 +282,16 @@ proc clock_port {iterm} {
 
 if {!$floorplan_only} {
     set scan_flops 0
+    set spare_flops 0
     foreach inst $cells {
-        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
+    puts "INFO  $spare_flops spare flops stay outside the chains"
     set chained 0
     set core_lengths {}
     for {set chain 0} {$chain < $core_chains + 1} {incr chain} {
