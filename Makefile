@@ -158,6 +158,22 @@ check-views-fault: views
 	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh 'supply pin VSS (GROUND) is tied to VDD in ovc_pg.v' \
 		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check netlist
 
+# METAL-ONLY ECO
+# The edits of ECO_EDITS on the routed base in $(BUILD), written with their GDS, timing reports and views into
+# $(ECO_BUILD). The stage's stamps stand in there for those of the final and gds stages, so that the reports and views
+# follow the ECO and the base's stages are not run again.
+ECO_BUILD ?= build/ovc_eco
+ECO_EDITS ?= flow/eco/trial.txt
+
+.PHONY: eco-metal
+eco-metal:
+	@ECO_BASE=$(BUILD) ECO_EDITS=$(ECO_EDITS) BUILD_DIR=$(ECO_BUILD) $(STAGE) $(ECO_BUILD)/stamps/final \
+		$(ECO_BUILD)/logs/6_1_eco_metal.log $(BUILD)/6_1_final.odb $(ECO_EDITS) $(LAYOUT_COMMON) $(CONSTRAINTS) \
+		flow/eco_metal.tcl -- $(LAYOUT) flow/eco_metal.tcl
+	@$(STAGE) $(ECO_BUILD)/stamps/gds $(ECO_BUILD)/logs/6_2_gds.log $(ECO_BUILD)/stamps/final flow/gds.py -- \
+		klayout -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$(ECO_BUILD)/final.gds
+	@$(MAKE) --no-print-directory final views BUILD=$(ECO_BUILD) -o gds
+
 # CHECKS
 model-check:
 	$(MAKE) -C model check
