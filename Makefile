@@ -41,7 +41,9 @@ place: floorplan
 		$(LAYOUT) flow/place.tcl
 	@$(STAGE) $(STAMPS)/scan_stitch $(LOGS)/3_2_scan_stitch.log $(STAMPS)/place $(LAYOUT_COMMON) flow/scan_stitch.tcl -- \
 		$(LAYOUT) flow/scan_stitch.tcl
-	@$(STAGE) $(STAMPS)/detail_place $(LOGS)/3_3_detail_place.log $(STAMPS)/scan_stitch $(LAYOUT_COMMON) flow/detail_place.tcl -- \
+	@$(STAGE) $(STAMPS)/spares $(LOGS)/3_2_spares.log $(STAMPS)/scan_stitch $(LAYOUT_COMMON) flow/spares.tcl -- \
+		$(LAYOUT) flow/spares.tcl
+	@$(STAGE) $(STAMPS)/detail_place $(LOGS)/3_3_detail_place.log $(STAMPS)/spares $(LAYOUT_COMMON) flow/detail_place.tcl -- \
 		$(LAYOUT) flow/detail_place.tcl
 	@for mode in func mbist shift capture; do \
 		REPORT_DB=3_3_detail_place MODE=$$mode $(STAGE) $(STAMPS)/timing_$$mode $(LOGS)/timing_$$mode.log \

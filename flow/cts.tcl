@@ -68,7 +68,7 @@ proc register_groups {sinks span} {
 
 set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell && ![string match spare_* [$inst getName]]} {
         lappend gates $inst
     }
 }
@@ -291,5 +291,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+count_spares
 write_db $build/4_1_cts.odb
 write_def $build/4_1_cts.def

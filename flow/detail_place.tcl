@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/3_2_scan_stitch.odb
+read_db $build/3_2_spares.odb
 read_sdc constraints/ovc_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
@@ -22,5 +22,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+count_spares
 write_db $build/3_3_detail_place.odb
 write_def $build/3_3_detail_place.def

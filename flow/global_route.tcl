@@ -40,5 +40,6 @@ if {$worst < $route_start_slack} {
     error [format "setup slack %.3f ns on global routes, below the %.2f ns at which detailed routing starts" $worst $route_start_slack]
 }
 
+count_spares
 write_db $build/5_1_global_route.odb
 write_def $build/5_1_global_route.def

@@ -98,3 +98,34 @@ proc extract_wires {name} {
         }
     }
 }
+
+# SPARE COUNT
+# The spares stage writes the count of each kind, and every later stage must find the same.
+proc count_spares {{mode check}} {
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^spare_m[0-9]+_([a-z0-9]+)_[0-9]+$} $name -> kind]} {
+            dict incr counts $kind
+        } elseif {[regexp {^spare_revision_[0-9]+_tiehi$} $name]} {
+            dict incr counts revision
+        }
+    }
+    set counts [lsort -stride 2 $counts]
+    puts "spares: $counts"
+    set file $::build/reports/spares.txt
+    if {$mode eq "write"} {
+        file mkdir [file dirname $file]
+        set channel [open $file w]
+        puts $channel $counts
+        close $channel
+        return
+    }
+    set channel [open $file]
+    set expected [string trim [read $channel]]
+    close $channel
+    if {$counts ne $expected} {
+        error "spares: found $counts, the spares stage made $expected"
+    }
+}
+

@@ -19,6 +19,7 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
 check_antennas -report_file $build/reports/5_2_route_antennas.rpt
 
 # The database and DEF are written before extraction, which drops the router's patches.
+count_spares
 write_db $build/5_2_route.odb
 write_def $build/5_2_route.def
 

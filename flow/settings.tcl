@@ -30,6 +30,28 @@ set core_chains 15                      ;# chains 0 to 14, clk_core
 set axi_chain 15                        ;# chain 15, clk_axi
 set chain_balance 0.10
 
+# SPARE CELLS
+set spare_pitch 110.0                   ;# um, lattice of module places
+set spare_bin 10.0                      ;# um, grid on which logic is marked
+set spare_spread 5.0                    ;# um, between the first places of a module's cells
+set spare_reach 85.0                    ;# um, from every logic bin to a module, under the 100 um that the check allows
+set spare_hold_cell sg13g2_tielo
+set spare_flop_cell sg13g2_sdfrbpq_1
+set spare_module {
+    inv   sg13g2_inv_1      2
+    nand2 sg13g2_nand2_1    2
+    nor2  sg13g2_nor2_1     2
+    aoi   sg13g2_a21oi_1    1
+    oai   sg13g2_o21ai_1    1
+    mux2  sg13g2_mux2_1     1
+    xor2  sg13g2_xor2_1     1
+    buf   sg13g2_buf_2      2
+    tiehi sg13g2_tiehi      1
+    tielo sg13g2_tielo      1
+    flop  sg13g2_sdfrbpq_1  1
+    gate  sg13g2_slgcp_1    1
+}
+
 # CLOCK TREE
 set macro_clock_lead 0.7                ;# ns, macros' clock pins ahead of the registers
 set clock_skew_limit 0.1                ;# ns, the tree builder's aim
