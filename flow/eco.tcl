@@ -166,8 +166,19 @@ write_def $build/5_3_eco_edits.def
 # TARGETED ROUNDS
 # From the edited design, each round mends only the pins that the extracted timing shows, legalizes the changed cells
 # and routes again their nets. Repairs over the whole design rerouted some 3,700 nets and left the wiring with faults.
+# The pin of exactly this name: a name with brackets, read as a pattern, can match other pins too.
+proc exact_pins {names} {
+    set pins {}
+    foreach name $names {
+        foreach pin [get_pins -quiet $name] {
+            if {[get_full_name $pin] eq $name} { lappend pins $pin }
+        }
+    }
+    return $pins
+}
+
 proc net_of {name} {
-    set pin [get_pins -quiet $name]
+    set pin [exact_pins $name]
     if {$pin ne ""} {
         return [get_nets -of_objects $pin]
     }
@@ -191,7 +202,7 @@ proc limit_drivers {} {
             }
             set driver [get_full_name $driver]
             if {![dict exists $drivers $driver]} { dict set drivers $driver {} }
-            if {$name ne $driver && [get_pins -quiet $name] ne ""} { dict lappend drivers $driver $name }
+            if {$name ne $driver && [exact_pins $name] ne ""} { dict lappend drivers $driver $name }
         }
     }
     set counted [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
@@ -219,7 +230,7 @@ proc larger_cell {master} {
 # Place of a pin in microns, where a new cell for it goes before legalization.
 proc pin_place {name} {
     set block [ord::get_db_block]
-    set pin [get_pins $name]
+    set pin [expr {[string match _*_p_Pin $name] ? $name : [exact_pins $name]}]
     set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
     lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
     if {!$found} {
@@ -243,7 +254,7 @@ proc mend_limits {} {
         set drivers [limit_drivers]
         if {[dict size $drivers] == 0} break
         dict for {driver loads} $drivers {
-            set inst [$block findInst [get_name [get_cells -of_objects [get_pins $driver]]]]
+            set inst [$block findInst [get_name [get_cells -of_objects [exact_pins $driver]]]]
             set master [$inst getMaster]
             set larger [larger_cell [$master getName]]
             if {$larger ne "" && ![$master isSequential] && ![$inst isDoNotTouch] && [replace_cell [$inst getName] $larger]} {
@@ -254,7 +265,7 @@ proc mend_limits {} {
             if {[llength $loads] == 0} {
                 set loads [get_full_name [get_pins -of_objects [net_of $driver] -filter "direction==input"]]
             }
-            set buffer [insert_buffer -buffer_cell $limit_split_buffer -load_pins [get_pins $loads] \
+            set buffer [insert_buffer -buffer_cell $limit_split_buffer -load_pins [exact_pins $loads] \
                 -location [pin_place $driver] -buffer_name limit_split -net_name limit_split]
             puts "ECO: [get_name $buffer] beside [$inst getName] drives [llength $loads] of its loads"
             incr split
@@ -263,28 +274,36 @@ proc mend_limits {} {
     puts "ECO: $sized drivers sized up, $split nets split for their limits"
 }
 
+# The cells of paths that miss setup on the extracted wires are sized, and nothing else, so that legalization moves
+# few cells and the routes of the rest stand.
+proc mend_setup {} {
+    if {[sta::worst_slack -max] >= 0} return
+    repair_timing -setup -sequence size -few_cells
+}
+
 # Each endpoint below the hold margin at the fast corner gets the smallest delay cell before its pin, and a longer
 # one while it stays below the margin and setup allows.
 proc mend_hold {} {
     global eco_hold_margin hold_delay_cells setup_margin
     set delays {}
     foreach path_end [sta::find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-        set pin [get_full_name [[$path_end vertex] pin]]
-        set delay [insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -load_pins [get_pins $pin] \
+        # The pin itself is kept, since a name with brackets can match other pins as a pattern.
+        set pin [[$path_end vertex] pin]
+        set delay [insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -load_pins $pin \
             -location [pin_place $pin] -buffer_name hold_delay -net_name hold_delay]
         dict set delays $pin [get_name $delay]
     }
     foreach cell [lrange $hold_delay_cells 1 end] {
         dict for {pin delay} $delays {
-            if {[get_property [get_pins $pin] slack_min] >= $eco_hold_margin} continue
+            if {[get_property $pin slack_min] >= $eco_hold_margin} continue
             set shorter [get_name [get_lib_cells -of_objects [get_cells $delay]]]
             replace_cell $delay $cell
-            if {[get_property [get_pins $pin] slack_max] < $setup_margin} { replace_cell $delay $shorter }
+            if {[get_property $pin slack_max] < $setup_margin} { replace_cell $delay $shorter }
         }
     }
     set short 0
     dict for {pin delay} $delays {
-        if {[get_property [get_pins $pin] slack_min] < $eco_hold_margin} { incr short }
+        if {[get_property $pin slack_min] < $eco_hold_margin} { incr short }
     }
     puts "ECO: [dict size $delays] endpoints got a delay cell, $short of them stay below the hold margin"
 }
@@ -302,12 +321,13 @@ for {set round 0} {1} {incr round} {
     dict set figures $round [list $setup $hold $limits $violations]
     puts [format "ECO round %d: setup slack %.3f ns, hold slack %.3f ns, %d pins over their limits, %d router violations" \
         $round $setup $hold $limits $violations]
-    if {$round == $eco_rounds || ($hold >= $eco_hold_margin && $limits == 0)} break
+    if {$round == $eco_rounds || ($setup >= 0 && $hold >= $eco_hold_margin && $limits == 0)} break
 
     set before [cell_states]
     remove_fillers
     global_route -start_incremental
     mend_limits
+    mend_setup
     mend_hold
     puts [format "ECO round %d: setup slack %.3f ns and hold slack %.3f ns on the old wires" [expr {$round + 1}] \
         [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -24,6 +24,14 @@ detailed_placement
 optimize_mirroring
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
+# The legalized repairs and the new routes left setup misses of up to 0.5 ns that the repair had cured, so a second
+# pass sizes the cells of the failing paths alone on the new routes, which legalization then moves little.
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_timing -setup -setup_margin $setup_margin -sequence size -few_cells
+detailed_placement
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
 # ANTENNAS AND FILL
 # Only plain fill cells go into the rows, because the kit's decap cells break Metal1 spacing (M1.b).
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

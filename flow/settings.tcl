@@ -80,7 +80,7 @@ set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 array set capacitance_scale {slow 1.12 fast 0.88}
 
 # ECO
-set eco_rounds 2
+set eco_rounds 3
 set max_fanout 8                        ;# pins, Liberty's limit, on clock nets too
 set eco_hold_margin 0.03                ;# ns, at the fast corner
 set eco_slew_margin 3                    ;# percent below the slew limit
