@@ -79,6 +79,9 @@ gds: route
 	@PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png PICTURE_WIDTH=1200 \
 		QT_QPA_PLATFORM=offscreen $(STAGE) $(STAMPS)/final_picture $(LOGS)/final_picture.log $(STAMPS)/final flow/picture.tcl -- \
 		openroad -exit flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen $(STAGE) $(STAMPS)/spare_picture $(LOGS)/spare_picture.log $(STAMPS)/gds flow/spare_picture.py -- \
+		klayout -zz -r flow/spare_picture.py -rd gds_file=$(BUILD)/final.gds -rd def_file=$(BUILD)/final.def \
+		-rd png_file=$(BUILD)/final_spares.png -rd width=1200
 
 final: gds
 	@for mode in func mbist shift capture; do \
