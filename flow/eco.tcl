@@ -263,7 +263,7 @@ proc mend_limits {} {
                 continue
             }
             if {[llength $loads] == 0} {
-                set loads [get_full_name [get_pins -of_objects [net_of $driver] -filter "direction==input"]]
+                set loads [lmap pin [get_pins -of_objects [net_of $driver] -filter "direction==input"] {get_full_name $pin}]
             }
             set buffer [insert_buffer -buffer_cell $limit_split_buffer -load_pins [exact_pins $loads] \
                 -location [pin_place $driver] -buffer_name limit_split -net_name limit_split]
