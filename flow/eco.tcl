@@ -242,8 +242,23 @@ proc pin_place {name} {
     list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
+# Halfway between a driver and the middle of the loads that a new buffer takes from it, so that a long wire is cut in
+# two. Beside the driver, the buffer left the whole wire and its slew on the buffer's output.
+proc split_place {driver loads} {
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lassign [pin_place $load] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    lassign [pin_place $driver] x y
+    set count [llength $loads]
+    list [expr {($x + [tcl::mathop::+ {*}$xs] / $count) / 2}] [expr {($y + [tcl::mathop::+ {*}$ys] / $count) / 2}]
+}
+
 # Each driver of a net over a limit is sized up. A register, a macro or a cell at its largest size gets a strong
-# buffer beside it for the loads over the limit instead, so that no clock net is touched. Sizing changes the load on
+# buffer for the loads over the limit instead, so that no clock net is touched. Sizing changes the load on
 # the stage before, so the check is made again, a few passes at most.
 proc mend_limits {} {
     global limit_passes limit_split_buffer
@@ -266,8 +281,8 @@ proc mend_limits {} {
                 set loads [lmap pin [get_pins -of_objects [net_of $driver] -filter "direction==input"] {get_full_name $pin}]
             }
             set buffer [insert_buffer -buffer_cell $limit_split_buffer -load_pins [exact_pins $loads] \
-                -location [pin_place $driver] -buffer_name limit_split -net_name limit_split]
-            puts "ECO: [get_name $buffer] beside [$inst getName] drives [llength $loads] of its loads"
+                -location [split_place $driver $loads] -buffer_name limit_split -net_name limit_split]
+            puts "ECO: [get_name $buffer] after [$inst getName] drives [llength $loads] of its loads"
             incr split
         }
     }

@@ -33,8 +33,8 @@ set chain_balance 0.10
 # SPARE CELLS
 set spare_pitch 110.0                   ;# um, lattice of module places
 set spare_bin 10.0                      ;# um, grid on which logic is marked
-set spare_spread 5.0                    ;# um, between the first places of a module's cells
-set spare_reach 85.0                    ;# um, from every logic bin to a module, under the 100 um that the check allows
+set spare_spread 4.0                    ;# um, between the first places of a module's cells
+set spare_reach 75.0                    ;# um, from every logic bin to a module, under the 100 um that the check allows
 set spare_hold_cell sg13g2_tielo
 set spare_flop_cell sg13g2_sdfrbpq_1
 set spare_module {
@@ -80,7 +80,7 @@ set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 array set capacitance_scale {slow 1.12 fast 0.88}
 
 # ECO
-set eco_rounds 3
+set eco_rounds 5
 set max_fanout 8                        ;# pins, Liberty's limit, on clock nets too
 set eco_hold_margin 0.03                ;# ns, at the fast corner
 set eco_slew_margin 3                    ;# percent below the slew limit

@@ -13,16 +13,37 @@ set pitch [expr {round($spare_pitch * $dbu)}]
 set bin [expr {round($spare_bin * $dbu)}]
 set reach [expr {double($spare_reach * $dbu)}]
 
-# LOGIC CELLS
-# Each logic cell marks the bin under its centre.
+# PLACEABLE BINS
+# Every 10 um bin whose centre lies in a row and outside the placement blockages must have a module in reach, not only
+# those that hold logic now. Repair buffers that later stages put into the empty rows of the figure queue's channel were
+# 150 um from the nearest spares when only the placed logic was covered.
+set blocked {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set bins {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller]} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict set bins [expr {($x - $core_x) / $bin}],[expr {($y - $core_y) / $bin}] 1
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set first_column [expr {int(ceil(double([$box xMin] - $core_x) / $bin - 0.5))}]
+    set last_column [expr {int(floor(double([$box xMax] - $core_x) / $bin - 0.5))}]
+    set first_row [expr {int(ceil(double([$box yMin] - $core_y) / $bin - 0.5))}]
+    set last_row [expr {int(floor(double([$box yMax] - $core_y) / $bin - 0.5))}]
+    for {set column $first_column} {$column <= $last_column} {incr column} {
+        set x [expr {$core_x + ($column + 0.5) * $bin}]
+        for {set row_index $first_row} {$row_index <= $last_row} {incr row_index} {
+            set y [expr {$core_y + ($row_index + 0.5) * $bin}]
+            set free 1
+            foreach area $blocked {
+                lassign $area x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} { dict set bins $column,$row_index 1 }
+        }
+    }
 }
 
 proc bin_centre {key} {
