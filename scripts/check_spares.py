@@ -524,6 +524,7 @@ def main():
             "core_area_um2": round(core_area, 3),
             "worst_um": {kind: round(result[0], 3) for kind, result in results.items()},
         }
+        os.makedirs(os.path.dirname(os.path.abspath(args.summary)), exist_ok=True)
         with open(args.summary, "w") as handle:
             json.dump(summary, handle, indent=2)
             handle.write("\n")
