@@ -225,7 +225,8 @@ GDS_PYTHON = $(or $(PYTHON_EXE),python3)
 .PHONY: check-spares check-spares-fault
 
 check-spares: gds
-	python3 scripts/check_spares.py $(BUILD)/final.def --limit $(SPARE_LIMIT) --summary $(BUILD)/reports/spares.json
+	scripts/listed.sh check_spares python3 scripts/check_spares.py $(BUILD)/final.def --limit $(SPARE_LIMIT) \
+		--summary $(BUILD)/reports/spares.json
 	$(GDS_PYTHON) scripts/count_spares_gds.py $(BUILD)/final.gds $(BUILD)/final.def
 
 # The fault copy of the final DEF lacks one module, chosen so that a logic cell is left out of reach. Both checks must

@@ -243,18 +243,46 @@ proc pin_place {name} {
 }
 
 # Halfway between a driver and the middle of the loads that a new buffer takes from it, so that a long wire is cut in
-# two. Beside the driver, the buffer left the whole wire and its slew on the buffer's output.
+# two. Beside the driver, the buffer left the whole wire and its slew on the buffer's output. A routed wire that runs
+# out of the pins' box, round the macros, gets the buffer at the far side of its detour instead, where it turns: the
+# router takes nets from band to band round the coefficient store, up to 2.3 mm for 380 um, and the halfway point of
+# such a net lies over the macros.
 proc split_place {driver loads} {
-    set xs {}
-    set ys {}
-    foreach load $loads {
-        lassign [pin_place $load] x y
-        lappend xs $x
-        lappend ys $y
+    set places [lmap load $loads {pin_place $load}]
+    lassign [pin_place $driver] driver_x driver_y
+    set count [llength $places]
+    set x [expr {($driver_x + [tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / $count) / 2}]
+    set y [expr {($driver_y + [tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / $count) / 2}]
+
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set net [$block findNet [get_full_name [net_of $driver]]]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        return [list $x $y]
     }
-    lassign [pin_place $driver] x y
-    set count [llength $loads]
-    list [expr {($x + [tcl::mathop::+ {*}$xs] / $count) / 2}] [expr {($y + [tcl::mathop::+ {*}$ys] / $count) / 2}]
+    set xs [concat $driver_x [lmap place $places {lindex $place 0}]]
+    set ys [concat $driver_y [lmap place $places {lindex $place 1}]]
+    lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] \
+        left bottom right top
+    set wire [$net getWire]
+    set length [expr {[$wire getLength] / double($dbu)}]
+    if {$length < 1.5 * ($right - $left + $top - $bottom) + 50} {
+        return [list $x $y]
+    }
+    set box [$wire getBBox]
+    set detours [list \
+        [expr {[$box xMax] / double($dbu) - $right}] [list [expr {[$box xMax] / double($dbu)}] [expr {($bottom + $top) / 2}]] \
+        [expr {$left - [$box xMin] / double($dbu)}] [list [expr {[$box xMin] / double($dbu)}] [expr {($bottom + $top) / 2}]] \
+        [expr {[$box yMax] / double($dbu) - $top}] [list [expr {($left + $right) / 2}] [expr {[$box yMax] / double($dbu)}]] \
+        [expr {$bottom - [$box yMin] / double($dbu)}] [list [expr {($left + $right) / 2}] [expr {[$box yMin] / double($dbu)}]]]
+    set widest -1
+    foreach {extent place} $detours {
+        if {$extent > $widest} {
+            set widest $extent
+            set turn $place
+        }
+    }
+    return $turn
 }
 
 # Each driver of a net over a limit is sized up. A register, a macro or a cell at its largest size gets a strong
@@ -277,11 +305,16 @@ proc mend_limits {} {
                 incr sized
                 continue
             }
+            # A driver over its own limit gets the buffer beside it, so that it drives only the buffer. Loads over
+            # their slew limit get it halfway.
             if {[llength $loads] == 0} {
                 set loads [lmap pin [get_pins -of_objects [net_of $driver] -filter "direction==input"] {get_full_name $pin}]
+                set place [pin_place $driver]
+            } else {
+                set place [split_place $driver $loads]
             }
             set buffer [insert_buffer -buffer_cell $limit_split_buffer -load_pins [exact_pins $loads] \
-                -location [split_place $driver $loads] -buffer_name limit_split -net_name limit_split]
+                -location $place -buffer_name limit_split -net_name limit_split]
             puts "ECO: [get_name $buffer] after [$inst getName] drives [llength $loads] of its loads"
             incr split
         }
