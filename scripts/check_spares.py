@@ -346,7 +346,7 @@ def farthest(cell_buckets, spares, limit):
     grid = Grid(spares, SPARE_BUCKET)
     margin = CELL_BUCKET * math.sqrt(2)
     worst = (-1.0, None, None)
-    over = 0
+    over = set()
     for (column, row), cells in cell_buckets.items():
         x = (column + 0.5) * CELL_BUCKET
         y = (row + 0.5) * CELL_BUCKET
@@ -361,7 +361,7 @@ def farthest(cell_buckets, spares, limit):
                     chosen = spare
             best = math.sqrt(best)
             if best > limit:
-                over += 1
+                over.add(cell[2])
             if best > worst[0]:
                 worst = (best, cell, chosen)
     return worst[0], worst[1], worst[2], over
@@ -477,11 +477,15 @@ def main():
             print(f"{kind:6} {cell:17} {count:6d} {'-':>9} {'-':>5}")
             continue
         distance, logic, spare, over = results[kind]
-        print(f"{kind:6} {cell:17} {count:6d} {distance:9.1f} {over:5d}  "
+        print(f"{kind:6} {cell:17} {count:6d} {distance:9.1f} {len(over):5d}  "
               f"{logic[2]} ({logic[0]:.1f}, {logic[1]:.1f}), {spare[2]} ({spare[0]:.1f}, {spare[1]:.1f})")
         if distance > args.limit:
-            errors.append(f"kind {kind}: {over} logic cells over {args.limit:g} um, the worst {logic[2]} at "
+            errors.append(f"kind {kind}: {len(over)} logic cells over {args.limit:g} um, the worst {logic[2]} at "
                           f"{distance:.1f} um from {spare[2]}")
+
+    beyond = set().union(*(result[3] for result in results.values()))
+    if beyond:
+        print(f"spares: {len(beyond)} logic cells over {args.limit:g} um from a spare of at least one kind")
 
     # REVISION SPARES
     # Each metal-revision tie needs its spare tie-high beside it, so that metal alone can flip the bit.
@@ -523,6 +527,7 @@ def main():
             "area_um2": round(design["area"], 3),
             "core_area_um2": round(core_area, 3),
             "worst_um": {kind: round(result[0], 3) for kind, result in results.items()},
+            "cells_over_limit": len(beyond),
         }
         os.makedirs(os.path.dirname(os.path.abspath(args.summary)), exist_ok=True)
         with open(args.summary, "w") as handle:
