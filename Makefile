@@ -72,7 +72,9 @@ route: cts
 
 # FINAL DEF, NETLIST AND GDS
 gds: route
-	@$(STAGE) $(STAMPS)/final $(LOGS)/6_1_final.log $(STAMPS)/eco $(LAYOUT_COMMON) flow/final.tcl -- \
+	@$(STAGE) $(STAMPS)/capture_hold $(LOGS)/5_4_capture_hold.log $(STAMPS)/eco $(LAYOUT_COMMON) $(CONSTRAINTS) \
+		flow/capture_hold.tcl -- $(LAYOUT) flow/capture_hold.tcl
+	@$(STAGE) $(STAMPS)/final $(LOGS)/6_1_final.log $(STAMPS)/capture_hold $(LAYOUT_COMMON) flow/final.tcl -- \
 		$(LAYOUT) flow/final.tcl
 	@$(STAGE) $(STAMPS)/gds $(LOGS)/6_2_gds.log $(STAMPS)/final flow/gds.py -- \
 		klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.gds

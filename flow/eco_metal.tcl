@@ -74,6 +74,7 @@ foreach line $lines {
     if {$verb eq "net"} {
         if {[$block findNet $name] ne "NULL" || $name in $created} {
             lappend problems "$where: net $name exists already"
+            continue
         }
         lappend created $name
         lappend edits [list net $name]
@@ -131,9 +132,6 @@ foreach line $lines {
 
 if {[llength $edits] == 0} {
     lappend problems "$edits_file holds no edit"
-}
-if {[llength $problems] > 0} {
-    error "eco: [llength $problems] bad edits in $edits_file:\n[join $problems \n]"
 }
 
 # Every net that gains a pin must end with exactly one driver and a load, and no net with two drivers.

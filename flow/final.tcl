@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_4_capture_hold.odb
 
 count_spares
 write_db $build/6_1_final.odb

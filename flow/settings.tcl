@@ -85,5 +85,6 @@ set max_fanout 8                        ;# pins, Liberty's limit, on clock nets 
 set eco_hold_margin 0.03                ;# ns, at the fast corner
 set eco_slew_margin 3                    ;# percent below the slew limit
 set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set capture_hold_cell sg13g2_dlygate4sd3_1  ;# in front of the clk_axi synchronizer's first stage, for capture
 set limit_passes 4
 set limit_split_buffer sg13g2_buf_4
