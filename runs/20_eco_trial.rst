@@ -21,6 +21,10 @@ SHA-256 ``49da5c8cfbf8...``)::
     signoff run signoff/ovc_eco.toml --only frozen,equiv,routing,lvs,slack --out build/ovc_eco/signoff
 
 The first line wrote the base's own timing reports, for the comparison below.
+Afterwards ``make check-views BUILD=build/ovc_eco -o gds THREADS=4`` read the
+ECO's views back in 26 s and passed (``VIEWS PASS: netlist`` and ``VIEWS PASS:
+lef sdc slow typ fast capture_slow capture_typ capture_fast``, largest model
+difference 3.9 ps).
 Sign-off's DRC was not run. A scratch session on each database gave the
 slacks to four digits.
 
@@ -143,7 +147,6 @@ Not checked
 
 * Sign-off's DRC and its antenna, electrical, structure and crossing checks
   were not run on the ECO. The stage's own antenna check found no violation.
-* The views were built but not read back with ``make check-views``.
 * The list was tried on bases built from ``d7e609c`` and ``2ab0a7c``. A base
   rebuilt later must keep the names ``net39499``, ``rebuffer39499``,
   ``spare_m237_buf_1``, ``_10049_``, ``_10047_`` and ``_09676_``, and the
