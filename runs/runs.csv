@@ -34,3 +34,6 @@ run,netlist,stage,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cell_area_um2,not
 17_release,retimed lanes,signoff,0.439,0.00,0.067,0,0,2192833,make signoff --record in a clean clone of 38b2baf and signoff --release on its build: both SIGNOFF PASS; same final DEF as run 16; views built and read back within 5.5 ps; release 1.0
 18_tap_currents,retimed lanes,final,,,,,,,supply taps at 1.25 times sign-off's virus power: VDD 34.7 to 45.1 mA and VSS 37.3 to 41.6 mA; six taps of a rail carry its 234.3 mA within 0.01 mA; worst density 1.50 mA/um on TopMetal2 (limit 16) and 1.66 mA/um on TopMetal1 (limit 15); drops and maps as run 16
 19_release,retimed lanes,signoff,0.439,0.00,0.039,0,0,2192833,make signoff --record in a clean clone of d8468e1 and signoff --release on its build: both SIGNOFF PASS; same final DEF as runs 16 and 17; capture timed at every corner (recovery +20.859 ns slow; hold +0.039 ns fast); capture check 8884 cleared and 41152 held; SPEF views equal to sign-off's; release 1.1
+20_eco_trial,release 1.2 (spares),eco,0.149,0.00,0.031,0,,,"metal-only ECO on the release-1.2 base: spare_m237_buf_1 takes the three loads of net39499; 0 cells added or moved, 38 nets rerouted; frozen, equiv, routing, LVS and slack pass; DRC not run"
+21_spare_closure,release 1.2 (spares),final,0.042,0.00,0.037,0,0,,"builds that found why the layout with spares missed timing: pin registers drawn across macros, legalization of spares, wires round the macros; 322 modules; five ECO rounds end with no pin over a limit"
+22_release,release 1.2 (spares),signoff,0.149,0.00,0.031,0,,2290800,"make signoff in a clean clone of 2ab0a7c: every project script passed or listed; sign-off stopped by the out-of-memory killer at 13.5 minutes beside CI, parasitics failed on one spare hold net, slack and electrical passed; not signed off"
