@@ -63,8 +63,20 @@ on this machine. The checks that had ended by then::
     PASS  corners      18 of 18 items passed, 644 s
     PASS  macros       15 of 15 items passed, 809 s
 
-The drop maps that ``make signoff`` draws after sign-off failed, because
-sign-off had written no report.
+The drop maps that ``make signoff`` draws after sign-off failed:
+``make ir-maps`` found the VDD sources of sign-off's configuration at six
+points off the supply taps, the first at (485.33, 26.34) um on TopMetal2.
+
+The core of this build is 3,065.28 by 1,916.46 um (``logs/2_1_floorplan.log``:
+``Outline: cells 1741721 um2, macros 1898972 um2``), one pair of sites wider
+than the 3,064.32 um of releases 1.0 and 1.1. The floorplan sizes the core
+from the synthesized cell area at 62% utilization, and the netlist of
+release 1.2 is that much larger. The die is then 3,084.48 by 1,939.14 um,
+5,981,240 um2 against the frozen outline's 5,979,400 (sign-off's goal, not
+reached in this run, stands in ``signoff/pending``), and the supply taps,
+placed at shares of the core width, moved off the sources that the sign-off
+configuration gives for the frozen core. Holding the core at the frozen
+outline is the flow change that the next base needs.
 
 Timing
 ------
