@@ -431,6 +431,16 @@ ideal supply. The chip's grid must deliver the supply at the taps, and since
 the drops of the levels of a hierarchy add, the chip's drop from its
 supply to the taps comes on top of the block's.
 
+Release 1.2
+-----------
+
+The drop of release 1.2 was not analysed. Its core came out one pair of
+sites wider than the frozen outline, so the supply taps, placed at shares of
+the core width, moved off the sources that sign-off's configuration gives,
+and ``make ir-maps`` refused the sources (run 22). The spares add 0.96 uW of
+leakage and no switching power, since every input is tied, so they change
+the drop by no measurable amount; this was reasoned, not measured.
+
 Not covered
 -----------
 
