@@ -126,3 +126,15 @@ Not run
   end of the session.
 * The drop maps and tap currents of this layout.
 * ``runs/signoff.csv`` was not written again; it holds release 1.1's figures.
+
+CI
+--
+
+``.ci/run`` ran on a clean clone of ``63ecd06`` with an empty HOME. Its
+first pass stopped at ``make check-routed``, because an earlier CI process,
+stopped for memory, had written into the new clone's build folder after it
+was made (sign-off refused a folder with files it had not written). With
+that folder removed, ``.ci/run`` ran again in the same clone and exited 0,
+with every fault seen where it should be. The later commits change only
+documents, run records and the pending list's die-area row, which no CI
+check judges.
