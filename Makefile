@@ -232,10 +232,8 @@ check-spares: gds
 	$(GDS_PYTHON) scripts/count_spares_gds.py $(BUILD)/final.gds $(BUILD)/final.def
 
 # The fault copy of the final DEF lacks one module, chosen so that a logic cell is left out of reach. Both checks must
-# fail on it, the GDS count because the GDS still holds that module. The layout of release 1.2 misses the 100 um
-# limit in the figure queue's channels (signoff/pending), so the fault is judged at SPARE_FAULT_LIMIT, which that
-# layout meets.
-SPARE_FAULT_LIMIT ?= 200
+# fail on it, the GDS count because the GDS still holds that module.
+SPARE_FAULT_LIMIT ?= $(SPARE_LIMIT)
 
 check-spares-fault: gds
 	@rm -rf $(SPARES_FAULT) && mkdir -p $(SPARES_FAULT)

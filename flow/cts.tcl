@@ -144,16 +144,6 @@ estimate_parasitics -placement
 
 # clk_axi reaches its 154 registers sooner than clk_core its 13,000. Buffers at its root delay it until the mean
 # arrivals of the two trees meet within clock_align_tolerance, because every path between the clocks is timed.
-proc mean_arrival {clock} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[string match *.u_macro/* [get_full_name $pin]]} continue
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    expr {$total / $count}
-}
 for {set added 0} {$added < 12} {incr added} {
     set gap [expr {[mean_arrival clk_core] - [mean_arrival clk_axi]}]
     puts [format "clk_core reaches its registers %.3f ns after clk_axi" $gap]

@@ -30,11 +30,15 @@ proc route_violations {report} {
     return $count
 }
 
-# Setup slack, hold slack and pins over their limits on extracted wires.
+# Setup slack, hold slack, pins over their limits, clk_core skew (early arrivals at the fast corner) and the gap
+# between the mean arrivals of clk_core and clk_axi (slow corner), on extracted wires.
 proc routed_figures {name} {
     extract_wires $name
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-    list [sta::worst_slack -max] [sta::worst_slack -min] $limits
+    set arrivals [lsort -real [dict values [fast_registers]]]
+    set skew [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+    set gap [expr {[mean_arrival clk_core] - [mean_arrival clk_axi]}]
+    list [sta::worst_slack -max] [sta::worst_slack -min] $limits $skew $gap
 }
 
 # Legalizes with every cell that is unchanged since the states before locked, so that only new and resized cells
@@ -117,13 +121,225 @@ proc unreached_nets {log} {
     return $nets
 }
 
+# CLOCK TRIM AND ALIGNMENT
+# Both work on extracted arrivals, which differ from the tree stage's estimates: release 1.2's first build read
+# 0.11 ns of clk_core skew at the slow corner on estimated wires and 0.345 ns extracted; at the fast corner the
+# registers behind clock gates in the coefficient bands came 0.187 ns after the earliest, against a budget of
+# 0.14 ns, and the mean arrival of clk_axi ended 0.219 ns after clk_core's, against 0.10 ns.
+#
+# Trim: the arrivals are the early ones at the fast corner (arrival_min_rise with both corners loaded). The tree
+# builder puts single-load buffers in front of clock gates to balance the branches behind them. A single-load buffer
+# of the clk_core tree whose registers include the latest is bypassed, where that leaves them no earlier than the
+# earliest register; a leaf driver whose registers include the earliest gets a small buffer in front, where that
+# leaves them no later than the latest. Each call makes one pass; nets keep their load counts.
+proc plain_name {name} { string map {\\ ""} $name }
+proc exact_pin {name} {
+    foreach pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] {
+        if {[plain_name [get_full_name $pin]] eq $name} { return $pin }
+    }
+    error "ECO: no pin named $name"
+}
+proc cell_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+proc is_tree_cell {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[regexp {^sg13g2_(buf|inv)_} $master] || $master eq $::clock_gate_cell}
+}
+# The cells of a clock tree below a net, parents before children: buffers, inverters and clock gates.
+proc clock_tree_cells {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match spare_* [$inst getName]] || ![is_tree_cell $inst]} continue
+        if {[[$inst getMaster] getName] eq $::clock_gate_cell && [[$iterm getMTerm] getName] ne "CLK"} continue
+        lappend cells $inst
+        set output [cell_output $inst]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+            set cells [concat $cells [clock_tree_cells [$output getNet]]]
+        }
+    }
+    return $cells
+}
+# Register clock pins at and below a net, by plain name.
+proc sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_tree_cell $inst]} {
+            set output [cell_output $inst]
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                set sinks [concat $sinks [sinks_below [$output getNet]]]
+            }
+        } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            lappend sinks [plain_name "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $sinks
+}
+proc fast_registers {} {
+    set registers {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set name [plain_name [get_full_name $pin]]
+        if {[string match *.u_macro/* $name]} continue
+        dict set registers $name [get_property $pin arrival_min_rise]
+    }
+    return $registers
+}
+proc trim_clock {apply} {
+    global clock_trim_buffer clock_trim_delay clock_trim_target
+    set block [ord::get_db_block]
+    set registers [fast_registers]
+    set arrivals [lsort -real [dict values $registers]]
+    set earliest [lindex $arrivals 0]
+    set latest [lindex $arrivals end]
+    puts [format "ECO: clk_core registers %.3f to %.3f ns early at the fast corner, skew %.3f ns" $earliest $latest [expr {$latest - $earliest}]]
+    if {$latest - $earliest <= $clock_trim_target} { return 0 }
+
+    set bypassed 0
+    set delayed 0
+    set unknown 0
+    set used {}
+    foreach inst [clock_tree_cells [$block findNet clk_core]] {
+        set name [$inst getName]
+        if {[regexp {_clock_(feed|driver|buffer)$} $name]} continue
+        set master [[$inst getMaster] getName]
+        set output [cell_output $inst]
+        if {$output eq "" || [$output getNet] eq "NULL"} continue
+        set sinks {}
+        foreach sink [sinks_below [$output getNet]] {
+            if {[dict exists $registers $sink]} { lappend sinks $sink } else { incr unknown }
+        }
+        if {[llength $sinks] == 0} continue
+        set overlap 0
+        foreach sink $sinks {
+            if {[dict exists $used $sink]} { set overlap 1; break }
+        }
+        if {$overlap} continue
+        set times [lsort -real [lmap sink $sinks {dict get $registers $sink}]]
+        set low [lindex $times 0]
+        set high [lindex $times end]
+        set out_net [$output getNet]
+        set loads {}
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+
+        if {[regexp {^sg13g2_buf_} $master] && [llength $loads] == 1 && $high > $latest - 0.01} {
+            set pin_name [plain_name $name]
+            set delay [expr {[get_property [exact_pin $pin_name/X] arrival_min_rise] - [get_property [exact_pin $pin_name/A] arrival_min_rise]}]
+            if {$low - $delay < $earliest + 0.005} continue
+            foreach sink $sinks { dict set used $sink 1 }
+            incr bypassed
+            if {!$apply} continue
+            set in_net [[$inst findITerm A] getNet]
+            set load [lindex $loads 0]
+            $load disconnect
+            [$inst findITerm A] disconnect
+            puts [format "ECO: %s bypassed, %.3f ns, before %d registers at %.3f to %.3f ns" $name $delay [llength $sinks] $low $high]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out_net
+            $load connect $in_net
+            continue
+        }
+        set leaf 1
+        foreach load $loads {
+            if {[is_tree_cell [$load getInst]] || ![[[$load getInst] getMaster] isSequential]} { set leaf 0 }
+        }
+        if {$leaf && $low < $earliest + 0.01 && $high + $clock_trim_delay <= $latest - 0.005} {
+            foreach sink $sinks { dict set used $sink 1 }
+            incr delayed
+            if {!$apply} continue
+            set input [expr {$master eq $::clock_gate_cell ? "CLK" : "A"}]
+            set buffer [insert_buffer -load_pins [exact_pin [plain_name $name]/$input] -buffer_cell $clock_trim_buffer \
+                -buffer_name clock_trim -net_name clock_trim]
+            puts [format "ECO: %s put before %s, %d registers at %.3f to %.3f ns" [get_name $buffer] $name [llength $sinks] $low $high]
+        }
+    }
+    if {$unknown > 0} {
+        error "ECO: $unknown register clock pins of the clk_core tree are not among clk_core's registers"
+    }
+    puts "ECO: skew trim: $bypassed late buffers [expr {$apply ? {} : {to be }}]bypassed, $delayed early leaves [expr {$apply ? {} : {to be }}]delayed"
+    expr {$bypassed + $delayed}
+}
+
+# Alignment: while the gap between the mean arrivals (slow corner) is more than half an alignment buffer's delay, a
+# buffer at the clk_axi root is taken out (clk_axi late) or added (clk_axi early). Only the root nets change.
+proc align_buffers {} {
+    set found {}
+    set net [[ord::get_db_block] findNet clk_axi]
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match clk_axi_align* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} break
+        lappend found $next
+        set net [[$next findITerm X] getNet]
+    }
+    return $found
+}
+proc align_clocks {apply} {
+    global clock_align_buffer
+    set block [ord::get_db_block]
+    set changes 0
+    for {set change 0} {$change < 4} {incr change} {
+        set gap [expr {[mean_arrival clk_core] - [mean_arrival clk_axi]}]
+        set chain [align_buffers]
+        if {[llength $chain] == 0} {
+            error "ECO: the clk_axi root holds no alignment buffer"
+        }
+        set first [lindex $chain 0]
+        set step [expr {[get_property [get_pins [$first getName]/X] arrival_max_rise] - [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
+        puts [format "ECO: clk_core reaches its registers %.3f ns after clk_axi, %d alignment buffers of %.3f ns" $gap [llength $chain] $step]
+        if {abs($gap) <= $step / 2} break
+        incr changes
+        if {!$apply} break
+        if {$gap < 0} {
+            set port_net [$block findNet clk_axi]
+            set out_net [[$first findITerm X] getNet]
+            set loads {}
+            foreach iterm [$out_net getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+            foreach iterm $loads { $iterm disconnect }
+            [$first findITerm A] disconnect
+            puts "ECO: [$first getName] taken out of the clk_axi root"
+            odb::dbInst_destroy $first
+            odb::dbNet_destroy $out_net
+            foreach iterm $loads { $iterm connect $port_net }
+        } else {
+            set buffer [insert_buffer -net clk_axi -buffer_cell $clock_align_buffer -buffer_name clk_axi_align -net_name clk_axi_align]
+            puts "ECO: [get_name $buffer] added at the clk_axi root"
+        }
+    }
+    return $changes
+}
+proc mend_clocks {} {
+    set trimmed [trim_clock 1]
+    set aligned [align_clocks 1]
+    expr {$trimmed + $aligned}
+}
+proc clocks_fine {} {
+    expr {[trim_clock 0] + [align_clocks 0] == 0}
+}
+
 # EDITS
 # Two faults that the repairs leave are mended by hand on the routed design. A clock net over the fanout limit (a
 # tree net that also feeds macro branches) hands its branch feeds, or its last loads, to a new buffer beside them. An
 # input port that reaches logic other than buffers gets a buffer of its own, so that no logic sits on a port.
+extract_wires 5_3_eco_clocks
 set before [cell_states]
 remove_fillers
 global_route -start_incremental
+mend_clocks
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set feeds {}
@@ -364,16 +580,17 @@ for {set round 0} {1} {incr round} {
         dict unset rounds $round
         break
     }
-    lassign $values setup hold limits
+    lassign $values setup hold limits skew gap
     set violations [route_violations [lindex [dict get $rounds $round] 2]]
-    dict set figures $round [list $setup $hold $limits $violations]
-    puts [format "ECO round %d: setup slack %.3f ns, hold slack %.3f ns, %d pins over their limits, %d router violations" \
-        $round $setup $hold $limits $violations]
-    if {$round == $eco_rounds || ($setup >= 0 && $hold >= $eco_hold_margin && $limits == 0)} break
+    dict set figures $round [list $setup $hold $limits $violations $skew $gap]
+    puts [format "ECO round %d: setup slack %.3f ns, hold slack %.3f ns, %d pins over their limits, %d router violations, clk_core skew %.3f ns early at the fast corner, clocks %.3f ns apart" \
+        $round $setup $hold $limits $violations $skew $gap]
+    if {$round == $eco_rounds || ($setup >= 0 && $hold >= $eco_hold_margin && $limits == 0 && [clocks_fine])} break
 
     set before [cell_states]
     remove_fillers
     global_route -start_incremental
+    mend_clocks
     mend_limits
     mend_setup
     mend_hold
@@ -390,16 +607,19 @@ for {set round 0} {1} {incr round} {
 
 # CHOICE
 # Only a round that the router left without violations goes on, unless none did. Among those, a round that meets
-# setup and hold goes on with the fewest pins over their limits. Failing that, setup and hold misses are weighed
-# together, a hold miss four times as heavily.
+# setup and hold goes on, first one whose clocks meet the clock check's fast-corner skew budget (read on late arrivals,
+# so the early skew is held to it times 0.95/1.05) and alignment limit, then with the fewest pins over their limits.
+# Failing that, setup and hold misses are weighed together, a hold miss four times as heavily.
+set skew_limit [expr {$clock_skew_budget(fast) * 0.95 / 1.05}]
 set best ""
 foreach clean {1 0} {
     dict for {round values} $figures {
         if {![dict exists $rounds $round]} continue
-        lassign $values setup hold limits violations
+        lassign $values setup hold limits violations skew gap
         if {$clean && $violations > 0} continue
+        set clocks_met [expr {$skew <= $skew_limit && abs($gap) <= 2 * $clock_align_tolerance}]
         if {$setup >= 0 && $hold >= 0} {
-            set score [expr {1e6 - $limits + 0.01 * min($setup, 1.0)}]
+            set score [expr {1e6 + 1e5 * $clocks_met - $limits + 0.01 * min($setup, 1.0)}]
         } else {
             set score [expr {$setup + 4 * min($hold, 0.0)}]
         }
@@ -413,9 +633,9 @@ foreach clean {1 0} {
 if {$best eq ""} {
     error "ECO: no round could be extracted"
 }
-lassign [dict get $figures $best] setup hold limits violations
-puts [format "ECO: round %d goes on, setup slack %.3f ns, hold slack %.3f ns, %d pins over their limits, %d router violations" \
-    $best $setup $hold $limits $violations]
+lassign [dict get $figures $best] setup hold limits violations skew gap
+puts [format "ECO: round %d goes on, setup slack %.3f ns, hold slack %.3f ns, %d pins over their limits, %d router violations, clk_core skew %.3f ns early at the fast corner, clocks %.3f ns apart" \
+    $best $setup $hold $limits $violations $skew $gap]
 lassign [dict get $rounds $best] odb def drc
 file copy -force $odb $build/5_3_eco.odb
 file copy -force $def $build/5_3_eco.def

@@ -10,7 +10,10 @@ set site_width 0.48
 set row_height 3.78
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the planned utilization, 1.6 times as wide as it is tall.
+# The core keeps the outline frozen at release 1.0, which held the synthesized cells and the macros at the planned
+# utilization, 1.6 times as wide as it is tall. Sizing it again from each netlist moved the die and the supply taps
+# with every change of the logic (release 1.2's first build came out one pair of sites wider), so the outline is fixed
+# and only the utilization that it now gives is reported and bounded.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,10 +25,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $core_aspect / $row_height)}]
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%% (planned %.0f%%)" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+if {$utilization > $core_utilization + $utilization_allowance} {
+    error [format "the synthesized cells and macros fill %.1f%% of the frozen core, over the planned %.0f%% by more than %.0f points" \
+        [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization_allowance}]]
+}
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

@@ -129,3 +129,15 @@ proc count_spares {{mode check}} {
     }
 }
 
+# MEAN CLOCK ARRIVAL
+# Of a clock's register clock pins, macros left out: the latest arrival over the loaded corners.
+proc mean_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match *.u_macro/* [get_full_name $pin]]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}

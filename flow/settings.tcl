@@ -1,6 +1,9 @@
 # OUTLINE
-set core_utilization 0.62
+set frozen_core_width 3064.32           ;# um, 6,384 sites, the outline frozen at release 1.0
+set frozen_core_height 1916.46          ;# um, 507 rows
+set core_utilization 0.62               ;# planned at the freeze
 set core_aspect 1.6                     ;# width over height
+set utilization_allowance 0.01          ;# over the plan that a later netlist may bring into the frozen core
 set core_margin_x 9.6                   ;# 20 sites
 set core_margin_y 11.34                 ;# 3 rows
 set placed_utilization 0.75             ;# ceiling once the tree, repairs and hold buffers are in
@@ -33,7 +36,9 @@ set chain_balance 0.10
 # SPARE CELLS
 set spare_pitch 110.0                   ;# um, lattice of module places
 set spare_bin 10.0                      ;# um, grid on which logic is marked
-set spare_spread 4.0                    ;# um, between the first places of a module's cells
+set spare_module_rows 3                 ;# abutting rows of a module's block
+set spare_search_rows 12                ;# rows up and down that a block may move from its place to find room
+set spare_search_steps 20               ;# steps of four sites left and right, likewise
 set spare_reach 75.0                    ;# um, from every logic bin to a module, under the 100 um that the check allows
 set spare_hold_cell sg13g2_tielo
 set spare_flop_cell sg13g2_sdfrbpq_1
@@ -64,6 +69,9 @@ set clock_align_buffer sg13g2_buf_4     ;# added at the clk_axi root
 set clock_align_tolerance 0.05          ;# ns, between the mean arrivals of the two clocks
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_span 300                 ;# um, widest group of registers behind one clock gate, under the 400 um hops that set the skew
+set clock_trim_target 0.10             ;# ns, clk_core skew (fast corner, early arrivals) that the ECO stage's trim aims under
+set clock_trim_buffer sg13g2_buf_1      ;# put in front of an early leaf by the trim
+set clock_trim_delay 0.05               ;# ns, about that buffer's delay at the fast corner
 
 # TIMING REPAIR
 set setup_margin 0.1                    ;# ns
@@ -80,7 +88,7 @@ set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 array set capacitance_scale {slow 1.12 fast 0.88}
 
 # ECO
-set eco_rounds 5
+set eco_rounds 8
 set max_fanout 8                        ;# pins, Liberty's limit, on clock nets too
 set eco_hold_margin 0.03                ;# ns, at the fast corner
 set eco_slew_margin 3                    ;# percent below the slew limit

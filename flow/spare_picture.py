@@ -16,7 +16,7 @@ with open(def_file) as stream:
         elif line.startswith("END COMPONENTS"):
             break
         elif in_components:
-            found = re.match(r"\s*- spare_m\d+_flop_0 \S+ .*PLACED \( (-?\d+) (-?\d+) \)", line)
+            found = re.match(r"\s*- spare_m\d+_flop_0 \S+ .*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
             if found:
                 modules.append((int(found.group(1)), int(found.group(2))))
 if not modules:

@@ -51,6 +51,99 @@ proc bin_centre {key} {
     list [expr {$::core_x + ($column + 0.5) * $::bin}] [expr {$::core_y + ($row + 0.5) * $::bin}]
 }
 
+# MODULE BLOCKS
+# A module's cells stand in a compact block of spare_module_rows abutting rows on the site grid, fixed before the
+# logic is placed again around them. Left to legalization among the logic, release 1.2's first build spread the
+# cells of modules in the figure queue's channels up to 300 um along the rows, and later stages moved free spare
+# flops off their routed tie nets. The block goes to the free spot nearest its place: inside rows, clear of the
+# placement blockages and of the blocks before it.
+set db [ord::get_db]
+set site [expr {round(0.48 * $dbu)}]
+set row_step [expr {round(3.78 * $dbu)}]
+set module_cells {}
+set input_count 0
+foreach {kind cell count} $spare_module {
+    set master [$db findMaster $cell]
+    for {set copy 0} {$copy < $count} {incr copy} {
+        lappend module_cells [list $kind $copy $master]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr input_count }
+        }
+    }
+}
+set hold_master [$db findMaster $spare_hold_cell]
+for {set tie 0} {$tie < ($input_count + $max_fanout - 1) / $max_fanout} {incr tie} {
+    lappend module_cells [list hold $tie $hold_master]
+}
+set total_width 0
+foreach entry $module_cells { incr total_width [[lindex $entry 2] getWidth] }
+set row_target [expr {int(ceil(double($total_width) / $spare_module_rows / $site)) * $site}]
+set module_layout {}
+set row_index 0
+set x 0
+foreach entry $module_cells {
+    set width [[lindex $entry 2] getWidth]
+    if {$x > 0 && $x + $width > $row_target && $row_index < $spare_module_rows - 1} {
+        incr row_index
+        set x 0
+    }
+    lappend module_layout [list {*}$entry $x $row_index]
+    incr x $width
+}
+set block_width 0
+foreach entry $module_layout {
+    set block_width [expr {max($block_width, [lindex $entry 3] + [[lindex $entry 2] getWidth])}]
+}
+set block_height [expr {$spare_module_rows * $row_step}]
+puts [format "spares: a module is %d cells in a block of %.2f x %.2f um" [llength $module_layout] \
+    [expr {$block_width / double($dbu)}] [expr {$block_height / double($dbu)}]]
+
+set row_spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken {}
+proc block_fits {x y} {
+    set x1 [expr {$x + $::block_width}]
+    set y1 [expr {$y + $::block_height}]
+    for {set row 0} {$row < $::spare_module_rows} {incr row} {
+        set row_y [expr {$y + $row * $::row_step}]
+        if {![dict exists $::row_spans $row_y]} { return 0 }
+        set inside 0
+        foreach span [dict get $::row_spans $row_y] {
+            if {[lindex $span 0] <= $x && $x1 <= [lindex $span 1]} { set inside 1 }
+        }
+        if {!$inside} { return 0 }
+    }
+    foreach area [concat $::blocked $::taken] {
+        lassign $area bx0 by0 bx1 by1
+        if {$x < $bx1 && $bx0 < $x1 && $y < $by1 && $by0 < $y1} { return 0 }
+    }
+    return 1
+}
+proc pack_module {place} {
+    lassign $place px py
+    set column [expr {round(($px - $::block_width / 2.0 - $::core_x) / $::site)}]
+    set row [expr {round(($py - $::block_height / 2.0 - $::core_y) / double($::row_step))}]
+    set candidates {}
+    for {set dy -$::spare_search_rows} {$dy <= $::spare_search_rows} {incr dy} {
+        for {set dx -$::spare_search_steps} {$dx <= $::spare_search_steps} {incr dx} {
+            set x [expr {$::core_x + ($column + 4 * $dx) * $::site}]
+            set y [expr {$::core_y + ($row + $dy) * $::row_step}]
+            lappend candidates [list [expr {hypot($x + $::block_width / 2.0 - $px, $y + $::block_height / 2.0 - $py)}] $x $y]
+        }
+    }
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate shift x y
+        if {[block_fits $x $y]} {
+            lappend ::taken [list $x $y [expr {$x + $::block_width}] [expr {$y + $::block_height}]]
+            return [list [expr {$x + $::block_width / 2.0}] [expr {$y + $::block_height / 2.0}] $x $y]
+        }
+    }
+    error [format "spares: no room for a module block within reach of (%.1f, %.1f) um" [expr {$px / $::dbu}] [expr {$py / $::dbu}]]
+}
+
 # MODULE PLACES
 # The lattice squares are taken from the fullest to the emptiest. A square gets a module only if a logic bin in it is
 # still out of reach of the modules before it, and the module goes to the uncovered bin nearest the square's centre.
@@ -76,8 +169,10 @@ proc nearest_module {x y} {
     return $nearest
 }
 proc add_module {place} {
-    lappend ::modules $place
-    dict lappend ::module_index [join [module_square $place] ,] $place
+    set block [pack_module $place]
+    lappend ::modules $block
+    set centre [lrange $block 0 1]
+    dict lappend ::module_index [join [module_square $centre] ,] $centre
 }
 
 set modules {}
@@ -131,20 +226,17 @@ puts [format "spares: %d modules, %d on the lattice and %d added, every logic bi
 # MODULES
 # Every input is held low by a tie cell of the module, at most max_fanout inputs a tie, and the flop's clock pin too,
 # so that spares sit off the clock trees and the scan chains.
-proc tie_inputs {inst module ties_name} {
+proc tie_inputs {inst ties_name} {
     upvar $ties_name ties
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[llength $ties] == 0 || [lindex $ties end 1] == $::max_fanout} {
-            set number [llength $ties]
-            set tie [odb::dbInst_create $::block [$::db findMaster $::spare_hold_cell] spare_${module}_hold_$number]
-            set net [odb::dbNet_create $::block spare_${module}_low_$number]
-            [$tie findITerm L_LO] connect $net
-            lappend ties [list $tie 0 $net]
+        set index [lsearch -index 1 -integer -not $ties $::max_fanout]
+        if {$index < 0} {
+            error "spares: the module's tie cells are full at [$inst getName]/[[$iterm getMTerm] getName]"
         }
-        lassign [lindex $ties end] tie loads net
+        lassign [lindex $ties $index] tie loads net
         $iterm connect $net
-        lset ties end 1 [expr {$loads + 1}]
+        lset ties $index 1 [expr {$loads + 1}]
     }
 }
 
@@ -155,37 +247,36 @@ proc place_at {inst place} {
     $inst setPlacementStatus PLACED
 }
 
-# A module's cells start on a grid of spare_spread around its place, so that legalization finds each a gap nearby
-# and moves the logic around it less than for a heap of cells on one spot.
-proc spread {place slot} {
-    set side 6
-    set step [expr {$::spare_spread * $::dbu}]
-    lassign $place x y
-    list [expr {$x + ($slot % $side - ($side - 1) / 2.0) * $step}] [expr {$y + ($slot / $side - ($side - 1) / 2.0) * $step}]
-}
-
-set db [ord::get_db]
 set spare_cells {}
 set number 0
-foreach place $modules {
+foreach module_block $modules {
+    lassign $module_block centre_x centre_y block_x block_y
     set module [format m%03d $number]
     incr number
 
     set ties {}
-    set slot 0
-    foreach {kind cell count} $spare_module {
-        for {set copy 0} {$copy < $count} {incr copy} {
-            set inst [odb::dbInst_create $block [$db findMaster $cell] spare_${module}_${kind}_$copy]
-            place_at $inst [spread $place $slot]
-            incr slot
-            tie_inputs $inst $module ties
-            lappend spare_cells $inst
+    set cells {}
+    foreach entry $module_layout {
+        lassign $entry kind copy master x row
+        if {$kind eq "hold"} {
+            set inst [odb::dbInst_create $block $master spare_${module}_hold_$copy]
+            set net [odb::dbNet_create $block spare_${module}_low_$copy]
+            [$inst findITerm L_LO] connect $net
+            lappend ties [list $inst 0 $net]
+        } else {
+            set inst [odb::dbInst_create $block $master spare_${module}_${kind}_$copy]
+            lappend cells $inst
         }
+        set row_y [expr {$block_y + $row * $row_step}]
+        set orient [lindex [dict get $row_spans $row_y] 0 2]
+        $inst setOrient $orient
+        $inst setLocation [expr {$block_x + $x}] $row_y
+        $inst setPlacementStatus FIRM
+        lappend spare_cells $inst
     }
+    foreach inst $cells { tie_inputs $inst ties }
     foreach tie $ties {
-        place_at [lindex $tie 0] [spread $place $slot]
-        incr slot
-        lappend spare_cells [lindex $tie 0]
+        if {[lindex $tie 1] == 0} { error "spares: [[lindex $tie 0] getName] holds no input" }
     }
 }
 
@@ -203,13 +294,20 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 global_connect
 
-# The logic is placed again around the spares, which are held where they are, so that legalization moves it less.
-foreach inst $spare_cells { $inst setPlacementStatus FIRM }
+# The logic is placed again around the spares. The module blocks stay fixed for the rest of the flow; the revision
+# ties are held during this pass and legalized with the logic.
+set held {}
+foreach inst $spare_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
 global_placement -incremental -timing_driven -routability_driven -density 0.65
-foreach inst $spare_cells { $inst setPlacementStatus PLACED }
+foreach inst $held { $inst setPlacementStatus PLACED }
 
-# Repair, the tree builder and the router's cleanup leave the gates and ties alone. The flops stay free, because a
-# flop under dont_touch stops the tree builder.
+# Repair, the tree builder and the router's cleanup leave the gates and ties alone. The flops are not dont_touch,
+# because a flop under dont_touch stops the tree builder; being fixed in place, they do not move either.
 foreach inst $spare_cells {
     if {[[$inst getMaster] getName] ne $spare_flop_cell} { $inst setDoNotTouch 1 }
 }
