@@ -434,12 +434,49 @@ supply to the taps comes on top of the block's.
 Release 1.2
 -----------
 
-The drop of release 1.2 was not analysed. Its core came out one pair of
-sites wider than the frozen outline, so the supply taps, placed at shares of
-the core width, moved off the sources that sign-off's configuration gives,
-and ``make ir-maps`` refused the sources (run 22). The spares add 0.96 uW of
-leakage and no switching power, since every input is tied, so they change
-the drop by no measurable amount; this was reasoned, not measured.
+Release 1.2 (run 23) has a new layout: the spare modules, the logic placed
+again around them, a new clock tree and new repairs, on the outline frozen
+at release 1.0, so its taps stand on sign-off's sources as before. Its
+first build (run 22) came out one pair of sites wider and its drop was not
+analysed. ``make signoff`` in run 23 ran ``make ir-maps`` after sign-off;
+all figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload, solution
+     - power solved
+     - VDD, 1x
+     - VDD, 1.25x
+     - VSS, 1x
+     - VSS, 1.25x
+   * - virus, project's analysis
+     - 228.64 mW (sign-off's; this timer's 210.85 mW)
+     - 8.05 mV (0.67%)
+     - 10.07 mV (0.84%)
+     - 7.85 mV (0.65%)
+     - 9.81 mV (0.82%)
+   * - sustained, project's analysis
+     - 162.14 mW
+     - 5.79 mV
+     - 7.24 mV
+     - 6.20 mV
+     - 7.75 mV
+   * - virus, sign-off
+     - 228.64 mW
+     - 7.60 mV (0.63%)
+     - not solved
+     - 5.47 mV (0.46%)
+     - not solved
+
+At 1.25 times the virus power the VDD taps carry 35.3 to 46.1 mA and the
+VSS taps 37.3 to 42.5 mA, 238.18 mA a rail, and the worst current density
+is 1.54 mA/um on TopMetal2 (limit 16) and 1.68 mA/um on TopMetal1 (limit
+15). Release 1.1 (run 19) read 0.80% VDD and 0.52% VSS at 1.25 times its
+sign-off power of 224.91 mW. The spares add 0.96 uW of leakage and no
+switching, since every input is tied; the rest of the change (VSS from 0.52
+to 0.82% at 1.25 times) comes with the new placement, tree and repairs, and
+its split among them was not analysed.
 
 Not covered
 -----------
