@@ -197,3 +197,13 @@ against release 1.1's 2,192,830, wire length 9.37 m against 9.21 m.
 Hold is thinner than release 1.1's (+0.019 ns against +0.039 ns). The ECO
 stage's hold margin of 0.03 ns is held at the fast corner, and the worst
 hold here is at the slow corner, in ``func`` and ``mbist``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``d8aaca4`` (``d377424`` with the
+ECO trial's edit list), with an empty HOME, exited 0 in 46 minutes. It ran
+beside the ECO trial's sign-off (run 24), under a watch script that would
+have stopped it below 5 GB of free memory, and was not stopped. Later
+commits hold documents and run records only.
+
