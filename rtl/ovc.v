@@ -512,6 +512,25 @@ module ovc #(
     .bist_fail     (bist_fail[16:14])
   );
 
+  // SHOT STALL
+  // A clk_core edge that finds a shot offered and not taken is a stall. The flag stays high for the two core cycles
+  // after it, as the core's other event flags do, so that exactly one edge of clk_axi sees a stall of one cycle, and
+  // it stays high through a longer stall. Added with metal revision 1.
+
+  wire shot_stall = shot_valid && !shot_ready;
+  reg  stall_event;
+  reg  stall_flag;
+
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stall_event <= 1'b0;
+      stall_flag <= 1'b0;
+    end else begin
+      stall_event <= shot_stall;
+      stall_flag <= shot_stall || stall_event;
+    end
+  end
+
   // PATH EMPTY
   // Figures between the queue output and the re-fracture input are counted, so that no stage is left out.
 
@@ -623,6 +642,7 @@ module ovc #(
     .field_done_flag   (field_done_flag),
     .test_done_flag    (test_done_flag),
     .error_flag        (error_flag),
+    .stall_flag        (stall_flag),
     .request           (request),
     .request_write     (request_write),
     .request_target    (request_target),

@@ -26,6 +26,7 @@ module ovc_registers (
   input             field_done_flag,
   input             test_done_flag,
   input             error_flag,
+  input             stall_flag,
   output reg        request,
   output            request_write,
   output      [1:0] request_target,
@@ -126,25 +127,25 @@ module ovc_registers (
 
   // INTERRUPTS
   // The core holds each event flag high for two core cycles, so exactly one edge of this clock sees it.
-  // A new event wins over a write-1-to-clear at the same edge.
+  // A new event wins over a write-1-to-clear at the same edge. Bit 3, shot stall, came with metal revision 1.
 
-  reg [2:0] irq_enable;
-  reg [2:0] irq_status;
+  reg [3:0] irq_enable;
+  reg [3:0] irq_status;
   reg       reload;
 
   wire low_byte_write = local_write && command_wstrb[0];
-  wire [2:0] irq_events = {error_flag, test_done_flag, field_done_flag};
-  wire [2:0] irq_clear = (low_byte_write && register_index == REG_IRQ_STATUS) ? command_wdata[2:0] : 3'd0;
+  wire [3:0] irq_events = {stall_flag, error_flag, test_done_flag, field_done_flag};
+  wire [3:0] irq_clear = (low_byte_write && register_index == REG_IRQ_STATUS) ? command_wdata[3:0] : 4'd0;
   wire reload_clear = low_byte_write && register_index == REG_STATUS && command_wdata[7];
 
-  wire [2:0] irq_enable_next = (low_byte_write && register_index == REG_IRQ_ENABLE) ? command_wdata[2:0] : irq_enable;
-  wire [2:0] irq_status_next = (irq_status & ~irq_clear) | irq_events;
+  wire [3:0] irq_enable_next = (low_byte_write && register_index == REG_IRQ_ENABLE) ? command_wdata[3:0] : irq_enable;
+  wire [3:0] irq_status_next = (irq_status & ~irq_clear) | irq_events;
   wire reload_next = (reload && !reload_clear) || test_done_flag;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_enable <= 3'd0;
-      irq_status <= 3'd0;
+      irq_enable <= 4'd0;
+      irq_status <= 4'd0;
       reload <= 1'b0;
       irq <= 1'b0;
     end else begin
@@ -163,12 +164,13 @@ module ovc_registers (
 
   // REVISION
   // The metal revision comes from one tie cell a bit, so that a metal-only change can rewire a bit to a spare tie
-  // cell of the other value. The base revision changes only with a new base.
+  // cell of the other value. The base revision changes only with a new base. Metal revision 1 added the shot-stall
+  // interrupt: bit 0 is high.
   localparam [3:0] BASE_REVISION = 4'd2;
 
   wire [3:0] metal_revision;
 
-  sg13g2_tielo u_metal_revision_0 (.L_LO(metal_revision[0]));
+  sg13g2_tiehi u_metal_revision_0 (.L_HI(metal_revision[0]));
   sg13g2_tielo u_metal_revision_1 (.L_LO(metal_revision[1]));
   sg13g2_tielo u_metal_revision_2 (.L_LO(metal_revision[2]));
   sg13g2_tielo u_metal_revision_3 (.L_LO(metal_revision[3]));
@@ -188,8 +190,8 @@ module ovc_registers (
       REG_ERROR_COUNT:    register_value = error_count;
       REG_SUBFIELD_COUNT: register_value = subfield_count;
       REG_BIST_RESULT:    register_value = {15'd0, bist_result};
-      REG_IRQ_ENABLE:     register_value = {29'd0, irq_enable};
-      REG_IRQ_STATUS:     register_value = {29'd0, irq_status};
+      REG_IRQ_ENABLE:     register_value = {28'd0, irq_enable};
+      REG_IRQ_STATUS:     register_value = {28'd0, irq_status};
       default:            register_value = 32'd0;
     endcase
   end
