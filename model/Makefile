@@ -20,7 +20,7 @@ $(BUILD)/%.o: %.c ovc_model.h ovc_check.h | $(BUILD)
 $(GENERATOR): $(BUILD)/ovc_cases.o $(BUILD)/ovc_check.o $(BUILD)/ovc_model.o
 	$(CC) $(CFLAGS) $^ -o $@ $(LDLIBS)
 
-$(SELFTEST): $(BUILD)/ovc_selftest.o $(BUILD)/ovc_check.o $(BUILD)/ovc_model.o
+$(SELFTEST): $(BUILD)/ovc_selftest.o $(BUILD)/ovc_check.o $(BUILD)/ovc_model.o $(BUILD)/ovc_interrupts.o
 	$(CC) $(CFLAGS) $^ -o $@ $(LDLIBS)
 
 # VECTORS

@@ -125,4 +125,40 @@ int64_t ovc_fdiv(int64_t numerator, int64_t denominator);
 
 void ovc_shot_list_free(struct ovc_shot_list *shots);
 
+/* REGISTERS */
+#define OVC_ID                  0x4F564321u     /* base revision 2, metal revision 1 */
+#define OVC_REG_IRQ_ENABLE      0x02Cu
+#define OVC_REG_IRQ_STATUS      0x030u
+
+#define OVC_IRQ_FIELD_DONE      0x1u
+#define OVC_IRQ_TEST_DONE       0x2u
+#define OVC_IRQ_ERROR           0x4u
+#define OVC_IRQ_SHOT_STALL      0x8u
+#define OVC_IRQ_BITS            0xFu
+
+struct ovc_interrupts {
+    int stall_event;             /* clk_core */
+    int stall_flag;
+    uint32_t enable;             /* clk_axi */
+    uint32_t status;
+    int irq;
+};
+
+/* Inputs at one rising edge of clk_core. The write and the other core flags
+   count only at an edge where clk_axi rises too. */
+struct ovc_core_edge {
+    int axi_edge;
+    int shot_valid;
+    int shot_ready;
+    uint32_t core_flags;         /* field done, test done, error, as held by the core */
+    int write;
+    uint32_t address;
+    uint32_t data;
+    uint32_t strobe;
+};
+
+void ovc_interrupts_reset_core(struct ovc_interrupts *state);
+void ovc_interrupts_reset_axi(struct ovc_interrupts *state);
+void ovc_interrupts_edge(struct ovc_interrupts *state, const struct ovc_core_edge *edge);
+
 #endif

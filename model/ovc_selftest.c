@@ -513,6 +513,129 @@ static void check_packing(void)
     expect_equal("packing", "coefficient word 15", row[15], 0);
 }
 
+/* INTERRUPTS
+   The pattern gives the shot handshake at each clk_core edge from edge 0:
+   '.' no shot, 't' a shot taken, 's' a shot held back. clk_axi rises at the
+   even edges in phase 0 and at the odd ones in phase 1. A reset acts at its
+   edge after the edge's own update; 0 is none. */
+struct register_write {
+    int edge;
+    uint32_t address;
+    uint32_t data;
+    uint32_t strobe;
+};
+
+struct interrupt_case {
+    const char *name;
+    const char *pattern;
+    int phase;
+    struct register_write write[4];
+    size_t writes;
+    int core_reset;
+    int axi_reset;
+    int seen;                    /* clk_axi edges that took the stall flag high */
+    uint32_t status;
+    uint32_t enable;
+    int irq;
+    int irq_rise;                /* edge, or -1 */
+};
+
+#define STATUS OVC_REG_IRQ_STATUS
+#define ENABLE OVC_REG_IRQ_ENABLE
+
+static const struct interrupt_case interrupt_cases[] = {
+    { "no stall", "tt.t.tt.", 0, { { 0 } }, 0, 0, 0, 0, 0, 0, 0, -1 },
+    { "one-cycle stall, phase 0", "ttst.....", 0, { { 0 } }, 0, 0, 0, 1, 8, 0, 0, -1 },
+    { "one-cycle stall, phase 1", "ttst.....", 1, { { 0 } }, 0, 0, 0, 1, 8, 0, 0, -1 },
+    { "one-cycle stall a cycle later", "tttst.....", 0, { { 0 } }, 0, 0, 0, 1, 8, 0, 0, -1 },
+    { "five-cycle stall, phase 0", "tssssst.....", 0, { { 0 } }, 0, 0, 0, 3, 8, 0, 0, -1 },
+    { "five-cycle stall, phase 1", "tssssst.....", 1, { { 0 } }, 0, 0, 0, 3, 8, 0, 0, -1 },
+
+    /* Stall at edge 1: the flag is taken at edges 2 and 3 */
+    { "clear one edge after a stall", "tst......", 0,
+      { { 2, STATUS, 8, 1 } }, 1, 0, 0, 1, 8, 0, 0, -1 },
+    { "clear two edges after a stall", "tst......", 1,
+      { { 3, STATUS, 8, 1 } }, 1, 0, 0, 1, 8, 0, 0, -1 },
+    { "clear four edges after a stall", "tst......", 1,
+      { { 3, STATUS, 8, 1 }, { 5, STATUS, 8, 1 } }, 2, 0, 0, 1, 0, 0, 0, -1 },
+    { "clear through a long stall", "tssssst.....", 0,
+      { { 2, STATUS, 0xFFFFFFFF, 1 }, { 4, STATUS, 8, 1 }, { 6, STATUS, 8, 1 } }, 3, 0, 0, 3, 8, 0, 0, -1 },
+    { "clear after a long stall", "tssssst.....", 0,
+      { { 2, STATUS, 8, 1 }, { 4, STATUS, 8, 1 }, { 6, STATUS, 8, 1 }, { 8, STATUS, 8, 1 } }, 4,
+      0, 0, 3, 0, 0, 0, -1 },
+    { "clear without the low byte", "tst......", 0,
+      { { 4, STATUS, 8, 0xE } }, 1, 0, 0, 1, 8, 0, 0, -1 },
+
+    /* irq rises at the edge that sets the bit */
+    { "stall enabled", "tst......", 0,
+      { { 0, ENABLE, 8, 1 } }, 1, 0, 0, 1, 8, 8, 1, 2 },
+    { "stall masked", "tst......", 0,
+      { { 0, ENABLE, 7, 1 } }, 1, 0, 0, 1, 8, 7, 0, -1 },
+    { "enable after a stall", "tst......", 1,
+      { { 5, ENABLE, 0xFFFFFFFF, 0xF } }, 1, 0, 0, 1, 8, 0xF, 1, 5 },
+    { "irq cleared with the bit", "tst......", 0,
+      { { 0, ENABLE, 8, 1 }, { 6, STATUS, 8, 1 } }, 2, 0, 0, 1, 0, 8, 0, 2 },
+
+    /* Resets */
+    { "stall seen before a core reset", "ts.......", 0, { { 0 } }, 0, 2, 0, 1, 8, 0, 0, -1 },
+    { "stall lost in a core reset", "ts.......", 1, { { 0 } }, 0, 2, 0, 0, 0, 0, 0, -1 },
+    { "AXI reset after a stall", "tst......", 0,
+      { { 0, ENABLE, 8, 1 } }, 1, 0, 4, 1, 0, 0, 0, 2 }
+};
+
+static void run_interrupt_case(const struct interrupt_case *h)
+{
+    struct ovc_interrupts state;
+    size_t length = strlen(h->pattern);
+    int seen = 0;
+    int irq_rise = -1;
+    int edge;
+    size_t i;
+
+    ovc_interrupts_reset_core(&state);
+    ovc_interrupts_reset_axi(&state);
+
+    for (edge = 0; (size_t)edge < length; edge++) {
+        struct ovc_core_edge in;
+        int irq_before = state.irq;
+
+        memset(&in, 0, sizeof(in));
+        in.axi_edge = (edge & 1) == h->phase;
+        in.shot_valid = h->pattern[edge] != '.';
+        in.shot_ready = h->pattern[edge] == 't';
+        for (i = 0; i < h->writes; i++) {
+            if (h->write[i].edge == edge) {
+                in.write = 1;
+                in.address = h->write[i].address;
+                in.data = h->write[i].data;
+                in.strobe = h->write[i].strobe;
+            }
+        }
+        seen += in.axi_edge && state.stall_flag;
+
+        ovc_interrupts_edge(&state, &in);
+        if (h->core_reset && edge == h->core_reset)
+            ovc_interrupts_reset_core(&state);
+        if (h->axi_reset && edge == h->axi_reset)
+            ovc_interrupts_reset_axi(&state);
+        if (state.irq && !irq_before && irq_rise < 0)
+            irq_rise = edge;
+    }
+
+    expect_equal(h->name, "edges that saw the stall", seen, h->seen);
+    expect_equal(h->name, "IRQ_STATUS", state.status, h->status);
+    expect_equal(h->name, "IRQ_ENABLE", state.enable, h->enable);
+    expect_equal(h->name, "irq", state.irq, h->irq);
+    expect_equal(h->name, "irq rise", irq_rise, h->irq_rise);
+}
+
+static void check_id(void)
+{
+    expect_equal("ID", "bits 31:8", OVC_ID >> 8, 0x4F5643);
+    expect_equal("ID", "base revision", (OVC_ID >> 4) & 0xF, 2);
+    expect_equal("ID", "metal revision", OVC_ID & 0xF, 1);
+}
+
 /* TOLERANCE OF RANDOM FIGURES */
 #define SWEEP_SHOT_LIMIT 2000000
 static uint64_t random_state = 0x6F76632D73656C66ULL;
@@ -685,6 +808,9 @@ int main(int argc, char **argv)
             run_cut_case(&cut_cases[i]);
         check_tolerance_check();
         check_packing();
+        for (i = 0; i < sizeof(interrupt_cases) / sizeof(interrupt_cases[0]); i++)
+            run_interrupt_case(&interrupt_cases[i]);
+        check_id();
     }
 
     printf("%d passed, %d failed\n", checks - failures, failures);
