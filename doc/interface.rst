@@ -166,7 +166,7 @@ register. A write to a read-only register answers OKAY and is ignored, and
    * - 0x000
      - ``ID``
      - RO
-     - 0x4F564320
+     - 0x4F564321
      - [31:8] 0x4F5643 (``OVC``), [7:4] base revision, [3:0] metal
        revision (specification, section Revision)
    * - 0x004
@@ -227,14 +227,15 @@ register. A write to a read-only register answers OKAY and is ignored, and
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [2:0] enables of the bits below
+     - [3:0] enables of the bits below
    * - 0x030
      - ``IRQ_STATUS``
      - RW1C
      - 0
      - [0] field done (the re-fracture unit finished a figure with the field
        end marker, dropped and zero-area figures included), [1] memory test
-       done, [2] a format or range error
+       done, [2] a format or range error, [3] shot stall (a ``clk_core``
+       edge found ``shot_valid`` high and ``shot_ready`` low)
    * - 0x034
      - ``BIST_CONTROL``
      - WO, core
@@ -245,6 +246,23 @@ register. A write to a read-only register answers OKAY and is ignored, and
 Events of the core domain set their ``IRQ_STATUS`` bit once each, however
 short they are. A write of 1 that meets a new event in the same cycle
 leaves the bit set.
+
+The shot stall bit came with metal revision 1. It tells software that the
+fixed latency (specification, section Flow control and latency) no longer
+holds for the shots that follow. The core registers each stalled
+``clk_core`` edge and holds its stall flag high for the two core cycles
+after it, as it does for its other events, so exactly one ``clk_axi`` edge
+sees a stall of one cycle and a longer stall keeps the flag high. The rules
+that follow from this are:
+
+* A ``clk_axi`` edge that comes one or two ``clk_core`` edges after a
+  stalled edge sets the bit, even when it takes a write of 1 to it.
+* A write of 1 clears the bit only when it is taken at least three
+  ``clk_core`` edges after the last stalled edge.
+* The stall flag belongs to the core domain and is cleared by the core
+  reset, while ``IRQ_ENABLE`` and ``IRQ_STATUS`` are cleared only by the AXI
+  reset. A stall at the edge at which the core reset acts, or at the edge
+  before it, may therefore not reach ``IRQ_STATUS``.
 
 Enable
 ~~~~~~

@@ -382,6 +382,12 @@ That is 33 cycles. With one lane the four vertices take two more cycles. The lim
 cycles. The measured latency of each build is stated in the README, and the
 testbench checks that every unstalled figure has the same latency.
 
+The writer's stage tracking is delay-matched to this latency, which holds
+only while ``shot_ready`` stays high. Once the serializer holds a shot back,
+that shot and every later one leave late. A ``clk_core`` edge that finds
+``shot_valid`` high and ``shot_ready`` low is therefore a shot stall, and it
+sets ``IRQ_STATUS[3]`` (:doc:`interface`, section Registers).
+
 Clocks and resets
 -----------------
 
@@ -440,7 +446,10 @@ revision.
   spare, without new base layers.
 
 Releases 1.0 and 1.1 read 0x4F564301, before the field was split. Release 1.2
-is base revision 2 with metal revision 0 and reads 0x4F564320.
+is base revision 2 with metal revision 0 and reads 0x4F564320. Release 1.3
+adds the shot stall interrupt by a metal-only change to the layout of
+release 1.2, which connects spare cells and adds or moves none. It is base
+revision 2 with metal revision 1 and reads 0x4F564321.
 
 Memories
 --------

@@ -11,12 +11,23 @@ Reference model
 ---------------
 
 ``model/`` holds the C model of the figure checks, the lane arithmetic, the
-cut and the shot word, and ``ovc_cases``, the generator of the test vectors.
+cut and the shot word, the value of ``ID``, a model of the interrupt
+registers edge by edge of ``clk_core``, and ``ovc_cases``, the generator of
+the test vectors.
 ``make -C model check`` runs the self-test (hand-worked figures, each seen to
-fail once with a changed expected value) and regenerates every case to
-compare it with ``tests/cases/``. ``make -C model tolerance`` cuts 4,000
+fail once with a changed expected value, and hand-worked handshake sequences
+for the shot stall bit) and regenerates every case to compare it with
+``tests/cases/``. ``make -C model tolerance`` cuts 4,000
 random figures and holds every shot to the tolerance rules of the
 specification with a check that does not share the cut's code.
+
+The interrupt model was compared once with the RTL of ``ovc_registers`` in
+a harness kept outside the repository, which fed it a copy of the core's
+stall flag. Over 20,000 core edges of random handshakes, stalls of one to
+six cycles, other core events and register writes with random strobes, the
+status, enables and ``irq`` matched the model at every edge. With the
+model's write-1-to-clear applied after the new events, the harness failed at
+edge 35.
 
 Test vectors
 ------------
@@ -152,10 +163,12 @@ Revision
 --------
 
 ``ID`` reads 0x4F5643 in bits 31:8, the base revision in bits 7:4 and the
-metal revision in bits 3:0, each metal bit driven by a ``sg13g2_tielo`` cell
-of the RTL (see the specification, Revision). This release reads 0x4F564320.
-The ``axi`` run reads ``ID`` once and compares each field on its own, so a
-failure names bits 31:8, the base revision (2) or the metal revision (0).
+metal revision in bits 3:0, each metal bit driven by a tie cell of the RTL
+(see the specification, Revision). Release 1.2 drove every metal bit from a
+``sg13g2_tielo`` and read 0x4F564320. Release 1.3 drives bit 0 from a
+``sg13g2_tiehi`` and reads 0x4F564321. The ``axi`` run reads ``ID`` once and
+compares each field on its own, so a failure names bits 31:8, the base
+revision or the metal revision.
 Every later read of ``ID``, in ``axi``, ``mbist`` and the four-state reset
 check, expects the whole value.
 
@@ -165,7 +178,7 @@ These are ``tb/run.sh`` and the RTL elaboration of the scan capture check.
 Sign-off brings its own cell models, and the netlist checks and the RTL of
 ``make reset-sim`` take the kit's.
 
-With the tie cells in the RTL, the netlists of a fresh synthesis and
+With the tie cells in the RTL of release 1.2, the netlists of a fresh synthesis and
 placement passed ``make scan-sim``, ``make reset-sim`` (the RTL and the
 placed netlist both read ``ID`` as 0x4F564320) and ``make equiv``, and the
 capture check passed on the placed netlist with the figures of the routed
