@@ -199,10 +199,39 @@ bench-fault:
 
 verify-faults: bench-fault
 
-# CI builds the design at full size through detailed routing and the GDS. A routed miss that signoff/pending lists
-# does not fail it.
-ci: model-check function place early check-floorplan scan-sim reset-sim equiv verify-faults routed-checks capture-sim-fault \
-	check-views check-views-fault check-spares-fault
+# CI builds the layout of release 1.2 from its own commit, runs that release's checks on it and holds its final DEF
+# to run 23's, then runs the model, the bench and its faults on this RTL. A routed miss that the base's signoff/pending
+# lists does not fail it.
+ci: base-ci base-def model-check function bench-fault
+
+# RELEASE 1.2 BASE
+# Release 1.3 is a metal-only change of release 1.2's layout, so the base is built from the files of release 1.2's
+# commit, extracted from the repository's history into a tree of its own.
+BASE_COMMIT = d3774247f6500bb62c3d111122bb13ae1621ceef
+BASE_DEF_SHA256 = d0e7ddd2012b5c98c62d554abd720d18818f336161e27ca1eb68768c83dc0a83
+BASE_TREE = build/base
+BASE_BUILD = $(BASE_TREE)/build/ovc
+
+.PHONY: base-tree base base-ci base-def
+
+base-tree:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "base: commit $(BASE_COMMIT) of release 1.2 is not in \
+		this repository's history; a shallow clone needs 'git fetch --unshallow'" >&2; exit 1; }
+	@if [ "$$(cat $(BASE_TREE)/.commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+		rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) && \
+		echo $(BASE_COMMIT) > $(BASE_TREE)/.commit; fi
+
+base: base-tree
+	$(MAKE) -C $(BASE_TREE) final THREADS=$(THREADS)
+
+base-ci: base-tree
+	$(MAKE) -C $(BASE_TREE) place early check-floorplan scan-sim reset-sim equiv verify-faults routed-checks \
+		capture-sim-fault check-views check-views-fault check-spares-fault THREADS=$(THREADS)
+
+base-def:
+	@echo "$(BASE_DEF_SHA256)  $(BASE_BUILD)/final.def" | sha256sum --check --quiet || { echo "base: $(BASE_BUILD)/final.def \
+		differs from run 23's (SHA-256 $(BASE_DEF_SHA256))" >&2; exit 1; }
+	@echo "base: $(BASE_BUILD)/final.def equals run 23's"
 
 routed-checks: gds check-router check-clocks check-spares check-routed scan-sim-final capture-sim-final reset-sim-final \
 	equiv-final
