@@ -1,5 +1,7 @@
 # Commands that the Makefile calls for each step.
 SYNTH = gatesyn tools/synth.tcl
+SYNTH_PATCH = gatesyn tools/synth_patch.tcl
+SAT_SOLVER = z3
 LAYOUT = laypnr -exit
 SIMULATE = poppy sim
 EQUIVALENCE = eqcheck --config
