@@ -165,6 +165,30 @@ check-views-fault: views
 	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh 'supply pin VSS (GROUND) is tied to VDD in ovc_pg.v' \
 		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check netlist
 
+# METAL-ONLY PATCH
+# The edit list of a change of function comes from this RTL's netlist and the release-1.2 base: the fan-in cones of
+# the registers that differ, mapped onto the spare kinds and placed on the nearest free spares. ECO_PATCH is the
+# committed copy, which eco-patch-check holds to a fresh one.
+PATCH_BUILD = build/patch
+ECO_PATCH = flow/eco/stall_irq.txt
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+PATCH_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+PATCH_BASE ?= $(BASE_BUILD)
+
+.PHONY: eco-patch eco-patch-check
+
+eco-patch: synth
+	@mkdir -p $(PATCH_BUILD)
+	python3 scripts/eco_patch.py $(addprefix --liberty ,$(PATCH_LIBS)) --base $(PATCH_BASE)/final.v \
+		--def $(PATCH_BASE)/final.def --new $(SYNTH_NETLIST) --edits $(PATCH_BUILD)/edits.txt \
+		--report $(PATCH_BUILD)/patch.rpt --patch $(PATCH_BUILD)/patch.v --mapper "$(SYNTH_PATCH)" --solver $(SAT_SOLVER)
+
+eco-patch-check: eco-patch
+	diff $(ECO_PATCH) $(PATCH_BUILD)/edits.txt
+
 # METAL-ONLY ECO
 # The edits of ECO_EDITS on the routed base in $(BUILD), written with their GDS, timing reports and views into
 # $(ECO_BUILD). The stage's stamps stand in there for those of the final and gds stages, so that the reports and views
