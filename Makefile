@@ -205,6 +205,25 @@ eco-metal:
 		klayout -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$(ECO_BUILD)/final.gds
 	@$(MAKE) --no-print-directory final views BUILD=$(ECO_BUILD) -o gds
 
+# The stage must refuse each fault of flow/eco/faults.txt with its own message, before it changes anything.
+ECO_FAULT = $(ECO_BUILD)_fault
+ECO_FAULT_MESSAGES = 'faults.txt:2: net net66314 exists already' 'faults.txt:8: rebuffer67960 is not a spare cell' \
+	'faults.txt:10: spare_m237_buf_0 is a spare cell' 'faults.txt:15: _10047_/B is edited twice' \
+	'faults.txt:16: spare_m238_flop_0/CLK would be clocked by net66314, which is not a clock net' \
+	'faults.txt:17: spare_m238_nand2_0/A is not a clock pin and clknet_leaf_5_clk_axi is a clock net' \
+	'spare_m239_flop_0 takes a clock and no edit connects its RESET_B' 'net66314 would have 2 drivers' \
+	'17 bad edits in flow/eco/faults.txt'
+
+.PHONY: eco-metal-fault
+eco-metal-fault:
+	@rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)
+	@if ECO_BASE=$(PATCH_BASE) ECO_EDITS=flow/eco/faults.txt BUILD_DIR=$(ECO_FAULT) $(LAYOUT) flow/eco_metal.tcl \
+		> $(ECO_FAULT)/stage.log 2>&1; then echo "eco fault: the stage took flow/eco/faults.txt" >&2; exit 1; fi
+	@for message in $(ECO_FAULT_MESSAGES); do grep -qF "$$message" $(ECO_FAULT)/stage.log || \
+		{ echo "eco fault: NOT SEEN: $$message ($(ECO_FAULT)/stage.log)" >&2; exit 1; }; done
+	@test ! -e $(ECO_FAULT)/6_1_final.odb || { echo "eco fault: the stage wrote a database" >&2; exit 1; }
+	@echo "eco fault: every fault of flow/eco/faults.txt refused"
+
 # CHECKS
 model-check:
 	$(MAKE) -C model check

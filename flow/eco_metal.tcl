@@ -95,6 +95,18 @@ foreach line $lines {
         lappend problems "$where: no net $net, neither in the design nor created above"
         continue
     }
+    # Clock pins take the leaf nets of a clock tree, and clock nets feed nothing else.
+    set target_net [$block findNet $net]
+    set clock_net [expr {$target_net ne "NULL" && [$target_net getSigType] eq "CLOCK"}]
+    if {$pin eq "CLK" && !$clock_net} {
+        lappend problems "$where: $name/CLK would be clocked by $net, which is not a clock net"
+        continue
+    }
+    if {$pin ne "CLK" && $clock_net} {
+        lappend problems "$where: $name/$pin is not a clock pin and $net is a clock net"
+        continue
+    }
+
     if {[dict exists $edited [list $name $pin]]} {
         lappend problems "$where: $name/$pin is edited twice"
         continue
@@ -132,6 +144,18 @@ foreach line $lines {
 
 if {[llength $edits] == 0} {
     lappend problems "$edits_file holds no edit"
+}
+
+# A spare flop that takes a clock must also take its data, its reset and a load, or it would sit in reset on its
+# hold tie.
+foreach key [dict keys $edited] {
+    lassign $key name pin
+    if {$pin ne "CLK" || ![string match spare_*_flop_* $name]} continue
+    foreach needed {D RESET_B Q} {
+        if {![dict exists $edited [list $name $needed]]} {
+            lappend problems "$edits_file: $name takes a clock and no edit connects its $needed"
+        }
+    }
 }
 
 # Every net that gains a pin must end with exactly one driver and a load, and no net with two drivers.
