@@ -536,6 +536,7 @@ def main():
 
 
 # PLACEMENT
+PORT_WEIGHT = 8
 SPARE_NAME = re.compile(r"spare_m(\d+)_([a-z0-9]+)_(\d+)$")
 
 
@@ -614,6 +615,42 @@ def plan_edits(base, new, places, aliases, mapped_file, boundary, changed, new_s
             if resolved and resolved[0] == "new" and resolved[1] in targets:
                 anchors += [centre(places, point[0]) for point in targets[resolved[1]] if point[0] in places]
         positions[key] = anchors
+
+    # An input port's budget leaves its paths the least time, so the logic from a port up to the first register is
+    # drawn to the port.
+    def is_port(reference):
+        if reference[0] == "clock":
+            return False
+        net = aliases.get(reference[1], reference[1]) if reference[0] == "patch" else reference[1]
+        kind = new.classify(net)
+        return kind[0] == "source" and kind[1].startswith("port ")
+
+    def outputs(key):
+        kind, connections, master = items[key]
+        return [resolve(reference) for pin, reference in connections.items()
+                if pin_info(library[master], pin).get("direction") == "output"]
+
+    port_spots = {}
+    for key, (kind, connections, master) in items.items():
+        for pin, reference in connections.items():
+            if is_port(reference):
+                port_spots.setdefault(key, []).extend(net_places(base, places, resolve(reference)[1][0]))
+    frontier = list(port_spots)
+    while frontier:
+        key = frontier.pop()
+        if items[key][0] == "flop":
+            continue
+        for resolved in outputs(key):
+            for other, (kind, connections, master) in items.items():
+                if other in port_spots:
+                    continue
+                if any(reference[0] != "clock" and resolve(reference) == resolved and
+                       pin_info(library[master], pin).get("direction") == "input"
+                       for pin, reference in connections.items()):
+                    port_spots[other] = port_spots[key]
+                    frontier.append(other)
+    for key, spots in port_spots.items():
+        positions[key] = positions[key] + spots * PORT_WEIGHT
 
     # Nets between items pull them together; ten rounds of averaging settle a patch this small.
     members = defaultdict(list)

@@ -8,6 +8,7 @@ patience = 4
 # clk_axi is clk_core divided by two outside the block, rising edges aligned
 related_clocks = [["clk_core", "clk_axi"]]
 
+# The netlist of this RTL, and the metal-only change of the release-1.2 base built from its own commit
 [files]
 synth = "build/ovc/synth.v"
 def = "build/ovc_eco/final.def"
@@ -15,9 +16,9 @@ gds = "build/ovc_eco/final.gds"
 
 # Metal-only: only wires and vias may differ from the base
 [frozen]
-start = "build/ovc/final.def"
+start = "build/base/build/ovc/final.def"
 keep = ["base_layers", "pins", "outline"]
-reason = "a metal-only ECO on the routed base, with spare cells placed in it"
+reason = "a metal-only ECO on the routed base of release 1.2, with spare cells placed in it"
 
 # MODES
 [[mode]]
