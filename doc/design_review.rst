@@ -218,3 +218,19 @@ Changes after the reviews
        that the block reports. This is the one RTL change of the release.
      - the ``ID`` check in every bench run; the spare count of each layout
        stage; the metal-only ECO trial of run 20
+   * - F3
+     - The serializer holds ``shot_ready`` low for one cycle while the block
+       offers a shot. That shot and every later one leave a cycle late, so
+       the downstream stage tracking, which is delay-matched to the fixed
+       latency of 33 cycles, is off by one from then on, and the host has no
+       way to see it.
+     - high
+     - Release 1.3 adds ``IRQ_STATUS[3]`` (shot stall) with its enable
+       ``IRQ_ENABLE[3]``. It is set at the ``clk_axi`` edge after any
+       ``clk_core`` edge that finds ``shot_valid`` high and ``shot_ready``
+       low. The change is made in metal alone on the release-1.2 layout from
+       spare cells, and ``ID`` reads 0x4F564321 (metal revision 1).
+     - the shot-stall checks of the bench (one-cycle and long stalls, a clear
+       during a stall, the bit masked and then enabled, both resets during a
+       stall, and ``virus`` ending with the bit clear); the metal-only patch
+       of release 1.3
