@@ -440,11 +440,32 @@ def main():
     parser.add_argument("--limit", type=float, default=100.0, help="um from a logic cell to a spare of each kind")
     parser.add_argument("--summary", help="JSON file for the counts and distances")
     parser.add_argument("--fault-copy", help="write a copy of the DEF without the spares of one module, and stop")
+    parser.add_argument("--edits", help="a metal-only change's edit list: its spares are logic now, and distances "
+                                        "over the limit from the free spares are reported as its result")
     args = parser.parse_args()
 
     components, rows, units = read_def(args.def_file)
     masters, sites = load_masters({component[1] for component in components})
     design, errors = sort_components(components, masters, units)
+
+    # SPARES IN USE
+    used = defaultdict(list)
+    if args.edits:
+        with open(args.edits) as handle:
+            named = {fields[1] for fields in (line.split("#")[0].split() for line in handle)
+                     if len(fields) == 4 and fields[0] == "spare"}
+        for kind in KINDS:
+            for spare in list(design["spares"][kind]):
+                if spare[2] in named:
+                    design["spares"][kind].remove(spare)
+                    design["logic"].append(spare[:3])
+                    used[kind].append(spare[2])
+                    named.discard(spare[2])
+        named = {name for name in named if not REVISION.match(name)}
+        if named:
+            errors.append(f"the edit list names spares that the DEF lacks: {', '.join(sorted(named))}")
+        print("spares: in use after the change: " +
+              (", ".join(f"{len(names)} {kind}" for kind, names in used.items()) or "none"))
     core = core_of(rows, sites, units)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
@@ -479,7 +500,10 @@ def main():
         distance, logic, spare, over = results[kind]
         print(f"{kind:6} {cell:17} {count:6d} {distance:9.1f} {len(over):5d}  "
               f"{logic[2]} ({logic[0]:.1f}, {logic[1]:.1f}), {spare[2]} ({spare[0]:.1f}, {spare[1]:.1f})")
-        if distance > args.limit:
+        if distance > args.limit and args.edits:
+            print(f"spares: as a result of the change, {len(over)} logic cells lie over {args.limit:g} um from a "
+                  f"free {kind} spare, the worst {logic[2]} at {distance:.1f} um from {spare[2]}")
+        elif distance > args.limit:
             errors.append(f"kind {kind}: {len(over)} logic cells over {args.limit:g} um, the worst {logic[2]} at "
                           f"{distance:.1f} um from {spare[2]}")
 
@@ -528,6 +552,7 @@ def main():
             "core_area_um2": round(core_area, 3),
             "worst_um": {kind: round(result[0], 3) for kind, result in results.items()},
             "cells_over_limit": len(beyond),
+            "spares_used": {kind: len(names) for kind, names in used.items()},
         }
         os.makedirs(os.path.dirname(os.path.abspath(args.summary)), exist_ok=True)
         with open(args.summary, "w") as handle:
