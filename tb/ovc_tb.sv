@@ -338,6 +338,72 @@ module ovc_tb;
     axi_edge++;
   end
 
+  // SHOT STALL MODEL
+  // The core flag is high for the two core cycles after each stalled edge. A stall at the edge at which
+  // the core reset acts, or at the edge before, may be lost, so the model then allows a set bit as well.
+  logic [1:0] stall_core_sync = 2'b00;
+  logic [1:0] stall_axi_sync = 2'b00;
+  logic stall_previous = 1'b0;
+  logic stall_flag_model = 1'b0;
+  int stall_lost = 0;
+  int stall_lost_seen = 0;
+  bit stall_status_model = 1'b0;
+  bit stall_status_maybe = 1'b0;
+  longint stall_status_changes = 0;
+  longint stall_edges = 0;
+  longint stall_axi_edges = 0;
+  longint last_stall_edge = -1;
+  longint stall_clear_edge = -1;
+
+  always @(posedge clk_core) begin
+    bit stall;
+    bit in_reset;
+    bit reset_next;
+    stall = shot_valid === 1'b1 && shot_ready === 1'b0;
+    in_reset = stall_core_sync[0] !== 1'b1;
+    reset_next = rst_core_n !== 1'b1 && !in_reset;
+    stall_core_sync <= {stall_core_sync[0], rst_core_n};
+    if (stall) begin
+      stall_edges++;
+      last_stall_edge = cycle;
+    end
+    if (in_reset) begin
+      stall_previous <= 1'b0;
+      stall_flag_model <= 1'b0;
+    end
+    else begin
+      stall_previous <= stall && !reset_next;
+      stall_flag_model <= stall_previous || (stall && !reset_next);
+    end
+    if (stall && (in_reset || reset_next))
+      stall_lost <= stall_lost + 1;
+  end
+
+  always @(posedge clk_axi) begin
+    bit clear;
+    bit status_next;
+    bit maybe_next;
+    clear = axi_awvalid && axi_awready && axi_wvalid && axi_wready && axi_awaddr[15:2] == REG_IRQ_STATUS[15:2] && axi_wstrb[0] && axi_wdata[IRQ_SHOT_STALL];
+    if (clear)
+      stall_clear_edge = cycle;
+    if (shot_valid === 1'b1 && shot_ready === 1'b0)
+      stall_axi_edges++;
+    if (stall_axi_sync !== 2'b11) begin
+      status_next = 1'b0;
+      maybe_next = 1'b0;
+    end
+    else begin
+      status_next = (stall_status_model && !clear) || stall_flag_model;
+      maybe_next = (stall_status_maybe && !clear) || stall_lost != stall_lost_seen;
+    end
+    stall_lost_seen = stall_lost;
+    stall_axi_sync <= {stall_axi_sync[0], rst_axi_n};
+    if (status_next != stall_status_model || maybe_next != stall_status_maybe)
+      stall_status_changes++;
+    stall_status_model <= status_next;
+    stall_status_maybe <= maybe_next;
+  end
+
   task automatic record_ready_low(longint edge_number);
     int last;
     last = ready_low_to.size() - 1;
@@ -390,8 +456,32 @@ module ovc_tb;
   end
 
   // SHOT SINK
+  // A directed stall starts at the next edge that finds a shot offered, at an AXI edge (phase 1), between two
+  // (phase 0) or at either (-1). A held stall ends one to three edges before a write to IRQ_STATUS is taken.
+  int stall_request = 0;
+  int stall_phase = -1;
+  int stall_left = 0;
+  int release_step = 0;
+
   always @(negedge clk_core) begin
-    if (ready_percent >= 100)
+    if (stall_request > 0 && shot_valid === 1'b1 && (stall_phase < 0 || stall_phase == !clk_axi)) begin
+      stall_left = stall_request;
+      stall_request = 0;
+    end
+    if (stall_left > 0) begin
+      shot_ready = 1'b0;
+      stall_left--;
+    end
+    else if (release_step > 0) begin
+      shot_ready = 1'b0;
+      if (axi_awaddr[15:2] == REG_IRQ_STATUS[15:2] && axi_awvalid) begin
+        if ((release_step == 3 && !axi_awready && !clk_axi) || (release_step == 2 && axi_awready && clk_axi) || (release_step == 1 && axi_awready && !clk_axi)) begin
+          release_step = 0;
+          shot_ready = 1'b1;
+        end
+      end
+    end
+    else if (ready_percent >= 100)
       shot_ready = 1'b1;
     else if (ready_percent <= 0)
       shot_ready = 1'b0;
@@ -882,6 +972,32 @@ module ovc_tb;
       fail($sformatf("%s: STATUS 0x%02h, expected 0x%02h under mask 0x%02h", context_text, status, expected, mask));
   endtask
 
+  // Bit 3 is held to the model unless the model changed while the read was under way.
+  task automatic check_stall_bit(string context_text, output logic [31:0] data);
+    longint changes;
+    changes = stall_status_changes;
+    axi.read(REG_IRQ_STATUS, data);
+    if ((data & ~IRQ_DEFINED) != 0)
+      fail($sformatf("%s: IRQ_STATUS reads 0x%08h, undefined bits set", context_text, data));
+    if (changes == stall_status_changes && data[IRQ_SHOT_STALL] !== stall_status_model && !(stall_status_maybe && data[IRQ_SHOT_STALL] === 1'b1))
+      fail($sformatf("%s: IRQ_STATUS shot stall bit %0b, expected %0b (last stalled edge %0d, last clear taken at edge %0d)", context_text, data[IRQ_SHOT_STALL], stall_status_model, last_stall_edge, stall_clear_edge));
+  endtask
+
+  task automatic expect_stall_bit(bit expected, string context_text);
+    logic [31:0] data;
+    if (stall_status_model != expected || (stall_status_maybe && !expected))
+      fail($sformatf("%s: the shot stall model holds %0b (%s), the step expects %0b", context_text, stall_status_model, stall_status_maybe ? "or 1" : "exactly", expected));
+    check_stall_bit(context_text, data);
+    if (data[IRQ_SHOT_STALL] !== expected)
+      fail($sformatf("%s: IRQ_STATUS shot stall bit %0b, expected %0b", context_text, data[IRQ_SHOT_STALL], expected));
+  endtask
+
+  task automatic expect_irq(logic expected, string context_text);
+    wait_cycles(4);
+    if (irq !== expected)
+      fail($sformatf("%s: irq %0b, expected %0b", context_text, irq, expected));
+  endtask
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk_core);
   endtask
@@ -1071,6 +1187,7 @@ module ovc_tb;
 
   // IRQ_STATUS after a run without an AXI reset: field done where any figure closed a field,
   // since a dropped figure keeps its markers, and error where a figure was dropped for an error.
+  // The shot stall bit is checked at the end of every run against its model.
   task automatic check_interrupt_status();
     bit field_marker;
     bit error_seen;
@@ -1094,7 +1211,7 @@ module ovc_tb;
       fail("IRQ_STATUS field done bit clear after a figure with the field end marker");
     if (!field_marker && data[0])
       fail("IRQ_STATUS field done bit set with no field end marker sent");
-    if (data[31:3] != 0)
+    if ((data & ~IRQ_DEFINED) != 0)
       fail($sformatf("IRQ_STATUS reads 0x%08h, undefined bits set", data));
   endtask
 
@@ -1212,11 +1329,13 @@ module ovc_tb;
   endtask
 
   task automatic end_run(bit all_unstalled = 1'b0);
+    logic [31:0] data;
     wait_drained("end of run");
     check_complete("end of run");
     check_counters("end of run");
     if (axi_resets == 0 && !interrupts_checked)
       check_interrupt_status();
+    check_stall_bit("end of run", data);
     check_latency(all_unstalled);
     note($sformatf("%0d shot words compared with the model, %0d figures checked against their polygons, %0d inside points sampled, %0d figures not convex", shots_compared, figures_checked, samples_checked, nonconvex_figures));
     if (listed_misses_seen > 0)
@@ -1243,6 +1362,12 @@ module ovc_tb;
       if (interval > 2.0 || interval == 0.0)
         fail($sformatf("virus figure interval %0.3f cycles, the specification asks for 2.0", interval));
     end
+
+    // shot_ready stayed high
+    wait_drained("stream");
+    if (stall_edges != 0)
+      fail($sformatf("%0d stalled edges with shot_ready held high", stall_edges));
+    expect_stall_bit(1'b0, "no shot held back");
     end_run();
   endtask
 
@@ -1267,15 +1392,127 @@ module ovc_tb;
     end_run(1'b1);
   endtask
 
+  // SHOT STALL STEPS
+  task automatic stall_once(int phase, string context_text);
+    longint edges_before;
+    longint axi_edges_before;
+    longint start;
+    longint tried;
+    int end_before;
+    edges_before = stall_edges;
+    axi_edges_before = stall_axi_edges;
+    start = cycle;
+    tried = cycle;
+    stall_phase = phase;
+    stall_request = 1;
+    while (stall_request != 0 || stall_left != 0) begin
+      if (cycle - start > 10000) begin
+        fail({context_text, ": no shot offered at the wanted phase in 10,000 cycles"});
+        stall_request = 0;
+        return;
+      end
+
+      // Shots keep their phase while the shot buffer holds any, so the stream pauses until the block drains.
+      if (cycle - tried > 200) begin
+        end_before = source_end;
+        source_end = source_next;
+        wait_drained(context_text);
+        wait_cycles($urandom_range(1, 8));
+        source_end = end_before;
+        tried = cycle;
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(4);
+    if (stall_edges != edges_before + 1 || (phase >= 0 && stall_axi_edges != axi_edges_before + phase))
+      fail($sformatf("%s: %0d stalled edges, %0d of them AXI edges", context_text, stall_edges - edges_before, stall_axi_edges - axi_edges_before));
+  endtask
+
+  task automatic run_stall_steps();
+    longint edges_before;
+    int phase;
+    valid_percent = 100;
+    ready_percent = 100;
+    wait_accepted(source_next + 20, 2000, "before the shot stall steps");
+    expect_stall_bit(1'b0, "before any stall");
+
+    // One-cycle stalls, masked and then enabled. The first takes the next shot and the second the other
+    // phase of clk_axi. Shots keep the phase of the figures' acceptance, so figures come with gaps here.
+    valid_percent = 50;
+    phase = -1;
+    for (int trial = 0; trial < 2; trial++) begin
+      string where;
+      longint axi_edges_before;
+      axi_edges_before = stall_axi_edges;
+      stall_once(phase, "one-cycle stall");
+      phase = (stall_axi_edges == axi_edges_before) ? 1 : 0;
+      where = phase ? "one-cycle stall between AXI edges" : "one-cycle stall at an AXI edge";
+      expect_stall_bit(1'b1, where);
+      expect_irq(1'b0, {where, ", masked"});
+      irq_enable_shadow = 8;
+      axi.write(REG_IRQ_ENABLE, 32'h8);
+      expect_irq(1'b1, {where, ", enabled"});
+      axi.write(REG_IRQ_STATUS, 32'h8);
+      expect_stall_bit(1'b0, {where, ", cleared after it"});
+      expect_irq(1'b0, {where, ", cleared after it"});
+      axi.write(REG_IRQ_ENABLE, 32'h0);
+      irq_enable_shadow = 0;
+    end
+
+    // long stall, cleared during it and after it
+    valid_percent = 100;
+    irq_enable_shadow = 8;
+    axi.write(REG_IRQ_ENABLE, 32'h8);
+    edges_before = stall_edges;
+    ready_percent = 0;
+    wait_cycles(200);
+    if (stall_edges - edges_before < 150)
+      fail($sformatf("long stall: %0d stalled edges in 200 cycles", stall_edges - edges_before));
+    expect_stall_bit(1'b1, "long stall");
+    axi.write(REG_IRQ_STATUS, 32'h8);
+    expect_stall_bit(1'b1, "cleared during a long stall");
+    expect_irq(1'b1, "cleared during a long stall");
+    ready_percent = 100;
+    wait_cycles(20);
+    axi.write(REG_IRQ_STATUS, 32'h8);
+    expect_stall_bit(1'b0, "cleared after a long stall");
+    expect_irq(1'b0, "cleared after a long stall");
+
+    // The stall ends three, two and one edges before the clear is taken. Only the first clears the bit.
+    for (int step = 3; step >= 1; step--) begin
+      string where;
+      where = $sformatf("clear taken %0d edges after the last stalled edge", step);
+      release_step = step;
+      wait_cycles(40);
+      if (shot_valid !== 1'b1)
+        fail({where, ": no shot held"});
+      axi.write(REG_IRQ_STATUS, 32'h8);
+      wait_cycles(8);
+      if (release_step != 0) begin
+        fail({where, ": the stall did not end around the write"});
+        release_step = 0;
+      end
+      else if (stall_clear_edge - last_stall_edge != step)
+        fail($sformatf("%s: clear taken at edge %0d, last stalled edge %0d", where, stall_clear_edge, last_stall_edge));
+      expect_stall_bit(step < 3, where);
+      expect_irq(step < 3, where);
+      axi.write(REG_IRQ_STATUS, 32'h8);
+      expect_stall_bit(1'b0, {where, ", cleared again"});
+    end
+    axi.write(REG_IRQ_ENABLE, 32'h0);
+    irq_enable_shadow = 0;
+  endtask
+
   // RUN: BACKPRESSURE
-  // The case is streamed three times, each time under other random patterns, then once more
-  // with shot_ready high a quarter of the time. The shot buffer then stays full, and the
-  // re-fracture unit stalls at nearly every shot taken.
+  // The shot stall steps come first. The case is streamed three times, each time under other
+  // random patterns, then once more with shot_ready high a quarter of the time. The shot buffer
+  // then stays full, and the re-fracture unit stalls at nearly every shot taken.
   task automatic run_backpressure();
     stream_count = 4 * figure_count;
     load_tables();
     configure();
     source_end = stream_count;
+    run_stall_steps();
     while (source_next < 3 * figure_count) begin
       case ($urandom_range(0, 5))
         0: ready_percent = 100;
@@ -1300,6 +1537,7 @@ module ovc_tb;
     wait_accepted(stream_count, 40 * stream_count + 10000, "with the shot buffer full");
     wait_drained("with the shot buffer full");
     ready_percent = 100;
+    expect_stall_bit(1'b1, "after the stream with the shot buffer full");
     end_run();
   endtask
 
@@ -1353,8 +1591,8 @@ module ovc_tb;
       axi.read(REG_ERROR_COUNT, data);
       if (data !== {16'(range_errors), 16'(format_errors)})
         fail($sformatf("figure %0d (outcome %0d): ERROR_COUNT 0x%08h, expected %0d range and %0d format errors", figure, outcome, data, range_errors, format_errors));
-      axi.read(REG_IRQ_STATUS, data);
-      if (data[2] != error_event || data[0] != figure_word(figure)[117])
+      check_stall_bit($sformatf("figure %0d", figure), data);
+      if (data[2] != error_event || data[0] != figure_word(figure)[117] || data[IRQ_SHOT_STALL])
         fail($sformatf("figure %0d (outcome %0d, field end %0b): IRQ_STATUS 0x%0h", figure, outcome, figure_word(figure)[117], data));
       if (data[2:0] != 3'd0)
         axi.write(REG_IRQ_STATUS, 32'h5);
@@ -1536,9 +1774,11 @@ module ovc_tb;
     steps.push_back(write_step(REG_CENTRE_Y, 32'hABCDEF01, 4'b0010));
     steps.push_back(read_step(REG_CENTRE_Y, 32'h0EF00));
     steps.push_back(write_step(REG_IRQ_ENABLE, 32'hFFFFFFFF));
-    steps.push_back(read_step(REG_IRQ_ENABLE, 32'h7));
+    steps.push_back(read_step(REG_IRQ_ENABLE, 32'hF));
     steps.push_back(write_step(REG_IRQ_ENABLE, 32'h0, 4'b1110));
-    steps.push_back(read_step(REG_IRQ_ENABLE, 32'h7));
+    steps.push_back(read_step(REG_IRQ_ENABLE, 32'hF));
+    steps.push_back(write_step(REG_IRQ_ENABLE, 32'h8));
+    steps.push_back(read_step(REG_IRQ_ENABLE, 32'h8));
     steps.push_back(write_step(REG_IRQ_ENABLE, 32'h0));
     steps.push_back(read_step(REG_IRQ_ENABLE, 32'h0));
     steps.push_back(write_step(REG_IRQ_STATUS, 32'hFFFFFFFF));
@@ -1611,7 +1851,7 @@ module ovc_tb;
     axi.ready_random = 1'b1;
     for (int index = 0; index < 24; index++) begin
       axi.check(REG_ID, ID_VALUE);
-      axi.write(REG_IRQ_ENABLE, index % 8);
+      axi.write(REG_IRQ_ENABLE, index % 16);
     end
     axi.ready_random = 1'b0;
     wait_cycles(4);
@@ -1621,8 +1861,8 @@ module ovc_tb;
     axi.write(REG_TOLERANCE, tolerance);
     axi.write(REG_CENTRE_X, centre_x);
     axi.write(REG_CENTRE_Y, centre_y);
-    axi.write(REG_IRQ_ENABLE, 32'h7);
-    irq_enable_shadow = 7;
+    irq_enable_shadow = 15;
+    axi.write(REG_IRQ_ENABLE, 32'hF);
     enable();
     axi.check(REG_CONTROL, 32'd1);
 
@@ -1685,10 +1925,12 @@ module ovc_tb;
     wait_accepted(stream_count, 40 * stream_count + 10000, "stream after enable");
     wait_drained("end of stream");
 
-    // interrupt output
+    // interrupt output, the shot stall bit set by the disable with shots held
+    if (!stall_status_model)
+      fail("no shot stall seen with shot_ready held low");
     axi.read(REG_IRQ_STATUS, data);
     wait_cycles(4);
-    if (irq !== |(data[2:0]))
+    if (irq !== |(data[3:0]))
       fail($sformatf("irq %0b with IRQ_STATUS 0x%0h and every enable set", irq, data));
     axi.write(REG_IRQ_ENABLE, 32'h0);
     irq_enable_shadow = 0;
@@ -1697,7 +1939,7 @@ module ovc_tb;
       fail("irq high after clearing IRQ_ENABLE");
     check_interrupt_status();
     interrupts_checked = 1'b1;
-    axi.write(REG_IRQ_STATUS, 32'h7);
+    axi.write(REG_IRQ_STATUS, 32'hF);
     axi.check(REG_IRQ_STATUS, 32'h0);
     axi.check(REG_STATUS, 32'h03);
     end_run();
@@ -1996,11 +2238,25 @@ module ovc_tb;
     check_after_core_reset();
     enable();
 
-    // with the figure queue full, after which the queue must take figures again
+    // With the figure queue full, after which the queue must take figures again. The shot stall
+    // bit outlasts the core reset, and the reset ends the stall while shot_ready stays low.
     stream_count = figure_count * ((source_next + FILL_FIGURES + figure_count - 1) / figure_count);
     source_end = stream_count;
     fill_figure_queue();
-    pulse_core_reset(offsets[1], 8, 1'b0);
+    axi.write(REG_IRQ_STATUS, 32'h8);
+    expect_stall_bit(1'b1, "cleared during the stall with the queue full");
+    fork
+      pulse_core_reset(offsets[1], 60, 1'b0);
+      begin
+        wait (core_in_reset);
+        wait_cycles(2);
+        expect_stall_bit(1'b1, "core reset during a stall");
+        axi.write(REG_IRQ_STATUS, 32'h8);
+        expect_stall_bit(1'b0, "cleared during the core reset");
+        if (!core_in_reset || shot_ready !== 1'b0)
+          fail("the core reset or the stall ended before the clear was checked");
+      end
+    join
     ready_percent = 100;
     check_after_core_reset();
     enable();
@@ -2029,6 +2285,7 @@ module ovc_tb;
     source_end = stream_count;
     fill_figure_queue();
     figures_before = source_next;
+    expect_stall_bit(1'b1, "queue full behind a held shot");
 
     // AXI reset with the queue full and a read in flight, shots released at the same time
     @(negedge clk_core);
@@ -2101,6 +2358,29 @@ module ovc_tb;
     axi.check(REG_STATUS, 32'h01, 32'h85);
     axi.check(REG_CONTROL, 32'd1);
     check_tables("after the AXI reset");
+
+    // AXI reset during a stall that outlasts it: the bit is set again from the core's flag
+    ready_percent = 0;
+    wait_cycles(60);
+    irq_enable_shadow = 8;
+    axi.write(REG_IRQ_ENABLE, 32'h8);
+    expect_irq(1'b1, "stall before the AXI reset");
+    @(posedge clk_axi);
+    #(period_ns * 0.4);
+    rst_axi_n = 1'b0;
+    axi_resets++;
+    wait (axi_in_reset);
+    repeat (4) @(posedge clk_axi);
+    #(period_ns * 0.4);
+    rst_axi_n = 1'b1;
+    wait (!axi_in_reset);
+    axi.check(REG_IRQ_ENABLE, 32'h0);
+    expect_stall_bit(1'b1, "AXI reset during a stall");
+    expect_irq(1'b0, "AXI reset during a stall");
+    ready_percent = 100;
+    wait_cycles(20);
+    axi.write(REG_IRQ_STATUS, 32'h8);
+    expect_stall_bit(1'b0, "cleared after the stall");
     wait_accepted(stream_count, 40 * stream_count + 10000, "after the AXI reset");
     if (source_next <= figures_before)
       fail("no figure accepted after the AXI reset");

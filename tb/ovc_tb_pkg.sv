@@ -40,6 +40,10 @@ package ovc_tb_pkg;
   localparam int ST_BIST_REFUSED = 6;
   localparam int ST_RELOAD = 7;
 
+  // IRQ_STATUS BITS
+  localparam int IRQ_SHOT_STALL = 3;
+  localparam logic [31:0] IRQ_DEFINED = 32'hF;
+
   // RESPONSES
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
