@@ -6,6 +6,7 @@ usage() {
     echo "  RUN is a test name, or NAME:CASE to stream another case folder; none runs them all." >&2
     echo "  -p runs the project's simulator (SIMULATE in tools/tools.mk) in place of Verilator." >&2
     echo "  -D defines NAME for the build, such as a fault of tb/ovc_tb_bind.sv that the checks must find." >&2
+    echo "  OVC_TB_RTL names a folder that holds the files of rtl/files.f in place of rtl." >&2
     exit 2
 }
 
@@ -33,6 +34,7 @@ fi
 : "${PDK_ROOT:?PDK_ROOT must point at the process kit}"
 SRAM_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BUILD=${OVC_TB_BUILD:-build/tb}
+RTL=${OVC_TB_RTL:-rtl}
 mkdir -p "$BUILD"
 
 # FILE LIST
@@ -51,7 +53,7 @@ $SRAM_MODELS/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 tb/sg13g2_slgcp_1.sv
 tb/sg13g2_tielo.sv
 tb/sg13g2_tiehi.sv
--f rtl/files.f
+$(sed "s|^rtl/|$RTL/|" rtl/files.f)
 -f tb/files.f
 tb/ovc_tb_bind.sv
 EOF
