@@ -75,15 +75,18 @@ check passed.
    * - run
      - adds
    * - ``sustained``
-     - fig_valid and shot_ready always high; figure interval
+     - fig_valid and shot_ready always high; figure interval; no stalled
+       edge and ``IRQ_STATUS[3]`` clear
    * - ``virus``
-     - the power workload: interval 2.0 and the window for power and IR drop
+     - the power workload: interval 2.0 and the window for power and IR drop;
+       shot_ready is high throughout, so ``IRQ_STATUS[3]`` must stay clear
    * - ``burst``
      - groups of 8 to 16 figures into an idle block, all of equal latency
    * - ``backpressure``
-     - random shot_ready and fig_valid, hold and gap rules, then a pass with
-       shot_ready high a quarter of the time, which keeps the shot buffer
-       full and stalls the re-fracture unit at nearly every shot
+     - the shot stall steps below, then random shot_ready and fig_valid,
+       hold and gap rules, then a pass with shot_ready high a quarter of the
+       time, which keeps the shot buffer full and stalls the re-fracture
+       unit at nearly every shot; ``IRQ_STATUS[3]`` must then be set
    * - ``refracture``
      - the cut cases of the reviews, and rectangles whose top edge alone is
        tilted, rising and falling, so that the first row crosses it;
@@ -94,7 +97,8 @@ check passed.
      - the fields of ``ID``, register reset values, access types, strobes,
        DECERR, write before read, window read-back, every row of the Enable
        table, disable while figures keep arriving, memory writes during
-       traffic
+       traffic; all four enables, with the shot stall of the disable raising
+       ``irq``
    * - ``mbist``
      - refused starts, SLVERR during the test, zeros, a second test with
        test_mode high, which holds every macro's enables low, so that all 17
@@ -104,14 +108,95 @@ check passed.
      - core resets at three offsets within the cycle, in traffic, across
        coefficient writes and with the figure queue full, and an access in
        the first cycle after; after the last reset the queue must take a
-       figure within 50 cycles of the enable
+       figure within 50 cycles of the enable. With the queue full behind a
+       held shot, ``IRQ_STATUS[3]`` stays set through a write of 1 and
+       through the core reset, and a write of 1 during the reset clears it
+       while shot_ready is still low
    * - ``reset_axi``
      - AXI resets with the queue full and with a read in flight, an access in
        the first cycle after, and a read offered from the first edge that
-       sees the pin high, while the port is still in reset
+       sees the pin high, while the port is still in reset. An AXI reset
+       after a stall reads ``IRQ_STATUS[3]`` clear, and one during a stall
+       that outlasts it reads the bit set again, with ``IRQ_ENABLE`` clear
+       and ``irq`` low
    * - ``errors``
      - format and range errors figure by figure, field-edge figures kept,
        core resets behind range errors
+
+Shot stall
+----------
+
+The bench follows ``IRQ_STATUS[3]`` with a model of its own, built from the
+rules of the interface (section Registers). Every ``clk_core`` edge with
+``shot_valid`` high and ``shot_ready`` low raises the model's core flag for
+the next two core cycles, and the flag sets the bit at the ``clk_axi`` edge
+that sees it, even when that edge takes a write of 1. Both resets are
+followed through their own synchronizer models. A stall at the edge at which
+the core reset acts, or at the edge before it, may be lost, so the model then
+also accepts a set bit until the next write of 1. Every run ends with a read
+of ``IRQ_STATUS`` held to the model, and every read that the steps below
+make is held both to the model and to the value the step expects.
+
+The ``backpressure`` run begins with these steps, with ``irq`` checked after
+each:
+
+* A stall of one edge at a ``clk_axi`` edge and one between two. Shots keep
+  their phase while the shot buffer holds any, so the stream pauses until
+  the block drains whenever the wanted phase does not come. Each sets the
+  bit with ``IRQ_ENABLE`` clear and ``irq`` low, then ``IRQ_ENABLE[3]`` is
+  set and ``irq`` must rise, and a write of 1 clears both.
+* A stall of 200 cycles, through which a write of 1 leaves the bit set and a
+  write of 1 after it clears it.
+* Writes of 1 taken three, two and one ``clk_core`` edges after the last
+  stalled edge. The sink ends a held stall against the write's own
+  handshake, and the bench checks the distance from the edges it recorded.
+  Only the first write clears the bit.
+
+``tb/mutate.sh MUTANT`` copies ``rtl/`` into its build folder, makes one
+edit there and runs ``backpressure`` on the copy with ``OVC_TB_RTL``. It
+passes only when the bench fails, and for ``none`` only when it passes. Each
+mutant was run once in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - edit
+     - first failure
+   * - ``none``
+     - none
+     - passes
+   * - ``stall_flag_short``
+     - the stall flag follows only the current edge
+     - one-cycle stall at an AXI edge, bit clear
+   * - ``stall_clear_wins``
+     - a write of 1 clears bit 3 after the events
+     - write taken two edges after the last stalled edge, bit clear
+   * - ``irq_without_stall``
+     - ``irq`` leaves out bit 3
+     - one-cycle stall between AXI edges, enabled, ``irq`` low
+
+With these checks all twelve runs of ``tb/run.sh`` (seed 1) pass in
+Verilator and in the project's simulator, and ``make bench-fault``'s store
+index fault still fails ``sustained`` at 100.77 us. Sign-off's bench,
+coverage and mutant checks (``--only lock,design,bench,coverage,mutants``,
+four cores) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - bench runs
+     - 12 of 12, 2.9 s of simulation in all
+   * - line coverage
+     - 99.08 % (1,078 of 1,088)
+   * - branch coverage
+     - 99.19 % (615 of 620)
+   * - mutants, all
+     - 96.7 % (29 of 30), the survivor listed under Mutants
+   * - mutants, control
+     - 100 % (20 of 20)
 
 Checks around reset
 -------------------
@@ -235,7 +320,7 @@ word to stage 9, and ``read_index`` takes ``s9_index`` only while
 pass the end of the store, because it judges the read for every value of
 the index, reachable or not.
 
-In the twelve runs of ``tb/run.sh`` (seed 1) the assertion judged 61,228
+In the twelve runs of release 1.2's bench (seed 1) the assertion judged 61,228
 loads from the store in 308,606 core cycles out of reset: 29,689 job issues
 and 31,539 stage-10 loads, never both at one edge. The index reached 13 in
 every run. These counts come from a counting module bound for one run, kept
@@ -257,8 +342,8 @@ of ``make verify-faults``.
      - ``store read index 14 outside the 14 entries`` in ``sustained``, at
        100.77 us in both simulators
    * - ``OVC_TB_FAULT_METAL_REVISION``
-     - the metal revision forced to 1
-     - ``ID metal revision (bits 3:0) reads 1, expected 0`` in ``axi``, at
+     - the metal revision forced to 0, the value of release 1.2
+     - ``ID metal revision (bits 3:0) reads 0, expected 1`` in ``axi``, at
        242.2 ns in both simulators
 
 Netlist checks
