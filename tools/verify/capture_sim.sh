@@ -45,7 +45,7 @@ esac
 
 # CHAINS
 models="$cells/sg13g2_stdcell.v $srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v $srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-if ! python3 tb/scan/trace_chains.py "$out/netlist.v" --models $models --order "$out/order.txt" > "$out/trace.log" 2>&1; then
+if ! python3 tb/scan/trace_chains.py "$out/netlist.v" --models $models ${ECO_EDITS:+--edits "$ECO_EDITS"} --order "$out/order.txt" > "$out/trace.log" 2>&1; then
     cat "$out/trace.log"
     echo "capture-sim: FAIL, the chains do not trace"
     exit 1
@@ -92,7 +92,7 @@ if ! yosys -q -l "$out/rtl.log" -p "read_slang --ignore-assertions --top ovc $bl
 fi
 
 # EXPECTED VALUES
-if ! python3 tb/capture/capture_expect.py --words "$out/rtl_words.json" --kept "$out/rtl_kept.json" \
+if ! python3 tb/capture/capture_expect.py ${ECO_EDITS:+--edits "$ECO_EDITS"} --words "$out/rtl_words.json" --kept "$out/rtl_kept.json" \
         --order "$out/order.txt" -o "$out/expect.txt" > "$out/expect.log" 2>&1; then
     cat "$out/expect.log"
     echo "capture-sim: FAIL after $(($(date +%s) - start)) s, see $out/expect.log"

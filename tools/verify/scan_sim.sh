@@ -52,7 +52,7 @@ esac
 # CHAINS
 # Spare flops (named spare_*) stay off the chains with their clock and reset held low, and are counted apart.
 models="$cells/sg13g2_stdcell.v $srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v $srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-if ! python3 tb/scan/trace_chains.py "$out/netlist.v" --models $models --plusargs "$out/chains.f" > "$out/trace.log" 2>&1; then
+if ! python3 tb/scan/trace_chains.py "$out/netlist.v" --models $models ${ECO_EDITS:+--edits "$ECO_EDITS"} --plusargs "$out/chains.f" > "$out/trace.log" 2>&1; then
     cat "$out/trace.log"
     echo "scan-sim: FAIL, the chains do not trace"
     exit 1
