@@ -151,6 +151,8 @@ def main():
     parser.add_argument("--kept", required=True, help="register bits of the RTL that drive logic, as Yosys JSON")
     parser.add_argument("--order", required=True, help="flops of each chain in shift order")
     parser.add_argument("--top", default="ovc")
+    parser.add_argument("--edits", help="a metal-only change's edit list, whose notes name the register of each "
+                                        "spare flop in use")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -195,6 +197,24 @@ def main():
 
         classes[(domain, "cleared" if value is not None else "held", value)] += 1
         lines.append(f"{chain} {position} {inversion} {after['rst_core_n']} {after['rst_axi_n']} {flop}")
+
+    # REGISTERS IN SPARE FLOPS
+    # The registers of a metal-only change stand in spare flops outside the chains, so they are not captured.
+    if args.edits:
+        in_spares = []
+        with open(args.edits) as handle:
+            for line in handle:
+                note = re.match(r"#\s*(spare_m\d+_flop_\d+)\s+\(flop,[^)]*\)\s+for\s+(\S+)", line)
+                if note:
+                    match = FLOP_NAME.match(note.group(2))
+                    register = match.group(1) if match else note.group(2)
+                    if register not in rtl:
+                        errors.append(f"{note.group(1)} stands for {register}, which is no register of the RTL")
+                        continue
+                    matched.add(register)
+                    in_spares.append(register)
+        print(f"{len(in_spares)} register bits stand in spare flops outside the chains and are not captured: "
+              f"{', '.join(in_spares) or 'none'}")
 
     # RTL BITS WITHOUT A FLOP
     # A register bit that reaches no output and no other register has no flop, because synthesis leaves it out.

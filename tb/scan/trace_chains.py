@@ -161,6 +161,7 @@ def main():
     parser.add_argument("--top", default="ovc")
     parser.add_argument("--plusargs", help="file for the testbench's plusargs")
     parser.add_argument("--order", help="file for the flops of each chain in shift order, with their inversion")
+    parser.add_argument("--edits", help="a metal-only change's edit list, whose spares are in use")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, args.top, read_pins(args.models))
@@ -223,7 +224,20 @@ def main():
     # SPARES
     # Spare cells stay off the chains with every input on a tie cell, and a spare flop holds its clock and its reset
     # low.
-    spares = sorted(name for name in netlist.cells if netlist.is_spare(name))
+    # A metal-only change uses some spares as logic: their flops stay off the chains with the scan pins tied low.
+    in_use = set()
+    if args.edits:
+        with open(args.edits) as handle:
+            in_use = {fields[1] for fields in (line.split("#")[0].split() for line in handle)
+                      if len(fields) == 4 and fields[0] == "spare"}
+    used_flops = sorted(name for name in in_use if name in netlist.cells and "SCD" in netlist.pins[name])
+    for name in used_flops:
+        for pin in ("SCE", "SCD"):
+            if netlist.tie_of(name, pin) != TIE_LOW:
+                errors.append(f"spare flop {name}, in use: {pin} is not held low by a tie cell")
+    if used_flops:
+        print(f"{len(used_flops)} spare flops in use by the change, functional and outside the chains")
+    spares = sorted(name for name in netlist.cells if netlist.is_spare(name) and name not in in_use)
     spare_flops = [name for name in spares if "SCD" in inputs.get(netlist.cells[name], ())]
     untied = [(name, pin) for name in spares for pin in sorted(inputs.get(netlist.cells[name], ()))
               if netlist.tie_of(name, pin) is None]
