@@ -194,12 +194,13 @@ eco-patch-check: eco-patch
 # $(ECO_BUILD). The stage's stamps stand in there for those of the final and gds stages, so that the reports and views
 # follow the ECO and the base's stages are not run again.
 ECO_BUILD ?= build/ovc_eco
-ECO_EDITS ?= flow/eco/trial.txt
+ECO_EDITS ?= $(ECO_PATCH)
+ECO_BASE ?= $(BASE_BUILD)
 
 .PHONY: eco-metal
 eco-metal:
-	@ECO_BASE=$(BUILD) ECO_EDITS=$(ECO_EDITS) BUILD_DIR=$(ECO_BUILD) $(STAGE) $(ECO_BUILD)/stamps/final \
-		$(ECO_BUILD)/logs/6_1_eco_metal.log $(BUILD)/6_1_final.odb $(ECO_EDITS) $(LAYOUT_COMMON) $(CONSTRAINTS) \
+	@ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_EDITS) BUILD_DIR=$(ECO_BUILD) $(STAGE) $(ECO_BUILD)/stamps/final \
+		$(ECO_BUILD)/logs/6_1_eco_metal.log $(ECO_BASE)/6_1_final.odb $(ECO_EDITS) $(LAYOUT_COMMON) $(CONSTRAINTS) \
 		flow/eco_metal.tcl -- $(LAYOUT) flow/eco_metal.tcl
 	@$(STAGE) $(ECO_BUILD)/stamps/gds $(ECO_BUILD)/logs/6_2_gds.log $(ECO_BUILD)/stamps/final flow/gds.py -- \
 		klayout -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$(ECO_BUILD)/final.gds
@@ -224,12 +225,55 @@ eco-metal-fault:
 	@test ! -e $(ECO_FAULT)/6_1_final.odb || { echo "eco fault: the stage wrote a database" >&2; exit 1; }
 	@echo "eco fault: every fault of flow/eco/faults.txt refused"
 
+# RELEASE 1.3 CHECKS
+# The metal-only change on the release-1.2 base, held to sign-off's frozen, equivalence and timing checks and to the
+# project's clock, router, spare and netlist checks. The netlist checks learn from the edit list which spares are in
+# use.
+ECO_VERIFY = $(ECO_BUILD)/verify
+ECO_ENV = $(VERIFY_ENV) ECO_EDITS=$(ECO_EDITS) BUILD_DIR=$(ECO_BUILD)
+
+.PHONY: eco-checks eco-ci
+
+eco-checks:
+	signoff run signoff/ovc_eco.toml --only frozen,equiv,slack --out $(ECO_BUILD)/signoff_eco -j $(THREADS)
+	scripts/listed.sh router_violations scripts/count_violations.sh $(ECO_BUILD)/reports/6_1_eco_metal_drc.rpt
+	CHECK_DEF=$(ECO_BUILD)/final.def CHECK_CORNER=slow scripts/listed.sh check_clocks $(LAYOUT) scripts/check_clocks.tcl
+	CHECK_DEF=$(ECO_BUILD)/final.def CHECK_CORNER=fast scripts/listed.sh check_clocks $(LAYOUT) scripts/check_clocks.tcl
+	python3 scripts/check_spares.py $(ECO_BUILD)/final.def --limit $(SPARE_LIMIT) --edits $(ECO_EDITS) \
+		--summary $(ECO_BUILD)/reports/spares.json
+	@$(ECO_ENV) tools/verify/scan_sim.sh $(ECO_BUILD)/final.v $(ECO_VERIFY)/scan_final
+	@$(ECO_ENV) tools/verify/capture_sim.sh $(ECO_BUILD)/final.v $(ECO_VERIFY)/capture_final
+	@$(ECO_ENV) tools/verify/reset_sim.sh $(ECO_BUILD)/final.v $(ECO_VERIFY)/reset_final
+	@$(ECO_ENV) tools/verify/equiv.sh $(SYNTH_NETLIST) $(ECO_BUILD)/final.v $(ECO_VERIFY)/equiv_final
+
+eco-ci: base synth eco-patch-check eco-metal eco-checks eco-metal-fault compare-masks compare-masks-fault
+
+# MASK COMPARE
+# The GDS of the metal-only ECO may differ from the base's only on metal and via layers.
+MASK_LAYERS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 Via3 Via4 TopVia1 TopVia2
+MASKS_FAULT ?= $(ECO_BUILD)/compare_masks_fault
+
+.PHONY: compare-masks compare-masks-fault
+
+compare-masks:
+	@mkdir -p $(ECO_BUILD)/reports
+	$(GDS_PYTHON) scripts/compare_gds.py $(PATCH_BASE)/final.gds $(ECO_BUILD)/final.gds --allow "$(MASK_LAYERS)" \
+		--report $(ECO_BUILD)/reports/compare_masks.json
+
+# One extra square on Activ in a copy of the base must fail the compare.
+compare-masks-fault:
+	@rm -rf $(MASKS_FAULT) && mkdir -p $(MASKS_FAULT)
+	@$(GDS_PYTHON) scripts/compare_gds.py $(PATCH_BASE)/final.gds $(MASKS_FAULT)/final.gds --plant Activ.drawing
+	@tools/verify/expect_failure.sh 'Activ.drawing 1/0 differs and is not allowed' \
+		$(GDS_PYTHON) scripts/compare_gds.py $(PATCH_BASE)/final.gds $(MASKS_FAULT)/final.gds --allow "$(MASK_LAYERS)"
+	@rm -rf $(MASKS_FAULT)
+
 # CHECKS
 model-check:
 	$(MAKE) -C model check
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function -j $(THREADS)
 
 # The bench of tb/run.sh must pass with the checks that it binds into the design, and fail on each of their faults.
 .PHONY: bench-fault
@@ -237,15 +281,23 @@ bench-fault:
 	OVC_TB_BUILD=$(BUILD)/tb tb/run.sh
 	@OVC_TB_BUILD=$(BUILD)/tb_fault_store tools/verify/expect_failure.sh 'store read index 14 outside' \
 		tb/run.sh -D OVC_TB_FAULT_STORE_INDEX sustained
-	@OVC_TB_BUILD=$(BUILD)/tb_fault_revision tools/verify/expect_failure.sh 'ID metal revision (bits 3:0) reads 1,' \
+	@OVC_TB_BUILD=$(BUILD)/tb_fault_revision tools/verify/expect_failure.sh 'ID metal revision (bits 3:0) reads 0,' \
 		tb/run.sh -D OVC_TB_FAULT_METAL_REVISION axi
 
 verify-faults: bench-fault
 
+# Each mutant of the shot-stall logic must fail the bench, and the unmutated copy pass it.
+.PHONY: bench-mutants
+bench-mutants:
+	OVC_TB_BUILD=$(BUILD)/tb_mutant_none tb/mutate.sh none
+	OVC_TB_BUILD=$(BUILD)/tb_mutant_flag tb/mutate.sh stall_flag_short
+	OVC_TB_BUILD=$(BUILD)/tb_mutant_clear tb/mutate.sh stall_clear_wins
+	OVC_TB_BUILD=$(BUILD)/tb_mutant_irq tb/mutate.sh irq_without_stall
+
 # CI builds the layout of release 1.2 from its own commit, runs that release's checks on it and holds its final DEF
-# to run 23's, then runs the model, the bench and its faults on this RTL. A routed miss that the base's signoff/pending
-# lists does not fail it.
-ci: base-ci base-def model-check function bench-fault
+# to run 23's, then runs the model, the bench, its faults and mutants on this RTL, and makes and checks the metal-only
+# change of release 1.3 on that base. A routed miss that the base's signoff/pending lists does not fail it.
+ci: base-ci base-def model-check function bench-fault bench-mutants eco-ci
 
 # RELEASE 1.2 BASE
 # Release 1.3 is a metal-only change of release 1.2's layout, so the base is built from the files of release 1.2's
