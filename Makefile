@@ -369,15 +369,14 @@ check-spares-fault: gds
 	@rm -f $(SPARES_FAULT)/final.def
 
 # SIGN-OFF
-# Rebuilds the design from synthesis and runs every check of sign-off and of the project, with the hand-off views.
-# The run of record adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv. The drop maps follow sign-off, whose
-# power they take where it is the larger.
+# Release 1.3: the release-1.2 base from its own commit, the metal-only change of this RTL on it, the project's checks
+# of the change and the whole sign-off of signoff/ovc_eco.toml. The run of record adds SIGNOFF_FLAGS=--record, which
+# writes runs/signoff.csv. The drop maps are not drawn for the change yet.
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) final check-floorplan check-router check-clocks check-spares model-check scan-sim-final capture-sim-final \
-		reset-sim-final equiv-final check-views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-		$(MAKE) ir-maps && exit $$status
+	rm -rf $(BUILD) $(ECO_BUILD)
+	$(MAKE) base synth eco-patch-check eco-metal eco-checks compare-masks model-check
+	$(MAKE) check-views BUILD=$(ECO_BUILD) -o gds -o final
+	signoff run signoff/ovc_eco.toml --out $(ECO_BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_detail_place.def
