@@ -96,6 +96,18 @@ clock check misses: the two ``clk_core`` spare flops are clocked at 1.74 ns,
 0.41 ns before any other register, so the register skew is 0.693 ns against
 the budget of 0.40 ns at the slow corner.
 
+Picture
+-------
+
+``runs/25_eco.png`` is the routed layout of the change, drawn by
+``flow/eco_picture.py`` from its GDS, DEF and edit list. The 45 spares in use
+are red squares, and each of the 85 edited nets is a magenta star from its
+first cell to the others, so the reset and clock nets that the change
+extends show as long spokes.
+
+.. image:: 25_eco.png
+   :width: 600
+
 Open
 ----
 
@@ -107,5 +119,5 @@ Open
   to 1.82 ns, on the long nets between spare gates and on the reset net
   ``_01721_``, which the change extends to the two ``clk_core`` spare flops.
   The patch puts no spare buffer on a long net yet.
-* DRC, LVS, the other sign-off checks, the hand-off views' check and the
-  picture with the used spares marked were not run on the change.
+* DRC, LVS, the other sign-off checks and the hand-off views' check were not
+  run on the change.
