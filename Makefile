@@ -248,6 +248,12 @@ eco-checks:
 
 eco-ci: base synth eco-patch-check eco-metal eco-checks eco-metal-fault compare-masks compare-masks-fault
 
+# The routed layout of the change with the spares in use and the edited nets marked
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd gds_file=$(ECO_BUILD)/final.gds \
+		-rd def_file=$(ECO_BUILD)/final.def -rd edits_file=$(ECO_EDITS) -rd png_file=$(ECO_BUILD)/eco.png -rd width=1200
+
 # MASK COMPARE
 # The GDS of the metal-only ECO may differ from the base's only on metal and via layers.
 MASK_LAYERS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 Via3 Via4 TopVia1 TopVia2
