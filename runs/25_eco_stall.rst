@@ -94,7 +94,8 @@ registers of the change stand outside the chains and are not captured),
 four-state reset and equivalence with this RTL's netlist. The project's
 clock check misses: the two ``clk_core`` spare flops are clocked at 1.74 ns,
 0.41 ns before any other register, so the register skew is 0.693 ns against
-the budget of 0.40 ns at the slow corner.
+the budget of 0.40 ns at the slow corner, and 0.300 ns against 0.14 ns at
+the fast one.
 
 Picture
 -------
@@ -113,8 +114,8 @@ Open
 
 * The clock slew at ``spare_m021_flop_0/CLK`` and the ``clk_core`` skew
   above. A trial that clocked the new registers from full leaves (four to
-  seven registers) met the skew but the flow's report then read -0.62 ns on
-  the leaves' own registers.
+  seven registers) read -0.62 ns on the leaves' own registers in the flow's
+  report; its skew was not measured.
 * The flow's report (func, slow) has 60 pins over the 0.75 ns slew limit, up
   to 1.82 ns, on the long nets between spare gates and on the reset net
   ``_01721_``, which the change extends to the two ``clk_core`` spare flops.
