@@ -287,7 +287,7 @@ bench-fault:
 	OVC_TB_BUILD=$(BUILD)/tb tb/run.sh
 	@OVC_TB_BUILD=$(BUILD)/tb_fault_store tools/verify/expect_failure.sh 'store read index 14 outside' \
 		tb/run.sh -D OVC_TB_FAULT_STORE_INDEX sustained
-	@OVC_TB_BUILD=$(BUILD)/tb_fault_revision tools/verify/expect_failure.sh 'ID metal revision (bits 3:0) reads 0,' \
+	@OVC_TB_BUILD=$(BUILD)/tb_fault_revision tools/verify/expect_failure.sh 'ID metal revision (bits 3:0) reads 1,' \
 		tb/run.sh -D OVC_TB_FAULT_METAL_REVISION axi
 
 verify-faults: bench-fault

@@ -126,7 +126,7 @@ int64_t ovc_fdiv(int64_t numerator, int64_t denominator);
 void ovc_shot_list_free(struct ovc_shot_list *shots);
 
 /* REGISTERS */
-#define OVC_ID                  0x4F564321u     /* base revision 2, metal revision 1 */
+#define OVC_ID                  0x4F564330u     /* base revision 3, metal revision 0 */
 #define OVC_REG_IRQ_ENABLE      0x02Cu
 #define OVC_REG_IRQ_STATUS      0x030u
 

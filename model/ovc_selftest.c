@@ -632,8 +632,8 @@ static void run_interrupt_case(const struct interrupt_case *h)
 static void check_id(void)
 {
     expect_equal("ID", "bits 31:8", OVC_ID >> 8, 0x4F5643);
-    expect_equal("ID", "base revision", (OVC_ID >> 4) & 0xF, 2);
-    expect_equal("ID", "metal revision", OVC_ID & 0xF, 1);
+    expect_equal("ID", "base revision", (OVC_ID >> 4) & 0xF, 3);
+    expect_equal("ID", "metal revision", OVC_ID & 0xF, 0);
 }
 
 /* TOLERANCE OF RANDOM FIGURES */

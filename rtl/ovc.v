@@ -515,7 +515,7 @@ module ovc #(
   // SHOT STALL
   // A clk_core edge that finds a shot offered and not taken is a stall. The flag stays high for the two core cycles
   // after it, as the core's other event flags do, so that exactly one edge of clk_axi sees a stall of one cycle, and
-  // it stays high through a longer stall. Added with metal revision 1.
+  // it stays high through a longer stall.
 
   wire shot_stall = shot_valid && !shot_ready;
   reg  stall_event;

@@ -20,7 +20,7 @@ module ovc_axi_port (
   input         axi_rready,
   output [31:0] axi_rdata,
   output  [1:0] axi_rresp,
-  output        command_valid,     // one-cycle pulse
+  output        command_valid,     // one-cycle pulse, high at the edge of the handshake
   output        command_write,
   output [13:0] command_address,   // word address, held until the response is taken
   output [31:0] command_wdata,
@@ -32,7 +32,10 @@ module ovc_axi_port (
 
   // ARBITRATION
   // A write is started only with both its address and its data waiting, and it wins over a read
-  // waiting at the same edge. The ready pulses follow in the next cycle, while the valids are held.
+  // waiting at the same edge. The ready pulses follow in the next cycle, and the handshake takes place
+  // at the edge that ends it. The command is carried out only at that edge and only if its valids are
+  // still high there; a master in reset drops them before the handshake, and the port is then free
+  // again with nothing carried out and no response.
 
   reg busy;
   reg write_ready;                 // drives both axi_awready and axi_wready
@@ -40,11 +43,14 @@ module ovc_axi_port (
   reg command_pulse;
   reg b_valid;
   reg r_valid;
+  reg write_flag;                  // the command is a write
 
   wire start_write = !busy && axi_awvalid && axi_wvalid;
   wire start_read = !busy && !start_write && axi_arvalid;
   wire start = start_write || start_read;
   wire response_taken = (b_valid && axi_bready) || (r_valid && axi_rready);
+  wire handshake = write_flag ? (axi_awvalid && axi_wvalid) : axi_arvalid;
+  wire withdrawn = command_pulse && !handshake;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,7 +61,7 @@ module ovc_axi_port (
     end else begin
       if (start)
         busy <= 1'b1;
-      else if (response_taken)
+      else if (response_taken || withdrawn)
         busy <= 1'b0;
       write_ready <= start_write;
       read_ready <= start_read;
@@ -71,7 +77,6 @@ module ovc_axi_port (
 
   ovc_clock_gate u_command_gate (.clk(clk), .enable(start || !rst_n), .test_enable(scan_en), .gated_clk(command_clk));
 
-  reg        write_flag;
   reg [13:0] address;
   reg [31:0] wdata;
   reg  [3:0] wstrb;
@@ -117,7 +122,7 @@ module ovc_axi_port (
   assign axi_rresp = command_response;
   assign axi_rdata = command_rdata;
 
-  assign command_valid = command_pulse;
+  assign command_valid = command_pulse && handshake;
   assign command_write = write_flag;
   assign command_address = address;
   assign command_wdata = wdata;

@@ -74,6 +74,12 @@ module ovc_refracture #(
   reg  [INDEX_WIDTH-1:0] commit_index;
   reg  [INDEX_WIDTH-1:0] issue_index;
   reg  [INDEX_WIDTH-1:0] popped_index;
+  // Each ring index carries a lap bit, which changes as the index wraps, so that equal indices on different laps
+  // (a full store) are told apart from equal indices on the same lap (an empty one).
+  reg                    write_lap;
+  reg                    commit_lap;
+  reg                    issue_lap;
+  reg                    popped_lap;
   reg  [12:1]            valid;
 
   // context of the figure being sliced, loaded by every first job in stage 10
@@ -151,7 +157,7 @@ module ovc_refracture #(
   wire [ENTRY_WIDTH-1:0] stored_figure = store_entry[read_index];
 
   // ISSUE
-  wire queue_has_figure = issue_index != write_index;
+  wire queue_has_figure = {issue_lap, issue_index} != {write_lap, write_index};
   wire slot_free = advance & ~issued_q;
   wire issue_first = slot_free & ~slice_issue & ~kill_pending & (queue_has_figure ? ~valid[9] : fig_valid);
   wire slice_job_ready = ~issue_state[1];
@@ -877,7 +883,7 @@ module ovc_refracture #(
   end
 
   // EVENTS
-  wire pop_now = issue_first & (issue_index == popped_index);
+  wire pop_now = issue_first & ({issue_lap, issue_index} == {popped_lap, popped_index});
   wire last_shot_taken = take & shot_word_q[93];
 
   reg fifo_pop_q;
@@ -912,6 +918,10 @@ module ovc_refracture #(
   wire [INDEX_WIDTH-1:0] commit_index_next = (commit_index == LAST_INDEX) ? {INDEX_WIDTH{1'b0}} : commit_index + 1'b1;
   wire [INDEX_WIDTH-1:0] issue_index_next  = (issue_index == LAST_INDEX) ? {INDEX_WIDTH{1'b0}} : issue_index + 1'b1;
   wire [INDEX_WIDTH-1:0] popped_index_next = (popped_index == LAST_INDEX) ? {INDEX_WIDTH{1'b0}} : popped_index + 1'b1;
+  wire write_lap_next  = write_lap ^ (write_index == LAST_INDEX);
+  wire commit_lap_next = commit_lap ^ (commit_index == LAST_INDEX);
+  wire issue_lap_next  = issue_lap ^ (issue_index == LAST_INDEX);
+  wire popped_lap_next = popped_lap ^ (popped_index == LAST_INDEX);
 
   // A kill replays every figure behind the one that is sliced.
   always @(posedge clk or negedge rst_n) begin
@@ -920,18 +930,31 @@ module ovc_refracture #(
       commit_index <= {INDEX_WIDTH{1'b0}};
       issue_index <= {INDEX_WIDTH{1'b0}};
       popped_index <= {INDEX_WIDTH{1'b0}};
+      write_lap <= 1'b0;
+      commit_lap <= 1'b0;
+      issue_lap <= 1'b0;
+      popped_lap <= 1'b0;
       issued_q <= 1'b0;
     end else begin
-      if (fig_valid)
+      if (fig_valid) begin
         write_index <= write_index_next;
-      if (commit)
+        write_lap <= write_lap_next;
+      end
+      if (commit) begin
         commit_index <= commit_index_next;
-      if (kill)
+        commit_lap <= commit_lap_next;
+      end
+      if (kill) begin
         issue_index <= commit_index_next;
-      else if (issue_first)
+        issue_lap <= commit_lap_next;
+      end else if (issue_first) begin
         issue_index <= issue_index_next;
-      if (pop_now)
+        issue_lap <= issue_lap_next;
+      end
+      if (pop_now) begin
         popped_index <= popped_index_next;
+        popped_lap <= popped_lap_next;
+      end
       if (advance)
         issued_q <= issue_job;
     end
@@ -1077,6 +1100,6 @@ module ovc_refracture #(
   assign fold_error = fold_error_q;
   assign figure_done = figure_done_q;
   assign figure_done_field_end = figure_done_field_end_q;
-  assign idle = (write_index == commit_index) & ~shot_valid_q;
+  assign idle = ({write_lap, write_index} == {commit_lap, commit_index}) & ~shot_valid_q;
 
 endmodule

@@ -127,7 +127,7 @@ module ovc_registers (
 
   // INTERRUPTS
   // The core holds each event flag high for two core cycles, so exactly one edge of this clock sees it.
-  // A new event wins over a write-1-to-clear at the same edge. Bit 3, shot stall, came with metal revision 1.
+  // A new event wins over a write-1-to-clear at the same edge.
 
   reg [3:0] irq_enable;
   reg [3:0] irq_status;
@@ -164,13 +164,12 @@ module ovc_registers (
 
   // REVISION
   // The metal revision comes from one tie cell a bit, so that a metal-only change can rewire a bit to a spare tie
-  // cell of the other value. The base revision changes only with a new base. Metal revision 1 added the shot-stall
-  // interrupt: bit 0 is high.
-  localparam [3:0] BASE_REVISION = 4'd2;
+  // cell of the other value. The base revision changes only with a new base.
+  localparam [3:0] BASE_REVISION = 4'd3;
 
   wire [3:0] metal_revision;
 
-  sg13g2_tiehi u_metal_revision_0 (.L_HI(metal_revision[0]));
+  sg13g2_tielo u_metal_revision_0 (.L_LO(metal_revision[0]));
   sg13g2_tielo u_metal_revision_1 (.L_LO(metal_revision[1]));
   sg13g2_tielo u_metal_revision_2 (.L_LO(metal_revision[2]));
   sg13g2_tielo u_metal_revision_3 (.L_LO(metal_revision[3]));

@@ -51,12 +51,12 @@ bind ovc_refracture ovc_store_checks #(
 );
 
 // REVISION FAULT
-// Metal revision 0 of release 1.2 in place of 1, which the ID check of the axi run must find.
+// Metal revision 1 in place of 0, as a metal-only change would read, which the ID check of the axi run must find.
 `ifdef OVC_TB_FAULT_METAL_REVISION
 module ovc_revision_fault;
 
   initial
-    force ovc_registers.metal_revision = 4'd0;
+    force ovc_registers.metal_revision = 4'd1;
 
 endmodule
 

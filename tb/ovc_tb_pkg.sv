@@ -26,8 +26,8 @@ package ovc_tb_pkg;
 
   // ID fields
   localparam logic [23:0] ID_PRODUCT = 24'h4F5643;
-  localparam logic [3:0] ID_BASE_REVISION = 4'd2;
-  localparam logic [3:0] ID_METAL_REVISION = 4'd1;
+  localparam logic [3:0] ID_BASE_REVISION = 4'd3;
+  localparam logic [3:0] ID_METAL_REVISION = 4'd0;
   localparam logic [31:0] ID_VALUE = {ID_PRODUCT, ID_BASE_REVISION, ID_METAL_REVISION};
 
   // STATUS BITS

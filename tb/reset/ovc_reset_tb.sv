@@ -8,7 +8,7 @@ module ovc_reset_tb;
   localparam int CHECK_FROM_AXI_CYCLE = 3;   // both domains are in reset from the second edge on
   localparam int IDLE_CYCLES = 400;
   localparam int HANDSHAKE_LIMIT = 64;
-  localparam logic [31:0] ID_VALUE = 32'h4F56_4321;
+  localparam logic [31:0] ID_VALUE = 32'h4F56_4330;
 
   logic clk_core = 1'b0;
   logic clk_axi = 1'b0;
