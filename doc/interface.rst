@@ -113,17 +113,22 @@ Handshakes
 Both streams follow the valid/ready rule: a word moves at a rising edge of
 ``clk_core`` where valid and ready are both high, and a valid word is held
 unchanged until it moves. ``fig_ready`` may fall without a transfer.
-``shot_valid`` never rises in two consecutive cycles. ``fig_ready`` is low
+``shot_valid`` is low in the cycle after each transfer. ``fig_ready`` is low
 while the core is disabled, in reset, or in a memory test.
 
 AXI4-Lite port
 --------------
 
 The port is an AXI4-Lite slave with 16-bit byte addresses and 32-bit data,
-with no protection signals. It handles one transaction at a time. When a
-write (address and data both valid) and a read are waiting at the same edge,
-the write is taken first. ``axi_awaddr`` and ``axi_araddr`` bits 1:0 are
-ignored. Responses:
+with no protection signals. It handles one transaction at a time. A request
+is taken at the ``clk_axi`` edge of its handshake, and it is carried out only
+at that edge. The port chooses a request at the first edge at which one
+waits, and takes it at the next edge. When a write (address and data both
+valid) and a read wait at the choosing edge, the write is chosen. A request
+whose valids fall before its handshake (a master entering reset drops them)
+is not carried out and gets no response, and the port is free again from the
+next edge. ``axi_awaddr`` and ``axi_araddr`` bits 1:0 are ignored.
+Responses:
 
 .. list-table::
    :header-rows: 1
@@ -137,11 +142,12 @@ ignored. Responses:
        access, a memory test is running, or a configuration write is not
        allowed now
    * - 3 DECERR
-     - no register or memory at that address, with no effect
+     - no register or memory at that address, with no effect, in every
+       state
 
 The AXI domain stays in reset until the second ``clk_axi`` edge after
-``rst_axi_n`` rises, so a request offered at the first edge is taken one
-edge later.
+``rst_axi_n`` rises. A request that waits at the first or second edge after
+the rise is taken at the fourth, wherever in the cycle the pin rises.
 While ``rst_axi_n`` holds the AXI domain in reset, ``axi_awready``,
 ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low.
 The first access after the reset ends is handled normally.
@@ -153,7 +159,8 @@ Registers are in the AXI domain unless the table says core. Bits not listed
 read as zero and ignore writes. Byte strobes apply to every writable
 register. A write to a read-only register answers OKAY and is ignored, and
 ``BIST_CONTROL`` reads as zero. A ``CONTROL`` write without the strobe of byte
-0, or a ``BIST_CONTROL`` write of 0, does nothing and answers OKAY.
+0, or a ``BIST_CONTROL`` write of 0, does nothing and answers OKAY, except
+during a memory test or a core reset, when it answers SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +173,7 @@ register. A write to a read-only register answers OKAY and is ignored, and
    * - 0x000
      - ``ID``
      - RO
-     - 0x4F564321
+     - 0x4F564330
      - [31:8] 0x4F5643 (``OVC``), [7:4] base revision, [3:0] metal
        revision (specification, section Revision)
    * - 0x004
@@ -178,7 +185,8 @@ register. A write to a read-only register answers OKAY and is ignored, and
      - ``TOLERANCE``
      - RW
      - 8
-     - [9:0] tolerance in steps; a write of 0 stores 1
+     - [9:0] tolerance in steps; a write that leaves the field at 0
+       stores 1
    * - 0x00C
      - ``CENTRE_X``
      - RW
@@ -194,7 +202,8 @@ register. A write to a read-only register answers OKAY and is ignored, and
      - RO, core except bit 7
      - 0x02 after reset
      - [0] ``ENABLED``, [1] ``EMPTY`` (queue, pipeline, re-fracture unit, shot
-       buffer and output all empty), [2] ``CORE_RESET``, [3] ``BIST_BUSY``,
+       buffer and output all empty, and set during a memory test),
+       [2] ``CORE_RESET``, [3] ``BIST_BUSY``,
        [4] ``BIST_DONE``, [5] ``BIST_FAIL``, [6] ``BIST_REFUSED``,
        [7] ``RELOAD`` (AXI domain, write 1 to clear)
    * - 0x018
@@ -247,13 +256,13 @@ Events of the core domain set their ``IRQ_STATUS`` bit once each, however
 short they are. A write of 1 that meets a new event in the same cycle
 leaves the bit set.
 
-The shot stall bit came with metal revision 1. It tells software that the
-fixed latency (specification, section Flow control and latency) no longer
-holds for the shots that follow. The core registers each stalled
-``clk_core`` edge and holds its stall flag high for the two core cycles
-after it, as it does for its other events, so exactly one ``clk_axi`` edge
-sees a stall of one cycle and a longer stall keeps the flag high. The rules
-that follow from this are:
+The shot stall bit is present from release 1.4 on (specification, section
+Revision). It tells software that the fixed latency (specification, section
+Flow control and latency) no longer holds for the shots that follow. The
+core registers each stalled ``clk_core`` edge and holds its stall flag high
+for the two core cycles after it, as it does for its other events, so
+exactly one ``clk_axi`` edge sees a stall of one cycle and a longer stall
+keeps the flag high. The rules that follow from this are:
 
 * A ``clk_axi`` edge that comes one or two ``clk_core`` edges after a
   stalled edge sets the bit, even when it takes a write of 1 to it.
@@ -277,7 +286,7 @@ A write to ``CONTROL`` is carried out in the core:
      - outcome
    * - 0
      - any, no memory test
-     - the core is disabled at once; OKAY
+     - the core is disabled (specification, section Configuration); OKAY
    * - 1
      - enabled
      - no change; OKAY
@@ -305,7 +314,7 @@ zeros, and ``RELOAD`` and ``IRQ_STATUS[1]`` are set.
 A test run with ``test_mode`` high, which holds every macro's enables low,
 fails every macro: ``BIST_RESULT`` reads 0x1FFFF and ``BIST_FAIL`` is set.
 
-A test takes 5,650 cycles of ``clk_core``, counted from the ``clk_axi`` edge
+A test takes 5,648 cycles of ``clk_core``, counted from the ``clk_axi`` edge
 at which the write to ``BIST_CONTROL`` is taken to the edge at which ``irq``
 rises with ``IRQ_ENABLE[1]`` set. The 17 macros are tested together, so this
 is the length of the whole test, with ``test_mode`` high or low. The march
@@ -316,10 +325,15 @@ takes 5,637 cycles:
   (a read, then a write or the idle cycle of the two-port read);
 * one between each pair of elements.
 
-The controller's two cycles of entry and five of drain, and carrying the
-start into the core domain and the end back to ``irq``, add 13. The march
-runs over the addresses 0 to 511 for every macro, and the single-port macros
-are enabled only for 0 to 255 and idle for the rest.
+The controller's two cycles of entry and five of drain, and two cycles each
+to carry the start into the core domain and the end back to ``irq``, add 11.
+The march runs over the addresses 0 to 511 for every macro, and the
+single-port macros are enabled only for 0 to 255 and idle for the rest.
+
+A core reset during the test ends it. ``BIST_BUSY`` and ``BIST_DONE`` then
+read 0, and ``RELOAD`` is unchanged. Each macro word may hold its old value,
+zeros or ones, so the subfield table and the coefficient store must be
+written again before the core is enabled.
 
 Memory windows
 --------------
@@ -357,10 +371,13 @@ Where requests meet
 * An access to a memory window, or a write to ``CONTROL`` or
   ``BIST_CONTROL``, during a memory test is answered SLVERR and has no effect,
   except that a refused start sets ``BIST_REFUSED``.
-* While the core is in reset, an access to a memory window or a write to
-  ``CONTROL`` or ``BIST_CONTROL`` is answered SLVERR and has no effect. If the core reset
-  takes effect while such an access waits for the core, it is answered
-  SLVERR; a write that the core had already carried out stays done.
+* An access to a memory window, or a write to ``CONTROL`` or
+  ``BIST_CONTROL``, that is taken while the core is in reset is answered
+  SLVERR and has no effect. The core's state at the edge at which the access
+  is taken decides, so an access offered during a core reset and taken after
+  it ends is carried out. If the core reset takes effect while such an access
+  waits for the core, it is answered SLVERR, and a write that the core had
+  already carried out stays done.
 * Register reads, ``CONTROL`` included, answer OKAY during a core reset and
   during a memory test, with core fields at their reset values in a reset and
   ``STATUS.CORE_RESET`` set.

@@ -216,7 +216,8 @@ Rows and cells
   with ``w`` the row's own column width,
   for every ``xa < Rk``, and is evaluated at ``xe = xa``. Right to left it
   spans ``xb = Rk - j*w`` to ``xa = max(xb - w, Lk)``, for every ``xb > Lk``,
-  and is evaluated at ``xe = xb``. A row with ``Rk <= Lk`` has one empty cell.
+  and is evaluated at ``xe = xb``. In grid mode a row with ``Rk <= Lk`` has
+  one empty cell.
 * Cell ``(k, j)`` gives the shot with bottom ``ylo = max(ya, B(xe))``, top
   ``yhi = min(yb, T(xe))``, left ``xa`` and right ``xb``. In a grid-mode row
   that no unsnapped edge crosses, ``ylo = ya`` and ``yhi = yb``, since the
@@ -352,7 +353,8 @@ the extra cells of earlier figures. An earlier figure has extra cells when it
 gives more than one shot word, or when it gives no first shot (its cell
 ``(0, 0)`` is empty). Once the unit has finished such a figure and
 ``shot_ready`` has stayed high, the fixed latency returns for the next
-figure accepted into an empty queue. The budget is:
+figure accepted into an empty queue. A dropped or zero-area figure has no
+cells and delays no later figure. The budget is:
 
 .. list-table::
    :header-rows: 1
@@ -426,9 +428,10 @@ Configuration
 Tolerance and field centre are written to AXI-side registers and loaded
 into core registers by a write that sets the enable bit while the core is
 disabled and the data path is empty. A write that sets it while the path is
-not empty is refused with an error response and changes nothing. A write
-that clears the enable bit takes effect at once: ``fig_ready`` falls at the
-next edge, and the path drains. Software stops intake, waits for the path to
+not empty is refused with an error response and changes nothing. After a
+write that clears the enable bit, figures can still be accepted at the first
+two ``clk_core`` edges after the write's handshake, ``fig_ready`` is low from
+the third, and the path drains. Software stops intake, waits for the path to
 be empty, and then reconfigures.
 
 Revision
@@ -446,10 +449,11 @@ revision.
   spare, without new base layers.
 
 Releases 1.0 and 1.1 read 0x4F564301, before the field was split. Release 1.2
-is base revision 2 with metal revision 0 and reads 0x4F564320. Release 1.3
-adds the shot stall interrupt by a metal-only change to the layout of
-release 1.2, which connects spare cells and adds or moves none. It is base
-revision 2 with metal revision 1 and reads 0x4F564321.
+is base revision 2 with metal revision 0 and reads 0x4F564320. Release 1.4 is
+base revision 3 with metal revision 0 and reads 0x4F564330. It adds the
+shot-stall interrupt (``IRQ_STATUS[3]``) on new base layers. Release 1.3, a
+metal-only change to the layout of release 1.2 that would read 0x4F564321,
+was not released.
 
 Memories
 --------
