@@ -165,6 +165,11 @@ check-views-fault: views
 	@LAYOUT="$(LAYOUT)" tools/verify/expect_failure.sh 'supply pin VSS (GROUND) is tied to VDD in ovc_pg.v' \
 		scripts/check_views.sh $(VIEWS_FAULT)/views $(VIEWS_FAULT)/check netlist
 
+# RELEASE 1.3 METAL-ONLY CHANGE
+# The targets from here to the release-1.2 base make the metal-only change of the shot-stall interrupt on release
+# 1.2's layout. They are outside the build, sign-off and CI, and reproduce that change at commit 80bc4b3, whose RTL
+# the committed edit list follows.
+
 # METAL-ONLY PATCH
 # The edit list of a change of function comes from this RTL's netlist and the release-1.2 base: the fan-in cones of
 # the registers that differ, mapped onto the spare kinds and placed on the nearest free spares. ECO_PATCH is the
@@ -300,10 +305,9 @@ bench-mutants:
 	OVC_TB_BUILD=$(BUILD)/tb_mutant_clear tb/mutate.sh stall_clear_wins
 	OVC_TB_BUILD=$(BUILD)/tb_mutant_irq tb/mutate.sh irq_without_stall
 
-# CI builds the layout of release 1.2 from its own commit, runs that release's checks on it and holds its final DEF
-# to run 23's, then runs the model, the bench, its faults and mutants on this RTL, and makes and checks the metal-only
-# change of release 1.3 on that base. A routed miss that the base's signoff/pending lists does not fail it.
-ci: base-ci base-def model-check function bench-fault bench-mutants eco-ci
+# A routed miss that signoff/pending lists does not fail CI.
+ci: model-check function bench-fault bench-mutants place early check-floorplan scan-sim reset-sim equiv verify-faults \
+	routed-checks capture-sim-fault check-views check-views-fault check-spares-fault
 
 # RELEASE 1.2 BASE
 # Release 1.3 is a metal-only change of release 1.2's layout, so the base is built from the files of release 1.2's
@@ -375,14 +379,13 @@ check-spares-fault: gds
 	@rm -f $(SPARES_FAULT)/final.def
 
 # SIGN-OFF
-# Release 1.3: the release-1.2 base from its own commit, the metal-only change of this RTL on it, the project's checks
-# of the change and the whole sign-off of signoff/ovc_eco.toml. The run of record adds SIGNOFF_FLAGS=--record, which
-# writes runs/signoff.csv. The drop maps are not drawn for the change yet.
+# The run of record adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
-	$(MAKE) base synth eco-patch-check eco-metal eco-checks compare-masks model-check
-	$(MAKE) check-views BUILD=$(ECO_BUILD) -o gds -o final
-	signoff run signoff/ovc_eco.toml --out $(ECO_BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
+	rm -rf $(BUILD)
+	$(MAKE) final check-floorplan check-router check-clocks check-spares model-check scan-sim-final capture-sim-final \
+		reset-sim-final equiv-final check-views
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+		$(MAKE) ir-maps && exit $$status
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_detail_place.def

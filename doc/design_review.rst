@@ -225,12 +225,10 @@ Changes after the reviews
        latency of 33 cycles, is off by one from then on, and the host has no
        way to see it.
      - high
-     - Release 1.3 adds ``IRQ_STATUS[3]`` (shot stall) with its enable
+     - Release 1.4 adds ``IRQ_STATUS[3]`` (shot stall) with its enable
        ``IRQ_ENABLE[3]``. It is set at the ``clk_axi`` edge after any
        ``clk_core`` edge that finds ``shot_valid`` high and ``shot_ready``
-       low. The change is made in metal alone on the release-1.2 layout from
-       spare cells, and ``ID`` reads 0x4F564321 (metal revision 1).
+       low.
      - the shot-stall checks of the bench (one-cycle and long stalls, a clear
        during a stall, the bit masked and then enabled, both resets during a
-       stall, and ``virus`` ending with the bit clear); the metal-only patch
-       of release 1.3
+       stall, and ``virus`` ending with the bit clear)
