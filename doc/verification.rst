@@ -76,7 +76,7 @@ check passed.
      - adds
    * - ``sustained``
      - fig_valid and shot_ready always high; figure interval; no stalled
-       edge and ``IRQ_STATUS[3]`` clear
+       edge and ``IRQ_STATUS[3]`` clear; then the full-store stream below
    * - ``virus``
      - the power workload: interval 2.0 and the window for power and IR drop;
        shot_ready is high throughout, so ``IRQ_STATUS[3]`` must stay clear
@@ -118,7 +118,8 @@ check passed.
        sees the pin high, while the port is still in reset. An AXI reset
        after a stall reads ``IRQ_STATUS[3]`` clear, and one during a stall
        that outlasts it reads the bit set again, with ``IRQ_ENABLE`` clear
-       and ``irq`` low
+       and ``irq`` low. Last, requests withdrawn before their handshake
+       (see Checks around reset)
    * - ``errors``
      - format and range errors figure by figure, field-edge figures kept,
        core resets behind range errors
@@ -198,6 +199,50 @@ four cores) passed:
    * - mutants, control
      - 100 % (20 of 20)
 
+Full re-fracture store
+----------------------
+
+The re-fracture unit keeps each figure in a store of 14 entries until its
+last shot is taken (see Bound checks). When the store is full and the figure
+queue empty, the data path is still busy. The ``sustained`` run ends with a
+stream that brings the unit into that state, and holds ``STATUS``, the enable
+and the memory-test start to the interface (sections Registers, Enable and
+Memory test):
+
+* Subfield entry 0 is moved to the origin (0x40000, 0x40000) with
+  coefficient set 0, which is all zero. The case's own figures have all
+  been cut by then.
+* A figure 20 um wide and 30 um high, with both sides leaning 200 nm, is cut
+  in grid mode into 200 rows of three shots. Exactly 13 squares of 100 nm
+  follow it at full rate, one shot each, and shot_ready stays high.
+* ``STATUS`` is read back to back from the acceptance of the first figure.
+  Every read answered while a shot is still to come must have ``EMPTY``
+  clear.
+* With about a third of the rows cut, the core is disabled and ``TOLERANCE``
+  is set to 1. Writes of 1 to ``CONTROL`` and to ``BIST_CONTROL`` then
+  alternate with reads of ``STATUS`` until 100 shot words are left. Each
+  write must answer SLVERR, and each read must show the core disabled, no
+  test running and ``BIST_REFUSED`` set.
+* After the last shot ``EMPTY`` must be set and ``CONTROL`` read 0. The core
+  is then enabled again with the case's tolerance.
+
+These figures are not in ``tests/cases/``, so the bench appends them to the
+case with records of its own. The corrected vertices come from its
+correction model, and the shots from a cut by the rules of the specification
+(section Re-fracture) that takes only figures whose bottom and top edges
+both snap. We compared its 613 shot words for this stream once with those of
+the C model for the same figures and tables, and they matched. Every shot is
+compared with these words and checked against its polygon like any other.
+
+In both simulators (seed 1) the run makes 248 reads of ``STATUS`` and 56
+rounds of refused writes while shots are still to come. It fails if there
+are fewer than 40 reads or 8 rounds, so the check cannot pass without
+running. On a copy of the RTL, kept outside the repository, whose store
+compared its ring indices without a lap bit, a read fails with ``STATUS``
+0x03 while 610 of the 613 shot words are still to come. An enable and a
+start are then answered OKAY, and after the test that starts, the shots no
+longer match.
+
 Checks around reset
 -------------------
 
@@ -234,6 +279,36 @@ all ones (96 simulations). Before them, every run failed from all ones and
 from one random start at the first AXI edge (3.9 ns), where ``bvalid`` still
 held its start state.
 
+The interface (section AXI4-Lite port) carries out a request only at the
+edge of its handshake. A master drops its valids while it is in reset, which
+is the one way they may fall before the handshake. The ``reset_axi`` run ends
+with four such requests, with the core disabled and the data path empty, so
+that a write of 1 to ``CONTROL`` would enable the core if it were carried
+out:
+
+* a write of 1 to ``CONTROL``;
+* a write to word 0 of a subfield entry that the case leaves unused, after a
+  normal write of a known value;
+* a read of ``ID``, whose answer would come at the edge at which the reset
+  acts;
+* a read of the same table word.
+
+Each request is offered at an idle port. In the next cycle, as the port
+raises its readies, ``rst_axi_n`` falls and the master drops the valids, so
+the next edge sees the readies high and the valids low. The pin rises five
+``clk_axi`` cycles later. The bench requires the readies to have risen after
+the offer, no ``bvalid`` or ``rvalid`` until eight AXI edges after the reset
+ends, ``CONTROL`` to read 0 and the table word to keep its value. The
+accesses that follow must be answered normally. The master leaves these
+requests out of its count of answers owed, so its own checks fail on any
+response to them as well.
+
+On a copy of the RTL whose port carried out a command one edge before its
+handshake, ``CONTROL`` read 1 and the table word held the withdrawn data.
+The response check stays quiet there, because the reset clears the
+response. It was seen to fail only on that copy with ``r_valid`` also left
+out of the port's reset.
+
 Latency rule
 ------------
 
@@ -249,9 +324,8 @@ Revision
 
 ``ID`` reads 0x4F5643 in bits 31:8, the base revision in bits 7:4 and the
 metal revision in bits 3:0, each metal bit driven by a tie cell of the RTL
-(see the specification, Revision). Release 1.2 drove every metal bit from a
-``sg13g2_tielo`` and read 0x4F564320. Release 1.3 drives bit 0 from a
-``sg13g2_tiehi`` and reads 0x4F564321. The ``axi`` run reads ``ID`` once and
+(see the specification, Revision). Every metal bit is driven by a
+``sg13g2_tielo``, and ``ID`` reads 0x4F564330 (base revision 3). The ``axi`` run reads ``ID`` once and
 compares each field on its own, so a failure names bits 31:8, the base
 revision or the metal revision.
 Every later read of ``ID``, in ``axi``, ``mbist`` and the four-state reset
@@ -342,9 +416,8 @@ of ``make verify-faults``.
      - ``store read index 14 outside the 14 entries`` in ``sustained``, at
        100.77 us in both simulators
    * - ``OVC_TB_FAULT_METAL_REVISION``
-     - the metal revision forced to 0, the value of release 1.2
-     - ``ID metal revision (bits 3:0) reads 0, expected 1`` in ``axi``, at
-       242.2 ns in both simulators
+     - the metal revision forced to 1, as a metal-only change would set it
+     - ``ID metal revision (bits 3:0) reads 1, expected 0`` in ``axi``
 
 Netlist checks
 --------------
@@ -387,9 +460,17 @@ Memory test length
 ------------------
 
 The memory test is a fixed sequence, and the interface gives its length
-(section Memory test). The ``mbist`` run requires exactly that length, from
-the edge at which the start write is taken to the rise of ``irq``, in both
-of its tests, so a change of the sequence or of its drain shows.
+(section Memory test). The ``mbist`` run requires exactly that length in both
+of its tests, so a change of the sequence or of its drain shows. The count
+runs from the ``clk_axi`` edge of the start write's handshake to the
+``clk_axi`` edge at which ``irq`` rises. Because ``irq`` is driven by a flop
+of ``clk_axi``, the bench samples it half a ``clk_core`` cycle after each
+``clk_axi`` edge and gives a rise to that edge. Sampled at the edge itself,
+the rise would be counted one ``clk_axi`` edge, or two cycles, late.
+
+Both tests measure the length that the interface gives. With ``irq``
+registered one ``clk_axi`` cycle later, in a copy of the RTL, the run fails
+with 5,650 cycles.
 
 Mutants
 -------

@@ -359,8 +359,8 @@ module ovc_tb;
     bit stall;
     bit in_reset;
     bit reset_next;
-    stall = shot_valid === 1'b1 && shot_ready === 1'b0;
     in_reset = stall_core_sync[0] !== 1'b1;
+    stall = shot_valid === 1'b1 && shot_ready === 1'b0 && !in_reset;
     reset_next = rst_core_n !== 1'b1 && !in_reset;
     stall_core_sync <= {stall_core_sync[0], rst_core_n};
     if (stall) begin
@@ -960,6 +960,70 @@ module ovc_tb;
     end
   endtask
 
+  function automatic logic [127:0] figure_of(int subfield, int shape, int y_bottom, int y_top, int x_bottom_left, int x_bottom_right, int x_top_left, int x_top_right, logic [7:0] dose);
+    return {10'd0, 2'b00, 4'(shape), dose, 8'(subfield), 16'(x_top_right), 16'(x_top_left), 16'(x_bottom_right), 16'(x_bottom_left), 16'(y_top), 16'(y_bottom)};
+  endfunction
+
+  function automatic void corrected_vertices(logic [127:0] word, output longint x [4], output longint y [4]);
+    int entry;
+    logic [511:0] row;
+    entry = fig_subfield(word);
+    for (int part = 0; part < 16; part++)
+      row[32 * part +: 32] = case_coef[16 * int'(case_subfield[2 * entry + 1][27:20]) + part];
+    for (int vertex = 0; vertex < 4; vertex++) begin
+      longint offset_x;
+      longint offset_y;
+      longint u;
+      longint v;
+      offset_x = longint'(case_subfield[2 * entry][19:0]) + fig_vertex_x(word, vertex) - longint'(centre_x);
+      offset_y = longint'(case_subfield[2 * entry + 1][19:0]) + fig_vertex_y(word, vertex) - longint'(centre_y);
+      u = clamp17(offset_x >>> 2);
+      v = clamp17(offset_y >>> 2);
+      x[vertex] = corrected_axis(row, 0, offset_x, u, v);
+      y[vertex] = corrected_axis(row, 10, offset_y, u, v);
+    end
+  endfunction
+
+  // Adds a figure to the end of the case, with its record taken from the bench's own correction and cut.
+  task automatic append_figure(logic [127:0] word);
+    longint x [4];
+    longint y [4];
+    logic [95:0] shots [$];
+    logic [255:0] info;
+    int mode;
+    if (figure_count >= MAX_FIGURES || stream_count != figure_count) begin
+      fail("no room to add a figure to the case");
+      return;
+    end
+    if (fig_order_error(word) || fig_zero_area(word) || fig_run_error(word)) begin
+      fail($sformatf("added figure %032h gives no shots", word));
+      return;
+    end
+    corrected_vertices(word, x, y);
+    mode = cut_snapped(x, y, tolerance, fig_dose(word), shots);
+    if (mode < 0 || shot_total + shots.size() > MAX_SHOTS) begin
+      fail($sformatf("added figure %032h cannot be cut by the bench", word));
+      return;
+    end
+    info = 256'd0;
+    for (int vertex = 0; vertex < 4; vertex++) begin
+      info[64 * vertex +: 25] = x[vertex][24:0];
+      info[64 * vertex + 32 +: 25] = y[vertex][24:0];
+    end
+    info[255:252] = 4'(OUTCOME_SHOTS);
+    case_figures[figure_count] = word;
+    case_info[figure_count] = info;
+    case_status[figure_count] = {4'(OUTCOME_SHOTS), 16'(shots.size()), 4'(mode), 8'd0};
+    shot_start[figure_count] = shot_total;
+    foreach (shots[index])
+      case_shots[shot_total + index] = shots[index];
+    shot_total += shots.size();
+    listed_miss[figure_count] = 1'b0;
+    subfield_used[fig_subfield(word)] = 1'b1;
+    figure_count++;
+    stream_count = figure_count;
+  endtask
+
   // REGISTER ACCESS
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
     axi.read(address, data);
@@ -1368,7 +1432,114 @@ module ovc_tb;
     if (stall_edges != 0)
       fail($sformatf("%0d stalled edges with shot_ready held high", stall_edges));
     expect_stall_bit(1'b0, "no shot held back");
+    if (!virus)
+      run_full_store();
     end_run();
+  endtask
+
+  // FULL RE-FRACTURE STORE
+  // The re-fracture unit keeps each figure in its store until the last shot. A figure of many rows with
+  // one-shot figures right behind it, one fewer than the store holds, leaves the store full and the
+  // queue empty while the rows are cut, and STATUS must not read EMPTY in the gaps between rows.
+  localparam int STORE_ENTRIES = 14;           // queue depth of 8 and 6 in flight
+  localparam logic [31:0] STORE_ORIGIN = 32'h40000;
+
+  int busy_reads = 0;
+  int empty_reads = 0;
+
+  // A read answered while a shot is still to come was sampled with the path busy.
+  task automatic read_status_busy(string context_text, output logic [31:0] status);
+    axi.read(REG_STATUS, status);
+    if (outstanding_words() == 0)
+      return;
+    busy_reads++;
+    if (status[ST_EMPTY]) begin
+      if (empty_reads == 0)
+        fail($sformatf("%s: STATUS 0x%02h, EMPTY set with %0d shot words still to come", context_text, status, outstanding_words()));
+      empty_reads++;
+    end
+  endtask
+
+  task automatic run_full_store();
+    logic [31:0] status;
+    logic [1:0] response;
+    bit answered;
+    int first;
+    int rounds;
+    longint start;
+    if (tolerance != 8 || centre_x != 32'h80000 || centre_y != 32'h80000) begin
+      fail("full store: the case is not at tolerance 8 about the field centre");
+      return;
+    end
+
+    // entry 0 at (0x40000, 0x40000) with set 0, all zero
+    case_subfield[0] = STORE_ORIGIN;
+    case_subfield[1] = STORE_ORIGIN;
+    axi.write(SUBFIELD_BASE, case_subfield[0]);
+    axi.write(SUBFIELD_BASE + 16'd4, case_subfield[1]);
+    for (int part = 0; part < 16; part++) begin
+      case_coef[part] = 32'd0;
+      axi.write(COEF_BASE + 16'(4 * part), 32'd0);
+    end
+    set_used[0] = 1'b1;
+
+    // 200 rows of 3 shots, then 100 nm squares
+    first = figure_count;
+    append_figure(figure_of(0, 0, 1000, 31000, 2000, 22000, 2200, 22200, 8'h5A));
+    for (int square = 0; square < STORE_ENTRIES - 1; square++)
+      append_figure(figure_of(0, 1, 1000, 1100, 24000 + 200 * square, 24100 + 200 * square, 0, 0, 8'h20 + 8'(square)));
+    note($sformatf("full store: %0d figures of %0d shot words added", STORE_ENTRIES, shot_total - shot_start[first]));
+
+    // reads back to back from the first acceptance
+    valid_percent = 100;
+    ready_percent = 100;
+    source_end = stream_count;
+    wait_accepted(first + 1, 1000, "full store");
+    busy_reads = 0;
+    empty_reads = 0;
+    start = cycle;
+    while (outstanding_words() > 400 && cycle - start < 20000)
+      read_status_busy("store full", status);
+    if (source_next != stream_count || cursor_figure != first)
+      fail($sformatf("full store: %0d of %0d figures taken in while the first was cut", source_next - first, STORE_ENTRIES));
+
+    // disabled with the store full, then enable and memory test refused
+    disable_core();
+    axi.write(REG_TOLERANCE, 32'd1);
+    rounds = 0;
+    while (outstanding_words() > 100 && cycle - start < 20000) begin
+      axi.write_timed(REG_CONTROL, 32'd1, 4'hF, 0, 0, response, answered);
+      if (outstanding_words() > 0 && response !== RESP_SLVERR) begin
+        fail($sformatf("enable with %0d shot words still to come answered %0d, expected SLVERR", outstanding_words(), response));
+        if (response === RESP_OKAY)
+          axi.write(REG_CONTROL, 32'd0);
+      end
+      axi.write_timed(REG_BIST_CONTROL, 32'd1, 4'hF, 0, 0, response, answered);
+      if (outstanding_words() > 0 && response !== RESP_SLVERR)
+        fail($sformatf("memory test start with %0d shot words still to come answered %0d, expected SLVERR", outstanding_words(), response));
+      read_status_busy("enable and memory test refused", status);
+      if (outstanding_words() > 0 && (status & 32'h49) !== 32'h40)
+        fail($sformatf("enable and memory test refused: STATUS 0x%02h, expected ENABLED and BIST_BUSY clear, BIST_REFUSED set", status));
+      rounds++;
+    end
+
+    // reads until the last shot is taken
+    while (outstanding_words() > 0 && cycle - start < 20000)
+      read_status_busy("store draining", status);
+    if (outstanding_words() > 0)
+      fail($sformatf("full store: %0d shot words still missing after %0d cycles", outstanding_words(), cycle - start));
+    if (empty_reads > 0)
+      fail($sformatf("full store: %0d of %0d reads with shots still to come had EMPTY set", empty_reads, busy_reads));
+    if (busy_reads < 40 || rounds < 8)
+      fail($sformatf("full store: only %0d reads and %0d refused enables while shots were still to come", busy_reads, rounds));
+    note($sformatf("full store: %0d reads of STATUS and %0d refused enables and starts while shots were still to come", busy_reads, rounds));
+
+    // nothing changed
+    wait_empty(2000, "full store drained");
+    axi.check(REG_CONTROL, 32'd0);
+    expect_status(32'h42, 32'h4B, "full store drained");
+    axi.write(REG_TOLERANCE, tolerance);
+    enable();
   endtask
 
   // RUN: BURST
@@ -1413,9 +1584,10 @@ module ovc_tb;
       end
 
       // Shots keep their phase while the shot buffer holds any, so the stream pauses until the block drains.
+      // A figure on offer stays offered until it is taken, so the pause leaves it in the stream.
       if (cycle - tried > 200) begin
         end_before = source_end;
-        source_end = source_next;
+        source_end = (fig_valid && !source_taken) ? source_next + 1 : source_next;
         wait_drained(context_text);
         wait_cycles($urandom_range(1, 8));
         source_end = end_before;
@@ -1946,18 +2118,24 @@ module ovc_tb;
   endtask
 
   // RUN: MBIST
-  localparam longint MEMORY_TEST_CYCLES = 5650;
+  localparam longint MEMORY_TEST_CYCLES = 5648;
 
   longint bist_write_edge = -1;
   longint irq_rise_edge = -1;
   logic irq_before = 1'b0;
 
-  always @(posedge clk_axi) begin
+  always @(posedge clk_axi)
     if (axi_awvalid && axi_awready && axi_wvalid && axi_wready && axi_awaddr[15:2] == REG_BIST_CONTROL[15:2])
       bist_write_edge = cycle;
-    if (irq === 1'b1 && irq_before !== 1'b1)
-      irq_rise_edge = cycle;
-    irq_before = irq;
+
+  // irq comes from a flop of clk_axi, so it is sampled half a core cycle after each AXI edge and a
+  // rise is given the edge that made it, one before the count read here.
+  always @(negedge clk_core) begin
+    if (clk_axi) begin
+      if (irq === 1'b1 && irq_before !== 1'b1)
+        irq_rise_edge = cycle - 1;
+      irq_before = irq;
+    end
   end
 
   task automatic start_memory_test(output longint start_edge);
@@ -2271,6 +2449,7 @@ module ovc_tb;
     logic [1:0] response;
     bit answered;
     longint figures_before;
+    int entry;
     if (tolerance == 8 || centre_x == 32'h80000 || centre_y == 32'h80000) begin
       fail("case configuration equals the AXI reset values, so its loss would not show");
       finish_run();
@@ -2384,7 +2563,73 @@ module ovc_tb;
     wait_accepted(stream_count, 40 * stream_count + 10000, "after the AXI reset");
     if (source_next <= figures_before)
       fail("no figure accepted after the AXI reset");
+
+    // Requests withdrawn before their handshake, with the core disabled and the path empty, so that
+    // a write of 1 to CONTROL would enable it if carried out.
+    wait_drained("before the withdrawn requests");
+    disable_core();
+    entry = unused_entry();
+    if (entry < 0) begin
+      fail("case leaves no subfield entry unused");
+      finish_run();
+    end
+    axi.write(SUBFIELD_BASE + 16'(8 * entry), 32'h0001_2345);
+    withdraw_in_reset(1'b1, REG_CONTROL, 32'd1);
+    axi.read(REG_CONTROL, data);
+    if (data !== 32'd0)
+      fail($sformatf("CONTROL reads 0x%0h after a write of 1 withdrawn before its handshake", data));
+    withdraw_in_reset(1'b1, SUBFIELD_BASE + 16'(8 * entry), 32'h000F_EDCB);
+    axi.read(SUBFIELD_BASE + 16'(8 * entry), data);
+    if (data !== 32'h0001_2345)
+      fail($sformatf("subfield entry %0d word 0 reads 0x%08h after a write withdrawn before its handshake, expected 0x00012345", entry, data));
+    withdraw_in_reset(1'b0, REG_ID, 32'd0);
+    withdraw_in_reset(1'b0, SUBFIELD_BASE + 16'(8 * entry), 32'd0);
+    axi.check(SUBFIELD_BASE + 16'(8 * entry), 32'h0001_2345);
+    axi.check(REG_ID, ID_VALUE);
+    axi.write(REG_CENTRE_X, centre_x);
+    axi.check(REG_CENTRE_X, centre_x);
+    axi.check(REG_STATUS, 32'h02, 32'h0F);
     end_run();
+  endtask
+
+  // A request is offered at an idle port, and rst_axi_n falls in the next cycle as the port raises its
+  // readies. The master drops the request with the pin, so it is never handshaken and is owed nothing.
+  task automatic withdraw_in_reset(bit write, logic [15:0] address, logic [31:0] data);
+    string what;
+    bit response_seen;
+    if (write)
+      what = $sformatf("write of 0x%04h withdrawn before its handshake", address);
+    else
+      what = $sformatf("read of 0x%04h withdrawn before its handshake", address);
+    @(negedge clk_core);
+    if (clk_axi)
+      @(negedge clk_core);
+    if (write)
+      axi.offer_write(address, data);
+    else
+      axi.offer_read(address);
+    @(posedge clk_axi);
+    @(negedge clk_core);
+    rst_axi_n = 1'b0;
+    axi.abandon();
+    axi_resets++;
+    @(posedge clk_axi);
+    if (write ? !(axi_awready && axi_wready) : !axi_arready)
+      fail({what, ": the port did not raise its readies after the offer"});
+    response_seen = 1'b0;
+    repeat (4) begin
+      @(posedge clk_axi);
+      response_seen |= axi_bvalid || axi_rvalid;
+    end
+    @(negedge clk_core);
+    rst_axi_n = 1'b1;
+    wait (!axi_in_reset);
+    repeat (8) begin
+      @(posedge clk_axi);
+      response_seen |= axi_bvalid || axi_rvalid;
+    end
+    if (response_seen)
+      fail({what, ": a response came"});
   endtask
 
   // MAIN

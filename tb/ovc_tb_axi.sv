@@ -299,6 +299,21 @@ module ovc_tb_axi (
     arvalid = 1'b1;
   endtask
 
+  // Offers a request that the caller withdraws with abandon before its handshake. No answer is owed
+  // to it, so it is not counted, and any response to it fails the response checks above.
+  task automatic offer_write(input logic [15:0] address, input logic [31:0] data);
+    awaddr = address;
+    wdata = data;
+    wstrb = 4'hF;
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+  endtask
+
+  task automatic offer_read(input logic [15:0] address);
+    araddr = address;
+    arvalid = 1'b1;
+  endtask
+
   // Drops an access that a reset cuts off. Its answer may still come before the reset acts.
   task automatic abandon();
     awvalid = 1'b0;

@@ -460,4 +460,128 @@ package ovc_tb_pkg;
     return 1'b1;
   endfunction
 
+  // CUT OF SNAPPED FIGURES
+  // A figure that the bench adds to a case has no shots from the model, so it is cut here by the rules of
+  // the specification. Only figures whose bottom and top edges both snap are taken. Every row then lies
+  // between the two edges, so no bottom or top edge line is needed.
+  function automatic longint fdiv(longint numerator, longint denominator);
+    longint quotient;
+    quotient = numerator / denominator;
+    if (numerator % denominator != 0 && numerator < 0)
+      quotient--;
+    if (quotient < -64'sd16777216)
+      return -64'sd16777216;
+    if (quotient > 64'sd16777215)
+      return 64'sd16777215;
+    return quotient;
+  endfunction
+
+  // Slope of -1, 0 or +1 with the smallest deviation, 0 first and then +1 on a tie.
+  function automatic longint best_slope(longint run, longint height);
+    longint slope;
+    slope = 0;
+    if (abs64(run - height) < abs64(run))
+      slope = 1;
+    if (abs64(run + height) < abs64(run - slope * height))
+      slope = -1;
+    return slope;
+  endfunction
+
+  function automatic longint row_limit(longint run, longint height, longint tolerance);
+    longint limit;
+    if (run == 0)
+      return 64'sd65535;
+    limit = tolerance * height / abs64(run);
+    if (limit > 64'sd65535)
+      return 64'sd65535;
+    return (limit < 1) ? 64'sd1 : limit;
+  endfunction
+
+  function automatic logic [3:0] side_code(longint slope);
+    return (slope > 0) ? 4'd1 : (slope < 0) ? 4'd2 : 4'd0;
+  endfunction
+
+  function automatic logic [95:0] pack_shot(longint x, longint y, longint width, longint height, logic [3:0] kind, logic [7:0] dose);
+    logic [95:0] shot;
+    shot = 96'd0;
+    shot[23:0] = x[23:0];
+    shot[47:24] = y[23:0];
+    shot[63:48] = width[15:0];
+    shot[79:64] = height[15:0];
+    shot[83:80] = kind;
+    shot[91:84] = dose;
+    return shot;
+  endfunction
+
+  // Returns the mode (0 row, 1 grid), or -1 when the bottom or top edge does not snap.
+  function automatic int cut_snapped(longint x [4], longint y [4], longint tolerance, logic [7:0] dose, output logic [95:0] shots [$]);
+    longint left_run;
+    longint right_run;
+    longint left_height;
+    longint right_height;
+    longint left_slope;
+    longint right_slope;
+    longint row_height;
+    longint low;
+    longint high;
+    bit row_mode;
+    bit last_empty;
+    shots.delete();
+    if (!(abs64(y[1] - y[0]) <= tolerance || x[1] == x[0]) || !(abs64(y[3] - y[2]) <= tolerance || x[3] == x[2]))
+      return -1;
+    left_height = y[2] - y[0];
+    right_height = y[3] - y[1];
+    low = (x[0] < x[2]) ? x[0] : x[2];
+    high = (x[1] > x[3]) ? x[1] : x[3];
+    row_mode = high - low <= 63487;
+    left_slope = row_mode ? best_slope(x[2] - x[0], left_height) : 0;
+    right_slope = row_mode ? best_slope(x[3] - x[1], right_height) : 0;
+    left_run = x[2] - x[0] - left_slope * left_height;
+    right_run = x[3] - x[1] - right_slope * right_height;
+    row_height = row_limit(left_run, left_height, tolerance);
+    if (row_limit(right_run, right_height, tolerance) < row_height)
+      row_height = row_limit(right_run, right_height, tolerance);
+    last_empty = 1'b0;
+
+    for (longint bottom = y[0]; bottom < y[2]; bottom += row_height) begin
+      longint top;
+      longint left;
+      longint right;
+      top = (bottom + row_height < y[2]) ? bottom + row_height : y[2];
+      left = x[0] + left_slope * (bottom - y[0]) + fdiv(left_run * (bottom - y[0]), left_height);
+      right = x[1] + right_slope * (bottom - y[1]) + fdiv(right_run * (bottom - y[1]), right_height);
+      if (row_mode) begin
+        longint width;
+        longint height;
+        longint top_width;
+        width = right - left;
+        height = top - bottom;
+        top_width = width + (right_slope - left_slope) * height;
+        last_empty = height == 0 || width < 0 || (width == 0 && top_width == 0);
+        if (!last_empty && top_width < 0) begin
+          height = width / (left_slope - right_slope);
+          last_empty = height == 0;
+        end
+        if (!last_empty)
+          shots.push_back(pack_shot(left, bottom, width, height, side_code(left_slope) | (side_code(right_slope) << 2), dose));
+      end
+      else if (right <= left)
+        last_empty = 1'b1;
+      else
+        for (longint column = left; column < right; column += 65535) begin
+          shots.push_back(pack_shot(column, bottom, (column + 65535 < right) ? 65535 : right - column, top - bottom, 4'd0, dose));
+          last_empty = 1'b0;
+        end
+      if (bottom == y[0] && shots.size() > 0)
+        shots[0][92] = 1'b1;
+    end
+
+    // markers
+    if (last_empty || shots.size() == 0)
+      shots.push_back({2'b00, 1'b1, 9'd0, 4'd15, 80'd0});
+    else
+      shots[shots.size() - 1][93] = 1'b1;
+    return row_mode ? 0 : 1;
+  endfunction
+
 endpackage
