@@ -478,6 +478,48 @@ switching, since every input is tied; the rest of the change (VSS from 0.52
 to 0.82% at 1.25 times) comes with the new placement, tree and repairs, and
 its split among them was not analysed.
 
+Release 1.4
+-----------
+
+Release 1.4 (run 26) is laid out anew from the mended RTL on the same
+outline and taps, by the flow of release 1.2. ``make signoff`` ran ``make
+ir-maps`` after sign-off; all figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload, solution
+     - power solved
+     - VDD, 1x
+     - VDD, 1.25x
+     - VSS, 1x
+     - VSS, 1.25x
+   * - virus, project's analysis
+     - 227.44 mW (sign-off's; this timer's 209.67 mW)
+     - 7.88 mV (0.66%)
+     - 9.84 mV (0.82%)
+     - 5.34 mV (0.45%)
+     - 6.67 mV (0.56%)
+   * - sustained, project's analysis
+     - 136.82 mW
+     - 4.94 mV
+     - 6.18 mV
+     - 3.81 mV
+     - 4.77 mV
+   * - virus, sign-off
+     - 227.44 mW
+     - 6.94 mV (0.58%)
+     - not solved
+     - 6.37 mV (0.53%)
+     - not solved
+
+At 1.25 times the virus power the VDD taps carry 35.0 to 45.8 mA and the
+VSS taps 37.4 to 41.7 mA, 236.92 mA a rail, and the worst current density
+is 1.53 mA/um on TopMetal2 (limit 16) and 1.69 mA/um on TopMetal1 (limit
+15). The maps are ``runs/26_ir_virus_vdd.png``, ``runs/26_ir_virus_vss.png``
+and those of the sustained workload beside them. Why VSS came out lower
+than in release 1.2 (0.56% against 0.82% at 1.25 times) was not analysed.
+
 Not covered
 -----------
 

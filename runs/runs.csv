@@ -40,3 +40,4 @@ run,netlist,stage,wns_func_ns,tns_func_ns,hold_ns,overflow,drc,cell_area_um2,not
 23_release,release 1.2 (spares),signoff,0.115,0.00,0.019,0,0,2291640,"make signoff --record in a clean clone of d377424 and signoff --release on its build: both SIGNOFF PASS; frozen outline, fixed spare blocks, clock trim and alignment in the ECO stage; spares within 79.0 um; clk_core skew 0.288 ns slow and 0.125 ns fast; release 1.2"
 24_eco_trial,release 1.2 (spares),eco,0.115,0.00,0.018,0,0,,"metal-only ECO on the release-1.2 base of d377424: spare_m254_buf_0 takes the load of net66314 (1,387 um); 0 cells added or moved, 75 nets rerouted; frozen, equiv, routing, DRC, LVS and slack pass; hold 0.43 ps less than the base's"
 25_eco_stall,release 1.3 (shot stall),eco,0.109,0.00,0.024,0,0,,"first change of function in metal alone on the release-1.2 base: 40 spare gates, 4 spare flops and the revision tie-high from scripts/eco_patch.py (187 edits); 0 cells added or moved, 394 nets rerouted, 0 router and antenna violations; frozen, equiv and slack pass; only metal and via masks differ; clock slew at one spare flop, clk_core skew and 60 slew misses open"
+26_release,release 1.4 (shot stall and two mends),signoff,0.124,0.00,0.035,0,0,2267635,"make signoff --record in a clean clone of 63b4217 and signoff --release on its build: new layout from the mended RTL, base revision 3, ID 0x4F564330; every project script passed; clk_core skew 0.350 ns slow and 0.115 ns fast; 1.25x virus drop 0.82% VDD and 0.56% VSS; release 1.4"
