@@ -276,6 +276,35 @@ in this mode. The 0.039 ns there at the fast corner is the least hold slack
 of any mode. The functional registers' data paths are timed in ``capture``
 too, at 40 ns, with ``scan_en`` low.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout (run 26), so its figures differ from those
+above, which are release 1.1's. Worst slack of each mode and corner, from
+sign-off's report of run 26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow / typical / fast, ns
+     - hold, slow / typical / fast, ns
+   * - ``func``
+     - +0.124 / +1.733 / +2.366
+     - +0.156 / +0.091 / +0.035
+   * - ``mbist``
+     - +0.124 / +1.733 / +2.366
+     - +0.156 / +0.091 / +0.035
+   * - ``shift``
+     - +24.772 / +26.661 / +27.745
+     - +0.253 / +0.147 / +0.067
+   * - ``capture``
+     - +21.587 / +24.728 / +26.492
+     - +0.253 / +0.147 / +0.067
+
+The least hold slack is now in ``func`` and ``mbist`` at the fast corner.
+The per-path tables above were not made again for this layout.
+
 Not covered
 -----------
 

@@ -178,9 +178,9 @@ all 20 figures.
 Not checked
 -----------
 
-* The Timing record and the Integration notes still give the figures of
-  releases 1.0 and 1.1 (runs 16 to 19); the timing and clock figures of this
-  release are in this record and the README. The IR drop record has a
-  section for this release.
+* The Integration notes still give the figures of releases 1.0 and 1.1
+  (runs 16 to 19), and the Timing record's per-path tables are release
+  1.1's; the Timing record and the IR drop record have a section with this
+  release's figures.
 * The expected shots of the full-store check come from the bench's own cut,
   compared once with the model.
