@@ -4,12 +4,12 @@ Integration notes
 ``ovc`` is placed on the chip as one hard block of 3,083.52 by 1,939.14 um.
 Its signal pins lie on all four edges, its supply enters at twelve TopMetal2
 taps on the north and south edges, and it takes two clocks with aligned
-rising edges. The block was signed off on its own in run 16, and these notes
-give what the chip must provide for those results to hold at the top level.
-Figures come from the final DEF and the sign-off of run 16 unless another
-source is named. Run 17, the sign-off of release 1.0, and run 19, that of
-release 1.1, rebuilt the same final DEF byte for byte and gave the same
-figures; run 19 also timed the capture mode.
+rising edges. Release 1.4 is a new layout of the block on the outline and
+supply taps that are frozen since release 1.0. It was signed off on its own
+in run 26, the sign-off of record of release 1.4, and these notes give what
+the chip must provide for those results to hold at the top level. Figures
+come from the final DEF, the sign-off and the project's checks of run 26
+unless another run is named.
 
 Outline and pins
 ----------------
@@ -17,6 +17,8 @@ Outline and pins
 The outline is the die of the block, with its origin at the south-west
 corner. The core is sized in the layout notes (section Outline), and the
 margins around it in ``flow/settings.tcl`` hold the pins and the supply taps.
+The outline, core and rows below were read from the final DEF of run 26 and
+equal those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,11 @@ Every signal pin is a rectangle that touches the edge of the outline,
 0.20 by 0.72 um on Metal2 on the north and south edges and 0.72 by 0.20 um
 on Metal3 on the west and east edges. Neighbouring pins stand at least one
 track apart (0.48 um on Metal2, 0.42 um on Metal3). The spans below run from
-the first pin centre to the last, along the edge.
+the first pin centre to the last, along the edge, as placed in the final DEF
+of run 26. The pin placer sets each pin within its group's region, so the
+pins move with every new layout. The spans of the shot port and of the
+south-edge groups differ from those of release 1.0's layout (runs 16 to 19),
+and a chip must take every pin position from this layout's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +64,7 @@ the first pin centre to the last, along the edge.
      - east
      - Metal3
      - 98
-     - y 1,134.84 to 1,307.88
+     - y 450.66 to 1,307.88
    * - AXI4-Lite and interrupt
      - ``axi_*``, ``irq``
      - north
@@ -70,25 +76,25 @@ the first pin centre to the last, along the edge.
      - south
      - Metal2
      - 2
-     - x 1,561.44 and 1,560.96
+     - x 1,561.92 and 1,560.48
    * - resets
      - ``rst_core_n``, ``rst_axi_n``
      - south
      - Metal2
      - 2
-     - x 1,560.00 and 1,560.48
+     - x 1,560.00 and 1,596.96
    * - test mode
      - ``test_mode``
      - south
      - Metal2
      - 1
-     - x 1,561.92
+     - x 1,560.96
    * - scan
      - ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - Metal2
      - 33
-     - x 1,562.40 to 2,347.68
+     - x 1,561.44 to 2,347.68
 
 The north and south pins lie over the logic column, between the coefficient
 store and the shot buffer. Inside the block, signals route on Metal2 to
@@ -109,7 +115,8 @@ on the north edge, at 1/6, 1/2 and 5/6 of the core width. The VDD tap lies
 5 um west of that point and the VSS tap 5 um east of it. Each tap is 30 um
 wide and runs from the edge of the outline to the far side of its rail's bus,
 so the VSS taps, whose bus is the inner one, reach further in. Only the taps
-are pins of the supply nets.
+are pins of the supply nets. The positions below were read from the final
+DEF of run 26 and equal those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -150,22 +157,22 @@ must stay within that together.
      - value
      - source
    * - power, typical corner (1.2 V, 25 C)
-     - 281.1 mW
-     - 1.25 times sign-off's 224.9 mW, run 16
+     - 284.3 mW
+     - 1.25 times sign-off's 227.44 mW, run 26
    * - current per rail
-     - 234 mA
+     - 237 mA
      - the power at 1.2 V
    * - worst drop inside the block, VDD
-     - 9.63 mV (0.80%)
-     - drop maps, run 16
+     - 9.84 mV (0.82%)
+     - drop maps, run 26
    * - worst drop inside the block, VSS
-     - 6.18 mV (0.52%)
-     - drop maps, run 16
+     - 6.67 mV (0.56%)
+     - drop maps, run 26
 
-The current of each tap was measured in run 18, at 1.25 times the virus
-power (281.14 mW) on the layout of record. The six taps of a rail carry its
-234 mA, but not evenly. The VDD bus is cut at every VSS tap and its east end
-has no tap of its own, so the east VDD taps carry 45 mA each. The chip must
+The drop maps of run 26 also give the current of each tap, at 1.25 times
+the virus power (284.31 mW). The six taps of a rail carry its 237 mA, but
+not evenly. The VDD bus is cut at every VSS tap and its east end has no tap
+of its own, so the east VDD taps carry 45.4 and 45.8 mA. The chip must
 deliver the largest of these at each tap. The figures are estimates, because
 the SRAM macros draw the power of their typical views.
 
@@ -176,37 +183,38 @@ the SRAM macros draw the power of their typical views.
      - VDD
      - VSS
    * - south, 500.33 and 540.33 um
-     - 34.69 mA (14.8%)
-     - 39.67 mA (16.9%)
+     - 34.96 mA (14.8%)
+     - 39.98 mA (16.9%)
    * - south, 1,521.76 and 1,561.76 um
-     - 37.57 mA (16.0%)
-     - 39.73 mA (17.0%)
+     - 37.91 mA (16.0%)
+     - 40.07 mA (16.9%)
    * - south, 2,543.19 and 2,583.19 um
-     - 45.05 mA (19.2%)
-     - 41.61 mA (17.8%)
+     - 45.41 mA (19.2%)
+     - 41.75 mA (17.6%)
    * - north, 500.33 and 540.33 um
-     - 35.10 mA (15.0%)
-     - 37.25 mA (15.9%)
+     - 35.34 mA (14.9%)
+     - 37.39 mA (15.8%)
    * - north, 1,521.76 and 1,561.76 um
-     - 37.01 mA (15.8%)
-     - 37.34 mA (15.9%)
+     - 37.49 mA (15.8%)
+     - 38.13 mA (16.1%)
    * - north, 2,543.19 and 2,583.19 um
-     - 44.87 mA (19.2%)
-     - 38.69 mA (16.5%)
+     - 45.81 mA (19.3%)
+     - 39.59 mA (16.7%)
    * - all six
-     - 234.29 mA
-     - 234.29 mA
+     - 236.92 mA
+     - 236.91 mA
 
-Inside the block the worst current density at that power is 1.50 mA/um in
-TopMetal2 (45.05 mA in the 30 um VDD bus beside the south-east tap) and
-1.66 mA/um in TopMetal1 (16.58 mA in the 10 um VDD strap at x = 2,479.6 um,
+Inside the block the worst current density at that power is 1.53 mA/um in
+TopMetal2 (45.81 mA in the 30 um VDD bus beside the north-east tap) and
+1.69 mA/um in TopMetal1 (16.92 mA in the 10 um VDD strap at x = 2,479.6 um,
 where it leaves the north bus), against average DC limits of 16 and
-15 mA/um in the technology LEF. On VSS the worst is 1.29 mA/um in
-TopMetal2 (38.69 mA where the north-east tap meets its bus) and 0.84 mA/um
-in TopMetal1. The sustained workload at its own power (158.67 mW) draws
-20.1 to 25.3 mA a VDD tap and 20.6 to 23.1 mA a VSS tap, and at most
-0.94 mA/um. The IR drop record, section Supply taps, gives all figures and
-what was not checked.
+15 mA/um in the technology LEF. On VSS the worst is 1.32 mA/um in
+TopMetal2 (39.59 mA where the north-east tap meets its bus) and 0.85 mA/um
+in TopMetal1. The sustained workload at its own power (136.82 mW) draws
+17.1 to 22.1 mA a VDD tap and 17.8 to 20.1 mA a VSS tap, and at most
+0.82 mA/um. The IR drop record gives this layout's figures in its section
+Release 1.4, and how the tap currents are found and what was not checked in
+its section Supply taps.
 
 The drop maps, their workloads and the figures at the virus power itself are
 in the IR drop record.
@@ -215,7 +223,8 @@ TopMetal2 and TopMetal1 over the block
 --------------------------------------
 
 The block's grid (layout notes, section Power grid) takes the two top metals
-over the whole core. The positions are centres from the final DEF of run 16.
+over the whole core. The positions are centres from the final DEF of run 26,
+and equal those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +249,7 @@ over the whole core. The positions are centres from the final DEF of run 16.
      - 10 um
      - x 29.60 to 3,029.60, 30 for VDD and 31 for VSS
    * - TopMetal1
-     - the block's signal wires (241 mm in run 16)
+     - the block's signal wires (275 mm in run 26)
      -
      - over the whole core
    * - Metal5
@@ -282,35 +291,35 @@ registers, from its pin, midway between the early and late arrivals.
      - fast (1.32 V, -40 C)
      - source
    * - ``clk_core`` insertion delay
-     - 1.920
-     - 1.219
-     - 0.821
-     - sign-off, run 16
+     - 2.328
+     - 1.451
+     - 0.959
+     - sign-off, run 26
    * - ``clk_axi`` insertion delay
-     - 1.953
-     - 1.236
-     - 0.842
-     - sign-off, run 16
+     - 2.401
+     - 1.489
+     - 0.979
+     - sign-off, run 26
    * - ``clk_core`` register skew
-     - 0.269
+     - 0.350
      - not measured
-     - 0.126
-     - clock check, run 16
+     - 0.115
+     - clock check, run 26
    * - ``clk_axi`` register skew
-     - 0.052
+     - 0.054
      - not measured
-     - 0.043
-     - clock check, run 16
+     - 0.045
+     - clock check, run 26
    * - macros' lead over the registers
-     - 0.572 to 0.883
+     - 0.488 to 0.811
      - not measured
-     - not judged
-     - clock check, run 16
+     - 0.214 to 0.341, not judged
+     - clock check, run 26
 
-The macros' clock pins see each edge about 0.7 ns before the registers,
-which the layout notes plan in the sections on the clock trees and the
-register skew budget. The earliest sinks inside the block are therefore the
-macros, about 1.0 to 1.35 ns after the pin at the slow corner.
+The macros' clock pins see each edge 0.49 to 0.81 ns before the registers at
+the slow corner, which the layout notes plan in the sections on the clock
+trees and the register skew budget. The earliest sinks inside the block are
+therefore the macros, about 1.5 to 1.85 ns after the pin at the slow corner.
 
 The port budgets count from the mean clock arrival at the block's
 registers. The block was closed with the part of each path outside the
@@ -340,9 +349,9 @@ chip may take.
      - ``clk_axi`` for chain 15, ``clk_core`` for the others
      - 3.9 ns, and 10 ns in shift
 
-The clock arrivals of the port registers lie within 0.102 ns of the mean
-for ``clk_core`` at the slow corner, and within 0.029 ns for ``clk_axi`` at
-every corner (sign-off, run 16).
+The clock arrivals of the port registers lie within 0.129 ns of the mean
+for ``clk_core`` at the slow corner, and within 0.038 ns for ``clk_axi`` at
+every corner (sign-off, run 26).
 
 Resets
 ------
@@ -397,19 +406,20 @@ apart from the data checks of the same pins:
      - ``setup_rising``, ``hold_rising`` to ``clk_axi``
      - as above
 
-Recovery is the tighter late check on both pins, by 1.51 ns on
-``rst_core_n`` and 0.37 ns on ``rst_axi_n`` at the slow corner, and the
-data hold check is the tighter early one. A chip that times capture with
-these models finds the recovery and removal checks in its asynchronous path
-group and the data checks in the groups of ``clk_core`` and ``clk_axi``.
-The layout notes (section Hand-off views) give the figures of every corner,
-measured on the layout of run 17.
+Recovery is the tighter late check on both pins, by 2.02 ns on
+``rst_core_n`` and 0.39 ns on ``rst_axi_n`` at the slow corner in run 26's
+check of the views, and the data hold check is the tighter early one. A
+chip that times capture with these models finds the recovery and removal
+checks in its asynchronous path group and the data checks in the groups of
+``clk_core`` and ``clk_axi``. The layout notes (section Hand-off views) give
+the figures of every corner as measured on release 1.0's layout in run 17.
 
 Scan
 ----
 
-Every flop is on one of 16 chains, stitched by location after the first
-placement. No chain inverts its data.
+Every flop of the logic is on one of 16 chains, stitched by location after
+the first placement. No chain inverts its data. The 322 spare flops are on
+no chain.
 
 .. list-table::
    :header-rows: 1
@@ -420,15 +430,15 @@ placement. No chain inverts its data.
      - ports
    * - 0 to 14
      - ``clk_core``
-     - 823 (chains 0, 3, 6, 9 and 12) or 824
+     - 824, or 825 on chain 14
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``clk_axi``
-     - 154
+     - 156
      - ``scan_in[15]``, ``scan_out[15]``
 
 The lengths are those of the stitching stage and of the scan-shift check on
-the routed netlist in run 16, 12,509 flops in all. The SRAM macros hold no
+the routed netlist in run 26, 12,517 flops in all. The SRAM macros hold no
 scan flops and are covered by the memory test.
 
 .. list-table::
@@ -454,8 +464,8 @@ scan flops and are covered by the memory test.
      - held low
 
 Both clocks shift at 25 MHz. The shift-mode constraints time both at 40 ns
-with aligned rising edges (setup slack +25.50 ns, hold slack +0.081 ns at
-sign-off, run 16), and the scan-shift check runs them so. In shift the chip
+with aligned rising edges (setup slack +24.77 ns, hold slack +0.067 ns at
+sign-off, run 26), and the scan-shift check runs them so. In shift the chip
 must therefore give both pins the same 40 ns clock, with the divider of
 ``clk_axi`` bypassed. A divided ``clk_axi`` in shift was neither timed nor
 simulated.
@@ -522,8 +532,8 @@ reads both for the wires that it joins to the pins.
 
 The block's own check covers every net inside the block as routed, up to its
 pins. The routing stages add ``sg13g2_antennanp`` diodes with 10% margin under
-the kit's ratios (five in the final DEF of run 16), and sign-off's antenna
-check found no net over a rule in run 16. The chip must still check each wire
+the kit's ratios (seven in the final DEF of run 26), and sign-off's antenna
+check found no net over a rule in run 26. The chip must still check each wire
 that it adds to a pin, and add a diode outside the block where a long wire to
 an input breaks a rule. The abstract gives no area for the block's own wire
 between a pin and its gate, so a chip check that reads the abstract alone
@@ -569,7 +579,8 @@ Views
        ``ovc_capture.sdc``
      - the block's own timing, standalone, one per mode
 
-The parasitics are extracted as sign-off extracts them and equal its files.
+The parasitics are extracted as sign-off extracts them and equal its files
+but for the date line (run 26).
 Both netlists are written from the database of the final DEF, without the
 fill cells. ``ovc.v`` holds the same instances and connections as the
 netlist that the block's simulations and equivalence checks read, and
@@ -577,7 +588,8 @@ netlist that the block's simulations and equivalence checks read, and
 cells and SRAMs on its rail. Sign-off's LVS compared the GDS with the nets
 of the final DEF, not with ``ovc_pg.v``.
 
-The views of release 1.1, the capture models, the SPEF views from
-OpenROAD's extraction and the netlist check among them, were built and
-checked in run 19 (those of release 1.0 in run 17). None of the figures in
-these notes was read from the views.
+The views of release 1.4 were built and checked in run 26, where ``make
+check-views`` passed on the netlists, the abstract, the standalone SDC and
+the functional and capture models of every corner. The margins of the reset
+pins in the section Resets are the routed block's own slacks from that
+check. None of the figures in these notes was read from the views.

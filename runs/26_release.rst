@@ -178,9 +178,9 @@ all 20 figures.
 Not checked
 -----------
 
-* The Integration notes still give the figures of releases 1.0 and 1.1
-  (runs 16 to 19), and the Timing record's per-path tables are release
-  1.1's; the Timing record and the IR drop record have a section with this
-  release's figures.
+* The Timing record's per-path tables are release 1.1's. The Timing record
+  and the IR drop record have a section with this release's figures, and the
+  Integration notes give this release's figures. The reset pins' figures of
+  the Layout notes are still those measured on release 1.0's layout (run 17).
 * The expected shots of the full-store check come from the bench's own cut,
   compared once with the model.
