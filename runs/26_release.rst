@@ -175,6 +175,13 @@ Release run
 ``SIGNOFF PASS ovc: 30 passed`` in 25 minutes, its record check comparing
 all 20 figures.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``30aed4b`` (this record's figures on
+``63b4217``), with an empty HOME, exited 0 in 52 minutes. It ran alone on
+the machine. Later commits hold documents and run records only.
+
 Not checked
 -----------
 
