@@ -179,8 +179,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit ``30aed4b`` (this record's figures on
-``63b4217``), with an empty HOME, exited 0 in 52 minutes. It ran alone on
-the machine. Later commits hold documents and run records only.
+``63b4217``), with an empty HOME, exited 0 in 52 minutes, beside light scripts that read
+run 26's build for the Integration notes. Later commits hold documents and run records only.
 
 Not checked
 -----------
